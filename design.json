@@ -1,0 +1,47 @@
+{
+  "top": "tsu",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/vtx_in.sv",
+    "rtl/vtx_buffer.sv",
+    "rtl/prim_in.sv",
+    "rtl/vtx_select.sv",
+    "rtl/int_to_fp.sv",
+    "rtl/fp_add.sv",
+    "rtl/fp_mul.sv",
+    "rtl/fp_recip_table.sv",
+    "rtl/fp_recip.sv",
+    "rtl/det_mul.sv",
+    "rtl/setup_shared.sv",
+    "rtl/view_pipe.sv",
+    "rtl/emitter.sv",
+    "rtl/ring_node.sv",
+    "rtl/cfg_cdc.sv",
+    "rtl/tsu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tsu_tb",
+    "files": ["tb/tsu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tsu_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tsu_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
