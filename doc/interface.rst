@@ -254,9 +254,10 @@ rst_n alone    4 ``clk`` cycles     clears the vertex and primitive pipeline,
                                     then reloads the committed set; vertex
                                     slots must be written again
 ring_rst_n     4 ``ring_clk``       drops the handshake request on its first
-alone          cycles (20 ns)       edge, clears the shadow and committed sets
-                                    two ring cycles later, forwards nothing;
-                                    the core keeps running with its active set
+alone          cycles (20 ns)       edge, clears STATUS, clears the shadow and
+                                    committed sets two ring cycles later,
+                                    forwards nothing; the core keeps running
+                                    with its active set
 both           each at its own      the core reloads the defaults once both
                minimum, any overlap have ended
 ============== ==================== ===========================================

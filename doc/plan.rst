@@ -27,7 +27,8 @@ x is ``sat20(x + x_offset)``, where the sum is formed in 21 bits and
 is. With x and y of one view:
 
 * ``dx1 = x1 - x0``, ``dx2 = x2 - x0``, ``dy1 = y1 - y0``, ``dy2 = y2 - y0``,
-  each exact in 21 bits.
+  each exact in 21 bits and within +-(2^20 - 1), since both operands are
+  20-bit values.
 * ``D = dx1*dy2 - dx2*dy1``, exact in 42 bits, in units of 2^-16 square
   pixels.
 * A view is front-facing when D is not 0 and ``(D > 0) == front_ccw``, where
@@ -69,7 +70,7 @@ biased exponent e, and ``M = 2^23 + f``.
 
 1. ``i = f >> 16``, the top seven fraction bits.
 2. The seed ``S = round(2^25 / (257 + 2*i))``, rounded to the nearest integer
-   (no ties occur). S lies between 65,664 and 130,561, a value
+   (no ties occur). S lies between 65,664 and 130,562, a value
    ``S * 2^-17`` near ``1/M`` at the middle of the interval. The seed table
    holds these 128 values of 17 bits.
 3. ``E = M * S`` (41 bits).
@@ -81,8 +82,9 @@ biased exponent e, and ``M = 2^23 + f``.
    The sign is s.
 
 This is one Newton step, ``y1 = y0 * (2 - m * y0)``, in fixed point with
-truncation. Its error is a few units in the last place and is part of the
-definition.
+truncation. Its relative error stays below 2^-16 (up to about 255 units in the
+last place, so ``recip(1.0)`` is 0x3F7FFF01), and it is part of the
+definition. Only p = 41 and p = 42 occur.
 
 Setup terms
 ~~~~~~~~~~~
@@ -120,3 +122,119 @@ maximums, per axis. The box is then
 ``box_xmin = max(xmin, clip_xmin)``, ``box_xmax = min(xmax, clip_xmax)`` and
 likewise for y, all as signed 12-bit values. A box whose minimum lies above
 its maximum is sent as it is.
+
+Pipeline
+--------
+
+The block is one clock domain for the data path (``clk``) and a small ring
+domain (``ring_clk``) for the configuration registers. Edge 0 is the edge on
+which a primitive is accepted.
+
+======== =====================================================================
+edge     work
+======== =====================================================================
+0        primitive registered at the pins
+1        read v0 from copy A and v1 from copy B
+2        v0 and v1 registered, read v2 from copy A
+3        vertex set registered, forwarded records in place
+4 to 19  shared terms, then the view pipe (left view); the right view
+         follows one edge behind through the same pipe
+20       left record in the output register (bypass) or the queue
+======== =====================================================================
+
+The exact split of the view pipe is in the RTL. The latency bound is 22 edges
+from accept to the left record at the port, and the testbench measures it.
+
+Vertex buffer and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The vertex buffer holds two copies of all 128 records, so that a triangle's
+three vertices can be read in two cycles: v0 from copy A and v1 from copy B on
+edge 1, and v2 from copy A on edge 2. Each copy is two 128 x 64 two-port SRAMs
+(low and high half of the record).
+
+A vertex accepted on edge a passes write stages 1 to 3 and is written into
+both copies on edge a+3. It stays in a fourth stage for one more cycle. For a
+primitive accepted on edge p, the vertices accepted on edges p-1 and p-2 are
+not yet readable from the SRAM when v0 and v1 are read (edge p+1), and the one
+from p-1 is not readable when v2 is read (edge p+2). The select takes them
+from the write pipeline instead: for v0 and v1 from stages 3 and 4 as they
+stand after edge p+1, for v2 from stage 4 after edge p+2, youngest first. The
+slot compares are made a cycle ahead and registered, so the SRAM read path
+gains only one AND-OR level. Every vertex accepted on edge p or later is
+written after both reads, so it is never seen.
+
+Freeze
+~~~~~~
+
+The pipeline does not stall stage by stage. When the output queue cannot take
+the records still in flight, the emitter raises a registered freeze, and on the
+next edge the clock gates of the whole freeze group close: the vertex port and
+its write pipeline, the primitive port, the read and write clocks of all four
+SRAMs, the select, the shared stage and the view pipe. A primitive frozen
+between its two reads keeps its read data, and the write spacing above holds
+because every stage and both SRAM ports skip the same edges. Both ready flops
+load 0 from the freeze's next state, so no transfer is accepted on a frozen
+edge. Only the queue's write and read sides keep running.
+
+Clocks and resets
+-----------------
+
+=========== ========= ============ =============================================
+clock       func      shift        drives
+=========== ========= ============ =============================================
+clk         1.0 ns    10 ns        everything except the ring node
+ring_clk    5.0 ns    10 ns        ring node, committed set, handshake
+=========== ========= ============ =============================================
+
+The two clocks are asynchronous. Three signals cross, each through a two-flop
+synchronizer: the configuration request into the core, and the acknowledge
+and the reload request into the ring domain. The committed set crosses as held
+data: the core copies it on one edge while its synchronized request is high,
+and the ring node does not change it while the handshake runs.
+
+Each reset is taken through a two-flop synchronizer in its own domain and one
+more register, whose output resets the logic synchronously. The ready flops
+see the synchronizer's last stage, so they drop on the same edge as the reset
+reaches the logic. No flop has an asynchronous reset, which also suits the
+kit's scan flops.
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.2 times as tall as wide. Utilization is
+measured on the routed design as standard cells (taps, clock tree and repair
+buffers included, fill and decap excluded) plus the SRAMs over the core area,
+and must come to 56%. The core area is therefore (routed cell area + 1,124 um2
+of SRAM) / 0.56.
+
+Data flows west to east. The four SRAMs stand in two columns at the west edge,
+vertically centred. Copy A is flush with the west core edge with its pins
+facing east, and copy B stands east of it with its pins facing west, so that
+matching bits of both copies face each other across a channel of about 15 um
+that holds the vertex and primitive input registers, the write drivers and the
+read-data registers. The vertex and primitive pins sit on the west edge and
+reach that channel in a straight line. The shared stage and the view pipe fill
+the middle, and the emitter, the output queue and the rasterizer registers a
+strip along the east edge, where the 386 rasterizer pins are spread over the
+full height. The ring node sits at the north edge under the ring pins, and
+``clk``, ``rst_n`` and the scan ports enter at the south edge centre.
+
+Signals route on M1 to M7. The supply grid has M1 rails, M5 vertical and M6
+horizontal straps (the M5 straps cross the SRAMs to reach their M4 supply
+stripes), and M8 and M9 straps, which carry the power and form the block's
+supply pins on M9. The static drop limit is 3% per rail, with each SRAM taken
+as 3 mW (an estimate).
+
+Scan, clock gating and Vt
+-------------------------
+
+Full scan uses eight chains in the ``clk`` domain and one in the ``ring_clk``
+domain, stitched by location after the first global placement. No chain
+crosses a clock domain or ends on a synchronizer's first stage. ``scan_en``
+drives every scan flop and the test enable of every clock gate, and has its
+own buffer tree.
+
+Timing is closed with a free Vt mix. Leakage recovery then swaps cells with
+slack to slower Vt on the routed layout until SLVT is at most 25% of the cells
+and RVT at least 35%, with setup and hold met at both corners.
