@@ -1,0 +1,353 @@
+// Per-view setup pipe: the left view of a vertex set enters one cycle and
+// the right view the next, and both run through the same stages to the
+// output register P. The determinant feeds the cull decision and the
+// reciprocal, the x deltas feed ny, and P gets the depth gradients, the
+// clipped bounding box and the queued triangle fields. The left record of a
+// vertex set registered on edge n is in P after edge n + 9.
+module view_pipe (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+  input  logic               freeze_q,
+  input  logic [196:0]       cfg,
+  input  logic               set_valid,
+  input  logic [127:0]       set_v0,
+  input  logic [127:0]       set_v1,
+  input  logic [127:0]       set_v2,
+  input  logic signed [20:0] shared_dy1,
+  input  logic signed [20:0] shared_dy2,
+  input  logic [31:0]        shared_dz1,
+  input  logic [31:0]        shared_dz2,
+  input  logic [31:0]        shared_nx,
+  input  logic [15:0]        shared_prim_id,
+  input  logic [2:0]         shared_flags,
+  input  logic [59:0]        shared_y,
+  input  logic [31:0]        shared_z0,
+  input  logic [95:0]        shared_w,
+  input  logic               shared_busy,
+  output logic               shared_release,
+  output logic               rec_valid,
+  output logic               rec_culled,
+  output logic [383:0]       rec_data,
+  output logic               pipe_busy
+);
+
+  // Stage valid bits, 1 to 8, and the right view waiting to enter
+  logic       control_clk;
+  logic       right_pending;
+  logic [8:1] valid;
+
+  clock_gate control_gate (
+    .clk     (clk),
+    .en      (~freeze_q | rst),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      right_pending <= 1'b0;
+      valid <= '0;
+      rec_valid <= 1'b0;
+    end else begin
+      right_pending <= set_valid;
+      valid <= {valid[7:1], set_valid | right_pending};
+      rec_valid <= valid[8];
+    end
+  end
+
+  assign pipe_busy = right_pending | (valid != '0) | rec_valid | shared_busy;
+
+  // One data clock per stage, running only when a view moves into it
+  logic [9:1] stage_clk;
+  logic       hold_clk;
+
+  clock_gate hold_gate (
+    .clk     (clk),
+    .en      ((~freeze_q & set_valid) | rst),
+    .test_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  clock_gate stage1_gate (
+    .clk     (clk),
+    .en      ((~freeze_q & (set_valid | right_pending)) | rst),
+    .test_en (scan_en),
+    .gclk    (stage_clk[1])
+  );
+
+  for (genvar stage = 2; stage <= 9; stage++) begin : data_gates
+    clock_gate stage_gate (
+      .clk     (clk),
+      .en      ((~freeze_q & valid[stage - 1]) | rst),
+      .test_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
+
+  // Right view x, held for the cycle after the vertex set
+  logic [59:0] right_x;
+
+  always_ff @(posedge hold_clk) begin
+    right_x <= {offset_x(set_v2), offset_x(set_v1), offset_x(set_v0)};
+  end
+
+  // Stage 1: x of the view and its deltas
+  logic [59:0]        entry_x;
+  logic [59:0]        x1_q;
+  logic               view1_q;
+  logic signed [20:0] dx1_q;
+  logic signed [20:0] dx2_q;
+
+  assign entry_x = right_pending ? right_x : {set_v2[19:0], set_v1[19:0], set_v0[19:0]};
+
+  always_ff @(posedge stage_clk[1]) begin
+    x1_q <= entry_x;
+    view1_q <= right_pending;
+    dx1_q <= delta(entry_x[39:20], entry_x[19:0]);
+    dx2_q <= delta(entry_x[59:40], entry_x[19:0]);
+  end
+
+  // Stage 2: determinant products, x deltas as FP32
+  logic [59:0]        x2_q;
+  logic               view2_q;
+  logic [31:0]        fx1;
+  logic [31:0]        fx2;
+  logic [31:0]        fx1_q;
+  logic [31:0]        fx2_q;
+  logic signed [41:0] determinant;
+
+  det_mul determinant_multiply (
+    .clk         (stage_clk[2]),
+    .dx1         (dx1_q),
+    .dx2         (dx2_q),
+    .dy1         (shared_dy1),
+    .dy2         (shared_dy2),
+    .determinant (determinant)
+  );
+
+  int_to_fp #(.WIDTH(21), .SCALE(8)) x_convert1 (
+    .value  (dx1_q),
+    .result (fx1)
+  );
+
+  int_to_fp #(.WIDTH(21), .SCALE(8)) x_convert2 (
+    .value  (dx2_q),
+    .result (fx2)
+  );
+
+  always_ff @(posedge stage_clk[2]) begin
+    x2_q <= x1_q;
+    view2_q <= view1_q;
+    fx1_q <= fx1;
+    fx2_q <= fx2;
+  end
+
+  // Stage 3: determinant, first half of the ny products
+  logic [59:0]        x3_q;
+  logic               view3_q;
+  logic signed [41:0] determinant_q;
+  logic [31:0]        ny_product1;
+  logic [31:0]        ny_product2;
+
+  fp_mul ny_multiply1 (
+    .clk     (stage_clk[3]),
+    .a       (shared_dz2),
+    .b       (fx1_q),
+    .product (ny_product1)
+  );
+
+  fp_mul ny_multiply2 (
+    .clk     (stage_clk[3]),
+    .a       (shared_dz1),
+    .b       (fx2_q),
+    .product (ny_product2)
+  );
+
+  always_ff @(posedge stage_clk[3]) begin
+    x3_q <= x2_q;
+    view3_q <= view2_q;
+    determinant_q <= determinant;
+  end
+
+  // Stage 4: determinant as FP32, facing and culls
+  logic        zero_area;
+  logic        positive;
+  logic        front;
+  logic        culled;
+  logic [31:0] area;
+  logic [59:0] x4_q;
+  logic        view4_q;
+  logic        front4_q;
+  logic        culled4_q;
+  logic [31:0] area_q;
+  logic [31:0] ny_product1_q;
+  logic [31:0] ny_product2_q;
+
+  assign zero_area = determinant_q == '0;
+  assign positive = ~zero_area & ~determinant_q[41];
+  assign front = ~zero_area & (positive == cfg[196]);
+  assign culled = zero_area | (~front & cfg[194]) | (front & cfg[195]);
+
+  int_to_fp #(.WIDTH(42), .SCALE(16)) area_convert (
+    .value  (determinant_q),
+    .result (area)
+  );
+
+  always_ff @(posedge stage_clk[4]) begin
+    x4_q <= x3_q;
+    view4_q <= view3_q;
+    front4_q <= front;
+    culled4_q <= culled;
+    area_q <= area;
+    ny_product1_q <= ny_product1;
+    ny_product2_q <= ny_product2;
+  end
+
+  // Stages 5 to 7: reciprocal, ny
+  logic [31:0] reciprocal;
+  logic [31:0] ny;
+  logic [59:0] x5_q;
+  logic [59:0] x6_q;
+  logic [59:0] x7_q;
+  logic        view5_q;
+  logic        view6_q;
+  logic        view7_q;
+  logic        front5_q;
+  logic        front6_q;
+  logic        front7_q;
+  logic        culled5_q;
+  logic        culled6_q;
+  logic        culled7_q;
+  logic [31:0] ny6_q;
+  logic [31:0] ny7_q;
+  logic [31:0] reciprocal_q;
+
+  fp_recip area_reciprocal (
+    .estimate_clk (stage_clk[5]),
+    .refine_clk   (stage_clk[6]),
+    .a            (area_q),
+    .result       (reciprocal)
+  );
+
+  fp_add ny_subtract (
+    .clk (stage_clk[5]),
+    .a   (ny_product1_q),
+    .b   ({~ny_product2_q[31], ny_product2_q[30:0]}),
+    .sum (ny)
+  );
+
+  always_ff @(posedge stage_clk[5]) begin
+    x5_q <= x4_q;
+    view5_q <= view4_q;
+    front5_q <= front4_q;
+    culled5_q <= culled4_q;
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    x6_q <= x5_q;
+    view6_q <= view5_q;
+    front6_q <= front5_q;
+    culled6_q <= culled5_q;
+    ny6_q <= ny;
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
+    x7_q <= x6_q;
+    view7_q <= view6_q;
+    front7_q <= front6_q;
+    culled7_q <= culled6_q;
+    ny7_q <= ny6_q;
+    reciprocal_q <= reciprocal;
+  end
+
+  // Stage 8: first half of the depth gradients
+  logic [59:0] x8_q;
+  logic        view8_q;
+  logic        front8_q;
+  logic        culled8_q;
+  logic [31:0] dzdx;
+  logic [31:0] dzdy;
+
+  fp_mul dzdx_multiply (
+    .clk     (stage_clk[8]),
+    .a       (shared_nx),
+    .b       (reciprocal_q),
+    .product (dzdx)
+  );
+
+  fp_mul dzdy_multiply (
+    .clk     (stage_clk[8]),
+    .a       (ny7_q),
+    .b       (reciprocal_q),
+    .product (dzdy)
+  );
+
+  always_ff @(posedge stage_clk[8]) begin
+    x8_q <= x7_q;
+    view8_q <= view7_q;
+    front8_q <= front7_q;
+    culled8_q <= culled7_q;
+  end
+
+  assign shared_release = valid[8] & view8_q;
+
+  // Clip rectangle of this view: viewport, and scissor when enabled
+  logic [11:0] clip_xmin;
+  logic [11:0] clip_ymin;
+  logic [11:0] clip_xmax;
+  logic [11:0] clip_ymax;
+  logic [95:0] view_cfg;
+  logic        scissor;
+
+  assign view_cfg = view8_q ? cfg[191:96] : cfg[95:0];
+  assign scissor = view8_q ? cfg[193] : cfg[192];
+  assign clip_xmin = scissor ? larger(view_cfg[11:0], view_cfg[59:48]) : view_cfg[11:0];
+  assign clip_ymin = scissor ? larger(view_cfg[23:12], view_cfg[71:60]) : view_cfg[23:12];
+  assign clip_xmax = scissor ? smaller(view_cfg[35:24], view_cfg[83:72]) : view_cfg[35:24];
+  assign clip_ymax = scissor ? smaller(view_cfg[47:36], view_cfg[95:84]) : view_cfg[47:36];
+
+  // Bounding box in whole pixels
+  logic [11:0] box_xmin;
+  logic [11:0] box_ymin;
+  logic [11:0] box_xmax;
+  logic [11:0] box_ymax;
+
+  assign box_xmin = larger(smaller(smaller(x8_q[19:8], x8_q[39:28]), x8_q[59:48]), clip_xmin);
+  assign box_xmax = smaller(larger(larger(x8_q[19:8], x8_q[39:28]), x8_q[59:48]), clip_xmax);
+  assign box_ymin = larger(smaller(smaller(shared_y[19:8], shared_y[39:28]), shared_y[59:48]), clip_ymin);
+  assign box_ymax = smaller(larger(larger(shared_y[19:8], shared_y[39:28]), shared_y[59:48]), clip_ymax);
+
+  // Output register P
+  always_ff @(posedge stage_clk[9]) begin
+    rec_culled <= culled8_q;
+    rec_data <= {box_ymax, box_xmax, box_ymin, box_xmin, shared_w, dzdy, dzdx, shared_z0,
+                 shared_y[59:40], x8_q[59:40], shared_y[39:20], x8_q[39:20], shared_y[19:0], x8_q[19:0],
+                 3'b000, front8_q, shared_flags, view8_q, shared_prim_id};
+  end
+
+  // Right view x: x + x_offset, clamped to 20 bits
+  function automatic logic [19:0] offset_x(logic [127:0] vertex);
+    logic [20:0] total;
+    total = {vertex[19], vertex[19:0]} + {vertex[39], vertex[39:20]};
+    if (total[20] == total[19]) begin
+      return total[19:0];
+    end
+    return total[20] ? 20'h80000 : 20'h7FFFF;
+  endfunction
+
+  // Difference of two 20-bit coordinates, exact in 21 bits
+  function automatic logic [20:0] delta(logic [19:0] minuend, logic [19:0] subtrahend);
+    return {minuend[19], minuend} - {subtrahend[19], subtrahend};
+  endfunction
+
+  // Signed 12-bit larger and smaller
+  function automatic logic [11:0] larger(logic [11:0] first, logic [11:0] second);
+    return (first[11] != second[11]) ? (first[11] ? second : first) : ((first > second) ? first : second);
+  endfunction
+
+  function automatic logic [11:0] smaller(logic [11:0] first, logic [11:0] second);
+    return (first[11] != second[11]) ? (first[11] ? first : second) : ((first < second) ? first : second);
+  endfunction
+
+endmodule
