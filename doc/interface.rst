@@ -262,6 +262,10 @@ both           each at its own      the core reloads the defaults once both
                minimum, any overlap have ended
 ============== ==================== ===========================================
 
+After a core reset the core waits 63 ``clk`` cycles before it takes the
+reload, so a ring reset that overlaps the core reset, or starts up to 40 ns
+after it ends, always delivers the defaults and never the old committed set.
+
 The ready outputs are 0 on every edge on which the logic behind them is in
 reset, so no transfer is accepted then, and they can be 1 from the first edge
 after reset ends (``prim_ready`` only once the reload is done). An access in
