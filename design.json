@@ -35,7 +35,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=7", "+test=culls +seed=2",
+                 "+test=hazards +seed=3", "+test=hazards +seed=8", "+test=ring +seed=4", "+test=ring +seed=9",
+                 "+test=resets +seed=5", "+test=resets +seed=6", "+test=resets +seed=10"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tsu_model.py",

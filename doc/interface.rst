@@ -191,7 +191,9 @@ addr    name             kind  contents
 0x28    committed 0x08   r     committed copy of register 0x08
 ======= ================ ===== ================================================
 
-Bits not named read as 0 and are ignored on writes. Registers 0x00 to 0x08
+Bits not named read as 0 and are ignored on writes. A write to a read-only
+register (STATUS or a committed copy) is served and acknowledged and has no
+effect. Registers 0x00 to 0x08
 form the shadow set. After a ring reset both the shadow and committed sets
 hold the defaults: VIEWPORT_MIN and SCISSOR_MIN 0x0800_0800 (x = y = -2048),
 VIEWPORT_MAX and SCISSOR_MAX 0x07FF_07FF (x = y = 2047), CONTROL 0x10.
@@ -265,6 +267,12 @@ both           each at its own      the core reloads the defaults once both
 After a core reset the core waits 63 ``clk`` cycles before it takes the
 reload, so a ring reset that overlaps the core reset, or starts up to 40 ns
 after it ends, always delivers the defaults and never the old committed set.
+
+A reset pin is sampled on rising edges of its own clock. If it is first
+seen low on edge k and first seen high again on edge m, the logic behind it is
+in reset on edges k+3 to m+2, the ready outputs (or ``ring_out_*``) are 0 from
+edge k+2, and ``vtx_ready`` can be 1 again from edge m+2. A level change that
+lands close to an edge may be seen one edge later.
 
 The ready outputs are 0 on every edge on which the logic behind them is in
 reset, so no transfer is accepted then, and they can be 1 from the first edge
