@@ -1,0 +1,125 @@
+# Bamako-TSU layout flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+VARS_BEFORE := $(.VARIABLES)
+include flow/config.mk
+FLOW_VARS := $(sort $(filter-out $(VARS_BEFORE) VARS_BEFORE,$(.VARIABLES)))
+
+BUILD_DIR ?= build/tsu
+NETLIST ?= $(BUILD_DIR)/synth/tsu.v
+OUT_QUEUE_DEPTH ?= 5
+PYTHON ?= python3
+export BUILD_DIR NETLIST OUT_QUEUE_DEPTH THREADS SYNTH_THREADS
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_COMMON := Makefile tools/tools.mk flow/config.mk flow/setup.tcl $(SDC_FILE)
+SETTINGS := $(foreach v,$(FLOW_VARS),$(v)=$($(v))) BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST)
+
+# A stage runs again only when the content of its inputs or the settings
+# change, so a cache restored under a fresh checkout stays valid.
+# $(1) stage, $(2) script, $(3) stage it starts from, $(4) further inputs
+define run_stage
+	@mkdir -p $(BUILD_DIR)/logs
+	@sum=$$( (cat $(FLOW_COMMON) flow/$(2).tcl $(4) $(if $(3),$(BUILD_DIR)/$(3).stamp); echo '$(SETTINGS)') | sha256sum | cut -d' ' -f1); \
+	if [ -f $(BUILD_DIR)/$(1).stamp ] && [ "$$(cat $(BUILD_DIR)/$(1).stamp)" = "$$sum" ] && [ -f $(BUILD_DIR)/$(1).odb ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(BUILD_DIR)/$(1).stamp; \
+	  echo "$(1): running flow/$(2).tcl"; \
+	  start=$$(date +%s); \
+	  STAGE=$(1) FROM_STAGE=$(3) $(PNR_CMD) -log $(BUILD_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null && \
+	  [ -f $(BUILD_DIR)/$(1).odb ] && echo $$sum > $(BUILD_DIR)/$(1).stamp && \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi; \
+	[ -f $(BUILD_DIR)/$(1).stamp ] || { echo "$(1): failed, see $(BUILD_DIR)/logs/$(1).log"; tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: all synth floorplan gplace place cts route finish eco early check-floorplan picture utilization ci-flow ci clean-layout eqcheck eqcheck-final
+
+all: finish
+
+# GIVEN_NETLIST=1 takes $(NETLIST) as it is, for a netlist made elsewhere.
+synth:
+	@mkdir -p $(dir $(NETLIST)) $(BUILD_DIR)/logs
+	@if [ -n "$(GIVEN_NETLIST)" ]; then \
+	  echo "synth: taking $(NETLIST) as given"; \
+	else \
+	  sum=$$( (cat design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILE); echo '$(OUT_QUEUE_DEPTH)') | sha256sum | cut -d' ' -f1); \
+	  if [ -f $(BUILD_DIR)/synth.stamp ] && [ "$$(cat $(BUILD_DIR)/synth.stamp)" = "$$sum" ] && [ -f $(NETLIST) ]; then \
+	    echo "synth: inputs unchanged"; \
+	  else \
+	    rm -f $(BUILD_DIR)/synth.stamp; \
+	    echo "synth: running"; \
+	    $(SYNTH_RUN) > $(BUILD_DIR)/logs/synth.log 2>&1 && echo $$sum > $(BUILD_DIR)/synth.stamp \
+	      || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }; \
+	  fi; \
+	fi
+	@sha256sum $(NETLIST) | cut -d' ' -f1 > $(BUILD_DIR)/netlist.sum
+
+floorplan: synth
+	$(call run_stage,2_floorplan,floorplan,,$(BUILD_DIR)/netlist.sum flow/pdn.tcl flow/scan.tcl)
+
+gplace: floorplan
+	$(call run_stage,3_1_gplace,place,2_floorplan,flow/scan.tcl)
+
+place: gplace
+	$(call run_stage,3_place,place,3_1_gplace,flow/scan.tcl)
+
+cts: place
+	$(call run_stage,4_cts,cts,3_place,)
+
+route: cts
+	$(call run_stage,5_route,route,4_cts,)
+
+finish: route
+	$(call run_stage,6_final,finish,5_route,scripts/def_to_gds.py)
+
+eco: route
+	$(call run_stage,6_eco,eco,5_route,)
+
+# Checks of the flow itself: every endpoint timed in some mode, every
+# constraint matching an object, legal SRAMs and a connected supply grid.
+ci-flow: gplace
+	@rm -f $(BUILD_DIR)/logs/check_*.log
+	STAGE=check FROM_STAGE=3_1_gplace CHECK_MODE=shift $(PNR_CMD) -log $(BUILD_DIR)/logs/check_shift.log flow/check.tcl > /dev/null
+	STAGE=check FROM_STAGE=3_1_gplace CHECK_MODE=func $(PNR_CMD) -log $(BUILD_DIR)/logs/check_func.log flow/check.tcl > /dev/null
+	@if grep -E '$(SDC_NOMATCH_PATTERN)' $(BUILD_DIR)/logs/check_*.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/3_1_gplace.def --stage gplace
+	@echo "ci-flow: passed"
+
+ci:
+	scripts/ci.sh
+
+# The last netlist of the CI flow (global placement, scan stitched) against the RTL
+eqcheck: gplace
+	$(EQCHECK_RUN) --netlist $(BUILD_DIR)/3_1_gplace.v --synth $(NETLIST) --scan
+
+eqcheck-final: finish
+	$(EQCHECK_RUN) --netlist $(BUILD_DIR)/final/$(DESIGN_NAME).v --synth $(NETLIST) --scan
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --stage place
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --stage place --self-test
+
+early: place
+	signoff run signoff/tsu.toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early
+
+picture:
+	@for stage in 6_final 5_route 4_cts 3_place 2_floorplan; do \
+	  if [ -f $(BUILD_DIR)/$$stage.def ]; then \
+	    LAYOUT_DEF=$(BUILD_DIR)/$$stage.def LAYOUT_PNG=$(BUILD_DIR)/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \
+	      openroad -no_splash -exit -threads $(THREADS) scripts/layout_png.tcl \
+	      > $(BUILD_DIR)/logs/picture.log 2>&1 || { tail $(BUILD_DIR)/logs/picture.log; exit 1; }; \
+	    echo "picture of $$stage in $(BUILD_DIR)/$(DESIGN_NAME).png"; exit 0; \
+	  fi; \
+	done; echo "picture: no layout in $(BUILD_DIR)"; exit 1
+
+utilization:
+	$(PYTHON) scripts/utilization.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def
+
+clean-layout:
+	rm -rf $(BUILD_DIR)/[2-6]_* $(BUILD_DIR)/*.stamp $(BUILD_DIR)/logs $(BUILD_DIR)/final

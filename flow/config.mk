@@ -1,0 +1,82 @@
+# Layout settings of Bamako-TSU, by stage
+
+DESIGN_NAME ?= tsu
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export DESIGN_NAME PLATFORM_DIR
+
+# kit views
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export VT_TAGS = RVT LVT SLVT
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export SC_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+
+# constraints
+export SDC_FILE ?= constraints/tsu_func.sdc
+export SDC_SHIFT_FILE ?= constraints/tsu_shift.sdc
+
+# floorplan
+export ASPECT_RATIO = 1.2
+export TARGET_UTILIZATION = 0.56
+export SRAM_AREA = 1124
+# Growth from the synthesized cells to the routed ones (scan swap, clock tree,
+# hold buffers on the SRAM inputs, timing repair), as the first full pass
+# measured it: 4,585 um2 synthesized, 5,674 um2 routed.
+export CELL_GROWTH = 0.238
+# A fixed outline overrides the estimate once the first full pass has set it.
+export CORE_WIDTH ?=
+export CORE_HEIGHT ?=
+export DIE_MARGIN = 1.08
+# The placed design may stand this far below the target, before the clock
+# tree and the hold buffers are added.
+export PLACED_UTIL_MARGIN = 0.12
+export MACRO_MASTER = fakeregfile_128x64
+export MACRO_CHANNEL = 15.12
+export MACRO_HALO = 0.54
+export TAP_DISTANCE = 25
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# scan
+export SCAN_CHAINS_CLK = 8
+export SCAN_CHAINS_RING = 1
+export SCAN_ENABLE_FANOUT = 24
+export RESET_PORTS = rst_n ring_rst_n
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_SEED = 1
+
+# clock tree
+export CTS_BUFFER = BUFx12_ASAP7_75t_R
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+export CTS_CLOCK_LAYER = M5
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export SRAM_HOLD_MARGIN = 50
+
+# routing
+export GRT_ADJUSTMENT = 0.3
+export GRT_OVERFLOW_ITERATIONS = 100
+export DRT_ITERATIONS = 64
+# Detailed routing waits for a global route whose setup slack is above -this (ps).
+export ROUTE_SLACK_LIMIT = 50
+
+# finish
+FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
+# The SRAM has no GDS; its cell stays an abstract with the LEF pins.
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export KLAYOUT ?= klayout

@@ -1,0 +1,148 @@
+# Outline, SRAM columns, rows, taps, pins, supply grid and scan flops
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+
+proc snap {value step} {
+  return [expr {round(double($value) / $step) * $step}]
+}
+
+# size from the netlist
+set cell_area 0.0
+set sram_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr sram_count
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {$sram_count != 4} {
+  error "expected four SRAM macros, found $sram_count"
+}
+
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+} else {
+  set routed_area [expr {$cell_area * (1.0 + $::env(CELL_GROWTH))}]
+  set core_area [expr {($routed_area + $::env(SRAM_AREA)) / $::env(TARGET_UTILIZATION)}]
+  set core_width [expr {sqrt($core_area / $::env(ASPECT_RATIO))}]
+  set core_height [expr {$core_width * $::env(ASPECT_RATIO)}]
+}
+set core_width [snap $core_width $site_width]
+set core_height [snap $core_height $row_height]
+set margin [snap $::env(DIE_MARGIN) $row_height]
+puts [format "synthesized cell area %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SRAM columns
+# Copy A stands flush with the west core edge with its pins facing east, and
+# copy B is its mirror image across the input channel, so that matching bits
+# of both copies face each other.
+proc sram_role {name} {
+  set lower [string tolower $name]
+  if {![regexp {copy_?([ab])(?:[^a-z0-9]|_|$)} $lower -> copy]} {
+    if {![regexp {(?:^|[^a-z0-9])([ab])(?:[^a-z0-9]|$)} $lower -> copy]} {
+      error "cannot tell the buffer copy of SRAM $name"
+    }
+  }
+  if {[regexp {(?:^|[^a-z])(lo|low)(?:[^a-z]|$)} $lower]} {
+    set half low
+  } elseif {[regexp {(?:^|[^a-z])(hi|high)(?:[^a-z]|$)} $lower]} {
+    set half high
+  } else {
+    error "cannot tell the low or high half of SRAM $name"
+  }
+  return [list $copy $half]
+}
+
+set sram_width 8.36
+set sram_height 33.6
+set halo $::env(MACRO_HALO)
+set core_llx $margin
+set core_lly $margin
+# The SRAM pins are on M4, whose tracks run every 0.048 um, so each SRAM
+# stands on a multiple of that; the bottom one also on a row boundary.
+set m4_pitch 0.048
+set stack_height [expr {2 * $sram_height + 2 * $halo}]
+set stack_bottom [snap [expr {$core_lly + ($core_height - $stack_height) / 2}] [expr {8 * $row_height}]]
+set column_x(a) $core_llx
+set column_x(b) [expr {$core_llx + $sram_width + $::env(MACRO_CHANNEL)}]
+set orient(a) MY
+set orient(b) R0
+set level(low) $stack_bottom
+set level(high) [expr {ceil(($stack_bottom + $sram_height + 2 * $halo) / $m4_pitch) * $m4_pitch}]
+set placed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} continue
+  lassign [sram_role [$inst getName]] copy half
+  if {[dict exists $placed $copy$half]} {
+    error "two SRAMs for copy $copy $half: [dict get $placed $copy$half] and [$inst getName]"
+  }
+  dict set placed $copy$half [$inst getName]
+  place_macro -macro_name [$inst getName] -location [list $column_x($copy) $level($half)] \
+    -orientation $orient($copy) -exact
+  $inst setPlacementStatus FIRM
+  puts "SRAM copy $copy $half: [$inst getName] at $column_x($copy) $level($half) $orient($copy)"
+}
+
+# rows and taps
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
+
+# pins
+# The vertex and primitive pins sit on M6 above copy A, so that each input
+# runs straight east over the SRAM into the channel. Six M6 tracks apart is
+# the closest step that the pin placer keeps without pushing pins along.
+set link_pins {}
+foreach pattern {vtx_valid vtx_ready vtx_slot* vtx_data* prim_valid prim_ready prim_data*} {
+  lappend link_pins {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+}
+set link_pitch [expr {6 * 0.064}]
+set link_span [expr {[llength $link_pins] * $link_pitch}]
+set link_y [expr {$stack_bottom + ($stack_height - $link_span) / 2}]
+foreach pin $link_pins {
+  place_pin -pin_name $pin -layer M6 -location [list 0 $link_y] -force_to_die_boundary
+  set link_y [expr {$link_y + $link_pitch}]
+}
+
+set die_width [expr {$core_width + 2 * $margin}]
+
+# The rasterizer pins are spread over the whole east edge, alternating
+# between M4 and M6 so that neighbours on one layer stand two steps apart.
+set rast_pins [lsort -dictionary [lmap port [get_ports {rast_*}] { get_full_name $port }]]
+set rast_pitch [expr {$core_height / [llength $rast_pins]}]
+set rast_y [expr {$margin + $rast_pitch / 2}]
+set layer_index 0
+foreach pin $rast_pins {
+  place_pin -pin_name $pin -layer [lindex {M4 M6} $layer_index] -location [list $die_width $rast_y] \
+    -force_to_die_boundary
+  set rast_y [expr {$rast_y + $rast_pitch}]
+  set layer_index [expr {1 - $layer_index}]
+}
+
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports {ring_*}] \
+  -region top:[expr {$centre - 20}]-[expr {$centre + 20}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] \
+  -region bottom:[expr {$centre - 12}]-[expr {$centre + 12}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+
+# supply grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+# scan flops
+scan_swap
+
+save_stage 2_floorplan
