@@ -72,7 +72,9 @@ bits    field    meaning
 39:37   flags    copied to both view records
 ======= ======== ===============================================================
 
-``prim_ready`` is 0 on the edge after every primitive transfer, so at most one
+``prim_ready`` is 0 on the edge after every primitive transfer, and stays 0
+while the pipeline is frozen before that primitive's first read, so two
+primitives are always at least two pipeline advances apart and at most one
 primitive is taken every two cycles. It is also 0 while the pipeline is frozen,
 while a configuration commit or reload is waiting for the pipeline to drain,
 and from a core reset until the reload that follows it is done.
