@@ -1,6 +1,6 @@
 // Bamako-TSU top: front end, setup datapath, emitter and configuration
 module tsu #(
-  parameter int OUT_QUEUE_DEPTH = 4
+  parameter int OUT_QUEUE_DEPTH = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
