@@ -123,3 +123,19 @@ utilization:
 
 clean-layout:
 	rm -rf $(BUILD_DIR)/[2-6]_* $(BUILD_DIR)/*.stamp $(BUILD_DIR)/logs $(BUILD_DIR)/final
+
+# Scan shift through every chain of the routed netlist, and the reset check of the RTL.
+# SCAN_CHAIN_TABLE takes the chain table from a file instead of the trace, and
+# XCHECK_PATCH runs the reset check on a patched copy of the RTL, XCHECK_NETLIST
+# on a netlist instead.
+SCAN_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN_NAME).v
+
+.PHONY: scan-shift xcheck
+
+scan-shift:
+	$(PIN) tools/scan_shift.sh --netlist $(SCAN_NETLIST) --flow-log $(BUILD_DIR)/logs/3_1_gplace.log \
+	  $(if $(SCAN_CHAIN_TABLE),--chains $(SCAN_CHAIN_TABLE)) --threads $(THREADS)
+
+xcheck:
+	$(PIN) tools/xcheck.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST),--depth $(OUT_QUEUE_DEPTH)) \
+	  $(if $(XCHECK_PATCH),--patch $(XCHECK_PATCH)) --threads $(THREADS)

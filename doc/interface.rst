@@ -272,8 +272,8 @@ after it ends, always delivers the defaults and never the old committed set.
 
 A reset pin is sampled on rising edges of its own clock. If it is first
 seen low on edge k and first seen high again on edge m, the logic behind it is
-in reset on edges k+3 to m+2, the ready outputs (or ``ring_out_*``) are 0 from
-edge k+2, and ``vtx_ready`` can be 1 again from edge m+2. A level change that
+in reset on edges k+3 to m+2. The ready outputs are 0 from edge k+2 and
+``ring_out_*`` from edge k+3, and ``vtx_ready`` can be 1 again from edge m+2. A level change that
 lands close to an edge may be seen one edge later.
 
 The ready outputs are 0 on every edge on which the logic behind them is in
