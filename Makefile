@@ -37,7 +37,7 @@ define run_stage
 	[ -f $(BUILD_DIR)/$(1).stamp ] || { echo "$(1): failed, see $(BUILD_DIR)/logs/$(1).log"; tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan gplace place cts route finish eco early check-floorplan picture utilization ci-flow ci clean-layout eqcheck eqcheck-final
+.PHONY: port-clocks signoff all synth floorplan gplace place cts route finish eco early check-floorplan picture utilization ci-flow ci clean-layout equivalence equivalence-final
 
 all: finish
 
@@ -94,11 +94,15 @@ ci-flow: gplace
 ci:
 	scripts/ci.sh
 
+# Whole level from the checkout to GDS, the sign-off command and the own checks
+signoff:
+	scripts/signoff.sh
+
 # The last netlist of the CI flow (global placement, scan stitched) against the RTL
-eqcheck: gplace
+equivalence: gplace
 	$(EQCHECK_RUN) --netlist $(BUILD_DIR)/3_1_gplace.v --synth $(NETLIST) --scan
 
-eqcheck-final: finish
+equivalence-final: finish
 	$(EQCHECK_RUN) --netlist $(BUILD_DIR)/final/$(DESIGN_NAME).v --synth $(NETLIST) --scan
 
 check-floorplan: place
@@ -139,3 +143,14 @@ scan-shift:
 xcheck:
 	$(PIN) tools/xcheck.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST),--depth $(OUT_QUEUE_DEPTH)) \
 	  $(if $(XCHECK_PATCH),--patch $(XCHECK_PATCH)) --threads $(THREADS)
+
+# Clock insertion delay and skew at the port registers, from the last full
+# sign-off run's extracted parasitics
+PORT_CLOCKS_SPEF_DIR ?= build/signoff/full/parasitics
+port-clocks:
+	@for corner in SS FF; do \
+	  CORNER=$$corner NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v SPEF=$(PORT_CLOCKS_SPEF_DIR)/$$corner.spef \
+	    sta -no_splash -exit scripts/port_clocks.tcl > $(BUILD_DIR)/logs/port_clocks_$$corner.log 2>&1 \
+	    || { tail -3 $(BUILD_DIR)/logs/port_clocks_$$corner.log; exit 1; }; \
+	  grep -E '^(SS|FF) |port_clocks' $(BUILD_DIR)/logs/port_clocks_$$corner.log; \
+	done

@@ -36,8 +36,9 @@ mkdir -p build/ci
 step model python3 -m unittest -q model.test_model
 step seed-table python3 model/gen_recip_table.py --check
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step reset-x-check make xcheck
 step flow make ci-flow
-step equivalence make eqcheck
+step equivalence make equivalence
 step early signoff_step build/ci/early --early build/tsu/3_1_gplace.def
 step floorplan-self-test python3 scripts/check_floorplan.py --def build/tsu/3_1_gplace.def --stage gplace --self-test
 

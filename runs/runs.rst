@@ -1,0 +1,62 @@
+Bamako-TSU runs
+===============
+
+Each row is one run of the flow or of the sign-off command. Slacks are in ps
+at the slow corner (setup) and the fast corner (hold), from sign-off's own
+extraction where the stage reached sign-off. Areas are standard cells only.
+Figures that include the SRAMs (utilization, power, IR drop) rest on their
+abstract, typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area um2
+     - record
+   * - trial synthesis, depths 2 to 5
+     - 08cd6e9
+     - synthesis
+     - +1 to +11 (estimate)
+     -
+     -
+     -
+     -
+     - 4,332 to 4,774
+     - `trial-synthesis <2026-12-22-trial-synthesis.rst>`_
+   * - full1, depth 4
+     - 08cd6e9 RTL, earlier flow
+     - sign-off
+     - +22.5
+     - 0
+     - +9.0
+     - 0
+     - 45 (V1.S.3)
+     - 5,628
+     - `first-full-pass <2026-12-22-first-full-pass.rst>`_
+   * - full2, depth 5
+     - 833226e
+     - sign-off
+     - +19.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,909
+     - `second-full-pass <2026-12-22-second-full-pass.rst>`_
+   * - full3, depth 5, recorded
+     - 84f2450
+     - sign-off
+     - +19.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,909
+     - `SIGNOFF PASS <2026-12-22-full3-signoff.txt>`_

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Full sign-off of the level: layout to GDS, the sign-off command, then the
+# project's own checks of what the command does not measure.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "=== $name: FAILED"
+  fi
+}
+
+signoff_full() {
+  signoff run signoff/tsu.toml --out build/signoff/full > build/signoff/full.log 2>&1
+  local status=$?
+  grep -v '^        note' build/signoff/full.log | tail -40
+  [ $status -eq 0 ] && tail -1 build/signoff/full.log | grep -q "SIGNOFF PASS"
+}
+
+mkdir -p build/signoff
+step layout make finish
+step equivalence make equivalence-final
+step signoff signoff_full
+step port-clocks make port-clocks
+step scan-shift make scan-shift
+step reset-x-check make xcheck
+step reset-x-check-netlist make xcheck XCHECK_NETLIST=build/tsu/final/tsu.v
+step utilization make utilization
+step vt-mix python3 scripts/vt_mix.py --def build/tsu/final/tsu.def
+step leakage python3 scripts/leakage.py --netlist build/tsu/final/tsu.v --log build/signoff/leakage.log
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
