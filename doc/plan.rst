@@ -177,6 +177,23 @@ because every stage and both SRAM ports skip the same edges. Both ready flops
 load 0 from the freeze's next state, so no transfer is accepted on a frozen
 edge. Only the queue's write and read sides keep running.
 
+The queue of D records (``OUT_QUEUE_DEPTH``) and the output register act as one
+queue of D + 1 places. A record leaving the pipe is always written at the
+queue's tail, and when the queue is empty and the output register loads on
+the same edge, it goes straight through (the bypass). The output register and
+the read pointer run on a clock gate whose enable is ``rast_ready`` or an
+empty output register, so ``rast_ready`` passes through one gate only.
+
+The freeze threshold follows from the freeze delay. Let S be the records held
+(queue and output register) and P the push on the next edge, which is already
+certain when the freeze is decided. The decision can stop only the push one
+edge later, so both pushes must fit: the freeze rises when S + P > D. Pops are
+not counted, which keeps ``rast_ready`` off this path. Then S never exceeds
+D + 1. With the rasterizer always ready the bypass keeps S at 1, so S + P = 2,
+which is within D for every depth from 2 to 5, and one record leaves on every
+edge. A depth of 1 would freeze every second cycle. The testbench runs at
+depths 2 and 5 as well as at 5 in sign-off.
+
 Clocks and resets
 -----------------
 
