@@ -15,7 +15,9 @@ PYTHON ?= python3
 export BUILD_DIR NETLIST OUT_QUEUE_DEPTH THREADS SYNTH_THREADS
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_COMMON := Makefile tools/tools.mk flow/config.mk flow/setup.tcl $(SDC_FILE)
+# The Makefile itself is left out: the settings enter through SETTINGS, so a
+# new target or check does not redo the layout.
+FLOW_COMMON := tools/tools.mk flow/config.mk flow/setup.tcl $(SDC_FILE)
 SETTINGS := $(foreach v,$(FLOW_VARS),$(v)=$($(v))) BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST)
 
 # A stage runs again only when the content of its inputs or the settings
@@ -154,3 +156,38 @@ port-clocks:
 	    || { tail -3 $(BUILD_DIR)/logs/port_clocks_$$corner.log; exit 1; }; \
 	  grep -E '^(SS|FF) |port_clocks' $(BUILD_DIR)/logs/port_clocks_$$corner.log; \
 	done
+
+# Views for chip integration, from the routed layout. The target reads the
+# layout as it stands and does not depend on finish, because the stage
+# checksums cover this Makefile and any edit here would redo the layout.
+# Run make finish first where the layout is missing or out of date.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_SCRATCH ?= build/handoff-scratch
+HANDOFF_INPUTS := 6_final.odb final/$(DESIGN_NAME).def final/$(DESIGN_NAME).v final/$(DESIGN_NAME).gds
+
+.PHONY: handoff
+
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	  [ -s $(BUILD_DIR)/$$file ] || { echo "handoff: no $(BUILD_DIR)/$$file, run make finish first"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SCRATCH)/logs
+	@start=$$(date +%s); \
+	for corner in SS FF; do \
+	  log=$(HANDOFF_SCRATCH)/logs/handoff_$$corner.log; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) \
+	    $(PNR_CMD) -log $$log flow/handoff.tcl > /dev/null \
+	    || { echo "handoff: $$corner run failed, see $$log"; tail -5 $$log; exit 1; }; \
+	  grep '^handoff ' $$log; \
+	done; \
+	echo "handoff: router runs done in $$(( $$(date +%s) - start )) s"
+	cp $(BUILD_DIR)/final/$(DESIGN_NAME).gds $(BUILD_DIR)/final/$(DESIGN_NAME).v $(HANDOFF_DIR)/
+	cp $(SDC_FILE) $(SDC_SHIFT_FILE) $(HANDOFF_DIR)/
+	$(PYTHON) scripts/vt_report.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def \
+	  --netlist $(BUILD_DIR)/final/$(DESIGN_NAME).v --log $(HANDOFF_SCRATCH)/logs/leakage.log \
+	  --out $(HANDOFF_DIR)/vt_leakage.rst
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) \
+	  --def $(BUILD_DIR)/final/$(DESIGN_NAME).def
+	$(PYTHON) tests/cases/handoff_faults.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) \
+	  --def $(BUILD_DIR)/final/$(DESIGN_NAME).def --out $(HANDOFF_SCRATCH)/faults

@@ -50,12 +50,21 @@ represented by their LEF and a typical-only Liberty derated by 10%.
 view                contents
 =================== ==========================================================
 tsu.gds             layout, SRAMs as abstract cells
-tsu.lef             abstract with pins on M4 and M6 and supply pins on M9
+tsu.lef             abstract with pins on M4 to M6 and supply pins on M9
 tsu.v               final netlist with scan
 tsu_ss.lib          timing model at SS, 0.63 V, 100 C
 tsu_ff.lib          timing model at FF
 tsu.spef            parasitics of the routed layout
 tsu_func.sdc        functional constraints
 tsu_shift.sdc       scan shift constraints
-vt_leakage.rst      Vt mix and TT leakage before and after recovery
+vt_leakage.rst      Vt mix and TT leakage of the routed layout
 =================== ==========================================================
+
+Each timing model is written in a session with its own corner loaded, from
+the functional constraints without the input driving cells. The models carry
+none of the block's derates, so the top applies its own. The crossing bounds
+(maximum delays to inner pins) are not part of the models, which are tighter
+there than the block. ``scan_en`` has no arcs, since the functional mode
+holds it at 0, and there is no shift-mode model. The SDC files set their port
+budgets through the sign-off command's helper for mean clock arrival, so they
+are read with that helper on the path.

@@ -60,3 +60,13 @@ abstract, typical-only views and are estimates.
      - 0
      - 5,909
      - `SIGNOFF PASS <2026-12-22-full3-signoff.txt>`_
+   * - make signoff, clean checkout
+     - 83bfd30
+     - sign-off and own checks
+     - +19.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,909
+     - `clean-signoff <2026-12-23-clean-signoff.rst>`_

@@ -40,6 +40,7 @@ step reset-x-check-netlist make xcheck XCHECK_NETLIST=build/tsu/final/tsu.v
 step utilization make utilization
 step vt-mix python3 scripts/vt_mix.py --def build/tsu/final/tsu.def
 step leakage python3 scripts/leakage.py --netlist build/tsu/final/tsu.v --log build/signoff/leakage.log
+step handoff make handoff
 
 echo
 if [ $failed -gt 0 ]; then

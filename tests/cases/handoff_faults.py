@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+"""Writes bad copies of the hand-off folder, one fault each, and runs the hand-off check on every copy; each must fail."""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+
+
+def drop_lef_pin(folder, design, pin="scan_out[8]"):
+    path = folder / f"{design}.lef"
+    text = path.read_text()
+    block = re.compile(rf"^\s*PIN {re.escape(pin)}\s*$.*?^\s*END {re.escape(pin)}\s*$\n", re.MULTILINE | re.DOTALL)
+    changed, count = block.subn("", text)
+    if count != 1:
+        raise ValueError(f"{path}: pin {pin} found {count} times")
+    path.write_text(changed)
+
+
+def shrink_lef(folder, design):
+    path = folder / f"{design}.lef"
+    changed, count = re.subn(r"(SIZE\s+)([\d.]+)", lambda match: f"{match.group(1)}{float(match.group(2)) - 0.054:.3f}",
+                             path.read_text(), count=1)
+    if count != 1:
+        raise ValueError(f"{path}: no SIZE")
+    path.write_text(changed)
+
+
+def slow_fast_model(folder, design):
+    # The SS model under the FF model's name and operating point: the delays alone give it away.
+    slow = (folder / f"{design}_ss.lib").read_text()
+    fast = (folder / f"{design}_ff.lib").read_text()
+    for key in ("nom_temperature", "nom_voltage"):
+        value = re.search(rf"{key}\s*:\s*([^;]+);", fast).group(1)
+        slow = re.sub(rf"({key}\s*:\s*)[^;]+;", rf"\g<1>{value};", slow, count=1)
+    slow = re.sub(r'voltage_map\("VDD", [^)]+\)', re.search(r'voltage_map\("VDD", [^)]+\)', fast).group(0), slow, count=1)
+    slow = re.sub(rf"library \({design}_ss\)", f"library ({design}_ff)", slow, count=1)
+    (folder / f"{design}_ff.lib").write_text(slow)
+
+
+def name_other_library(folder, design):
+    path = folder / f"{design}_ss.lib"
+    text = path.read_text()
+    path.write_text(text.replace('comment : "";', 'comment : "from asap7sc7p5t_SEQ_RVT_FF_nldm_220123";', 1))
+
+
+def empty_report(folder, design):
+    (folder / "vt_leakage.rst").write_text("")
+
+
+FAULTS = {
+    "lef_pin_removed": (drop_lef_pin, "the LEF lacks scan_out[8]"),
+    "lef_size": (shrink_lef, "the LEF is one site narrower than the die"),
+    "ff_model_slow": (slow_fast_model, "the FF model holds the SS delays"),
+    "ss_model_names_ff": (name_other_library, "the SS model names an FF library"),
+    "vt_report_empty": (empty_report, "the Vt and leakage report is empty"),
+}
+
+# Large views are linked, not copied, since no fault touches them.
+LINKED = (".gds", ".spef", ".v")
+
+
+def make_copy(good, folder):
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    for source in good.iterdir():
+        if source.suffix in LINKED:
+            (folder / source.name).symlink_to(source.resolve())
+        else:
+            shutil.copy(source, folder / source.name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True, help="folder of good hand-off views")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--out", required=True, help="folder for the bad copies")
+    parser.add_argument("--design", default="tsu")
+    args = parser.parse_args()
+    good = Path(args.dir)
+    missed = []
+    for name, (fault, purpose) in FAULTS.items():
+        folder = Path(args.out) / name
+        make_copy(good, folder)
+        fault(folder, args.design)
+        run = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_handoff.py"), "--dir", str(folder),
+                              "--design", args.design, "--def", args.def_path], capture_output=True, text=True)
+        findings = [line.strip() for line in run.stdout.splitlines() if line.startswith("  ")]
+        caught = run.returncode == 1 and "check_handoff FAIL" in run.stdout
+        print(f"{name}: {'caught' if caught else 'MISSED'} ({purpose}): {findings[0] if findings else run.stdout.strip()[-200:]}")
+        if not caught:
+            missed.append(name)
+    print("handoff_faults PASS" if not missed else f"handoff_faults FAIL: {', '.join(missed)} not caught")
+    return 0 if not missed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
