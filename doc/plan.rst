@@ -137,13 +137,21 @@ edge     work
 1        read v0 from copy A and v1 from copy B
 2        v0 and v1 registered, read v2 from copy A
 3        vertex set registered, forwarded records in place
-4 to 19  shared terms, then the view pipe (left view); the right view
-         follows one edge behind through the same pipe
-20       left record in the output register (bypass) or the queue
+4        x of the view and its deltas; shared y and z deltas start
+5        determinant products, x deltas to FP32
+6        determinant, first half of the ny products
+7        determinant to FP32, facing and culls
+8 to 10  reciprocal (seed and E, Newton product, normalize) and ny
+11       first half of the depth gradients
+12       gradients, clipped box and record in the pipe's output register
+13       left record in the output register at the port (bypass)
 ======== =====================================================================
 
-The exact split of the view pipe is in the RTL. The latency bound is 22 edges
-from accept to the left record at the port, and the testbench measures it.
+The right view follows one edge behind through the same stages, and its
+record reaches the port on edge 14. The shared stage has two cycles for each
+triangle, so one FP32 multiplier forms both products of the x-gradient
+numerator. The latency is 13 edges against the bound of 22, which leaves 9
+cycles in reserve, and the testbench measures it.
 
 Vertex buffer and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
