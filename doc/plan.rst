@@ -258,7 +258,10 @@ Full scan uses eight chains in the ``clk`` domain and one in the ``ring_clk``
 domain, stitched by location after the first global placement. No chain
 crosses a clock domain or ends on a synchronizer's first stage. ``scan_en``
 drives every scan flop and the test enable of every clock gate, and has its
-own buffer tree.
+own buffer tree. The five synchronizer first stages (two reset synchronizers
+and three handshake synchronizers) stay plain flops, so no chain passes
+through them. In run full2 chains 0 to 7 hold 867 or 868 flops and chain 8
+holds 469, 7,408 scan flops in all.
 
 Timing is closed with a free Vt mix. Leakage recovery then swaps cells with
 slack to slower Vt on the routed layout until SLVT is at most 25% of the cells
