@@ -30,3 +30,15 @@ on its own on the same layout (``make handoff``, 59 s): all nine views, the
 LEF's 692 pins equal to the netlist's ports, the FF model faster than the SS
 one (clk to rast_valid 271 ps against 545 ps), and its five bad hand-off
 copies all rejected.
+
+Mutants and coverage
+--------------------
+
+The benches caught 30 of 30 mutants over all modules and 19 of 20 in control
+logic (bars 85% and 70%), and covered 98.9% of lines and 99.0% of branches.
+The one survivor sticks ``valid[1]`` at 1 in the enable of the clock gate of
+the view pipe's second data stage, so that stage also loads while the stage
+before it is empty. The stage's own valid bit still follows the pipe, so the
+loaded data never reach a record, and we found no port-level test that could
+see it. It costs power only. The sign-off tool's proof did not settle it
+within its time, so it stays counted as a survivor.
