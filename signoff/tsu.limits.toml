@@ -80,3 +80,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# Outline fixed at RTL freeze: 104.652 x 125.28 um of die, from the routed
+# area of the first full pass at 56% utilization and an aspect of 1.2
+[[goal]]
+figure = "die_area_um2"
+max = 13111
