@@ -258,6 +258,38 @@ module setup_shared (
   assign shared_z0 = head[110:79];
   assign shared_w = head[206:111];
 
+  // Gate rules
+  // A stage register is clocked only on an advance that brings it a triangle,
+  // or in reset. Scan shift forces the gates open through test_en, so the
+  // rules are not checked while scan_en is high.
+  stage1_loads_set: assert property (
+    @(posedge stage1_clk) ~(rst | scan_en) |-> ~freeze_q & set_valid
+  ) else $error("shared stage 1 clocked without a new vertex set");
+
+  stage2_loads_set: assert property (
+    @(posedge stage2_clk) ~(rst | scan_en) |-> ~freeze_q & valid[1]
+  ) else $error("shared stage 2 clocked while stage 1 is empty");
+
+  multiply_loads_set: assert property (
+    @(posedge multiply_clk) ~(rst | scan_en) |-> ~freeze_q & (valid[2] | valid[3])
+  ) else $error("shared multiplier clocked while stages 2 and 3 are empty");
+
+  first_product_loads_set: assert property (
+    @(posedge first_clk) ~(rst | scan_en) |-> ~freeze_q & valid[3]
+  ) else $error("first product register clocked while stage 3 is empty");
+
+  second_product_loads_set: assert property (
+    @(posedge second_clk) ~(rst | scan_en) |-> ~freeze_q & valid[4]
+  ) else $error("second product register clocked while stage 4 is empty");
+
+  difference_loads_set: assert property (
+    @(posedge difference_clk) ~(rst | scan_en) |-> ~freeze_q & valid[5]
+  ) else $error("nx difference clocked while stage 5 is empty");
+
+  nx_loads_set: assert property (
+    @(posedge nx_clk) ~(rst | scan_en) |-> ~freeze_q & valid[6]
+  ) else $error("nx register clocked while stage 6 is empty");
+
   // Denormal to zero of the same sign
   function automatic logic [31:0] flush(logic [31:0] value);
     return (value[30:23] == 8'd0) ? {value[31], 31'd0} : value;

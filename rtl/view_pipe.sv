@@ -85,6 +85,24 @@ module view_pipe (
     );
   end
 
+  // Gate rules
+  // A data register is clocked only on an advance that moves a view into it,
+  // or in reset, which opens every gate. Scan shift forces the gates open
+  // through test_en, so the rules are not checked while scan_en is high.
+  hold_loads_new_set: assert property (
+    @(posedge hold_clk) ~(rst | scan_en) |-> ~freeze_q & set_valid
+  ) else $error("right view x hold register clocked without a new vertex set");
+
+  stage1_loads_view: assert property (
+    @(posedge stage_clk[1]) ~(rst | scan_en) |-> ~freeze_q & (set_valid | right_pending)
+  ) else $error("view pipe stage 1 clocked without a view entering");
+
+  for (genvar stage = 2; stage <= 9; stage++) begin : gate_rules
+    stage_loads_view: assert property (
+      @(posedge stage_clk[stage]) ~(rst | scan_en) |-> ~freeze_q & valid[stage - 1]
+    ) else $error("view pipe stage %0d clocked while stage %0d is empty", stage, stage - 1);
+  end
+
   // Right view x, held for the cycle after the vertex set
   logic [59:0] right_x;
 
