@@ -18,6 +18,12 @@ sdc = ["constraints/tsu_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# Clock gating bench
+[[extra_bench]]
+top = "tsu_gate_tb"
+files = ["tb/tsu_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
