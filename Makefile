@@ -39,7 +39,7 @@ define run_stage
 	[ -f $(BUILD_DIR)/$(1).stamp ] || { echo "$(1): failed, see $(BUILD_DIR)/logs/$(1).log"; tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: port-clocks signoff all synth floorplan gplace place cts route finish eco early check-floorplan picture utilization ci-flow ci clean-layout equivalence equivalence-final
+.PHONY: port-clocks sram-clocks signoff all synth floorplan gplace place cts route finish eco early check-floorplan picture utilization ci-flow ci clean-layout equivalence equivalence-final
 
 all: finish
 
@@ -76,11 +76,11 @@ cts: place
 route: cts
 	$(call run_stage,5_route,route,4_cts,)
 
+eco: route
+	$(call run_stage,5_2_eco,eco,5_route,)
+
 finish: route
 	$(call run_stage,6_final,finish,5_route,scripts/def_to_gds.py)
-
-eco: route
-	$(call run_stage,6_eco,eco,5_route,)
 
 # Checks of the flow itself: every endpoint timed in some mode, every
 # constraint matching an object, legal SRAMs and a connected supply grid.
@@ -155,6 +155,18 @@ port-clocks:
 	    sta -no_splash -exit scripts/port_clocks.tcl > $(BUILD_DIR)/logs/port_clocks_$$corner.log 2>&1 \
 	    || { tail -3 $(BUILD_DIR)/logs/port_clocks_$$corner.log; exit 1; }; \
 	  grep -E '^(SS|FF) |port_clocks' $(BUILD_DIR)/logs/port_clocks_$$corner.log; \
+	done
+
+# SRAM clock latency, hold buffers on the SRAM inputs, and the slack of paths
+# through the SRAMs against what their typical-only view leaves out (the plan,
+# section SRAM clock branch), from the last full sign-off run's parasitics.
+SRAM_LEFT_OUT = LEFT_OUT_READ_SETUP=87 LEFT_OUT_READ_HOLD=41 LEFT_OUT_WRITE_HOLD=$(SRAM_HOLD_MARGIN)
+sram-clocks:
+	@for corner in SS FF; do \
+	  $(SRAM_LEFT_OUT) CORNER=$$corner NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v SPEF=$(PORT_CLOCKS_SPEF_DIR)/$$corner.spef \
+	    sta -no_splash -exit scripts/sram_clocks.tcl > $(BUILD_DIR)/logs/sram_clocks_$$corner.log 2>&1 \
+	    || { grep -E '^(SS|FF) |sram_clocks' $(BUILD_DIR)/logs/sram_clocks_$$corner.log; exit 1; }; \
+	  grep -E '^(SS|FF) |sram_clocks' $(BUILD_DIR)/logs/sram_clocks_$$corner.log; \
 	done
 
 # Views for chip integration, from the routed layout. The target reads the

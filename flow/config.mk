@@ -67,7 +67,15 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 export CTS_CLOCK_LAYER = M5
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
-export SRAM_HOLD_MARGIN = 50
+# SRAM clock branch (derived in the plan, section SRAM clock branch). The
+# gate taps the ungated tree net nearest to the SRAMs that switches within
+# SRAM_CLOCK_TAP ps at SS, and drives one buffer beside each SRAM.
+export SRAM_CLOCK_TAP = 50
+export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_R
+export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
+# The kit's flops need up to 1.75 times their typical hold time at SS, so the
+# SRAM's typical 50 ps may be 88 ps there; sign-off derates no timing check.
+export SRAM_HOLD_MARGIN = 38
 
 # routing
 export GRT_ADJUSTMENT = 0.3

@@ -7,23 +7,48 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# SRAM clock pins off the tree
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the registers. They come off before the tree is built and go
-# back on the gated branch of the register tree afterwards.
-set sram_clocks {}
+# SRAM clock branch off the tree
+# The tree builder would balance the SRAM clock pins and their gate with
+# the registers. The SRAMs must be clocked well before the registers that
+# write them (see the plan, SRAM clock branch), so the pins and the gate
+# come off before the tree is built and are hung back on a high tree net
+# afterwards.
+set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} continue
+  if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
+    lappend srams $inst
+  }
+}
+set sram_clock_pins {}
+set gated_nets {}
+foreach inst $srams {
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       error "SRAM pin [$inst getName]/$pin is not connected"
     }
-    lappend sram_clocks [list $iterm [$net getName]]
+    lappend sram_clock_pins $iterm
+    lappend gated_nets [$net getName]
     $iterm disconnect
   }
 }
+set gated_nets [lsort -unique $gated_nets]
+if {[llength $gated_nets] != 1} {
+  error "the SRAM clock pins are on [llength $gated_nets] nets, expected the one gated net"
+}
+set sram_gate ""
+foreach iterm [[$block findNet [lindex $gated_nets 0]] getITerms] {
+  if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set sram_gate [$iterm getInst]
+  }
+}
+if {$sram_gate eq ""} {
+  error "no clock gate drives the SRAM clock net [lindex $gated_nets 0]"
+}
+set sram_gate_clock [$sram_gate findITerm CLK]
+set register_root [$sram_gate_clock getNet]
+$sram_gate_clock disconnect
 
 # clock trees
 # Clock wires are estimated on M5, where the trunks run.
@@ -31,95 +56,87 @@ set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -repair_clock_nets
 
-# SRAM clock pins back on the gated branch
-# Each pin joins the leaf net of the gated tree whose driver is nearest.
-proc gated_leaf_nets {root_name} {
-  set block [ord::get_db_block]
-  set queue [list [$block findNet $root_name]]
-  set leaves {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set drives_sink 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        set out [$inst findITerm Y]
-        if {[$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK" || [string match clk* [$inst getName]]} {
-          lappend queue [$out getNet]
-          continue
-        }
-      }
-      set drives_sink 1
-    }
-    if {$drives_sink} {
-      lappend leaves $net
+# SRAM clock branch
+# Arrivals on the ungated part of the register tree, at the slow corner,
+# with the wires estimated from placement.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set pin_x 0
+set pin_y 0
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  incr pin_x $x
+  incr pin_y $y
+}
+set pin_x [expr {$pin_x / [llength $sram_clock_pins]}]
+set pin_y [expr {$pin_y / [llength $sram_clock_pins]}]
+
+# The tap is the ungated tree net nearest to the SRAM clock pins whose
+# driver switches no later than SRAM_CLOCK_TAP.
+set tap ""
+set tap_distance ""
+set queue [list $register_root]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {$arrival > $::env(SRAM_CLOCK_TAP)} continue
+    lappend queue [$output getNet]
+    lassign [$output getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$tap eq "" || $distance < $tap_distance} {
+      set tap [$output getNet]
+      set tap_distance $distance
+      set tap_arrival $arrival
     }
   }
-  return $leaves
+}
+if {$tap eq ""} {
+  error "no tree net switches within $::env(SRAM_CLOCK_TAP) ps"
 }
 
-proc nearest_leaf {leaves x y} {
-  set best ""
-  set best_distance ""
-  foreach net $leaves {
-    foreach candidate [$net getITerms] {
-      if {![$candidate isOutputSignal]} continue
-      lassign [$candidate getAvgXY] found driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  return $best
-}
+# The gate sits in the channel between the copies, at the pins' centre,
+# and drives one buffer for each SRAM, which stands beside the SRAM's clock
+# pins.
+$sram_gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+$sram_gate setLocation $pin_x $pin_y
+$sram_gate setPlacementStatus PLACED
+$sram_gate_clock connect $tap
+set gated_net [$block findNet [lindex $gated_nets 0]]
+$gated_net setSigType CLOCK
 
-# Where the SRAMs have a clock gate of their own, the gate has no tree below
-# it. Each row of SRAMs then gets one clock buffer in the channel, beside
-# the clock pins of both copies, so that the gate does not drive the long
-# wire to all eight pins itself.
-set row_pins {}
-foreach item $sram_clocks {
-  lassign $item iterm root_name
-  set leaves [gated_leaf_nets $root_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  if {[llength $leaves]} {
-    set leaf [nearest_leaf $leaves $pin_x $pin_y]
-    $iterm connect $leaf
-    puts "SRAM clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
-  } else {
-    set row [lindex [[$iterm getInst] getLocation] 1]
-    dict lappend row_pins [list $root_name $row] $iterm
-  }
+set pins_by_sram [dict create]
+foreach iterm $sram_clock_pins {
+  dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
 }
 set buffer_count 0
-dict for {key pins} $row_pins {
-  lassign $key root_name row
+dict for {sram pins} $pins_by_sram {
   set sum_x 0
   set sum_y 0
   foreach iterm $pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr sum_x $pin_x
-    incr sum_y $pin_y
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  set count [llength $pins]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] sram_clock_buffer_$buffer_count]
-  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_buffer_$buffer_count]
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_$buffer_count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $root_name]
-  [$buffer findITerm Y] connect $net
+  set sram_net [odb::dbNet_create $block sram_clock_$buffer_count]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $sram_net
   foreach iterm $pins {
-    $iterm connect $net
+    $iterm connect $sram_net
   }
-  puts "SRAM clock: [$buffer getName] drives $count pins from $root_name"
   incr buffer_count
 }
+puts [format "SRAM clock: gate %s (%s) on %s, whose driver switches at %.1f ps and stands %.1f um from the pins, and %d buffers" \
+  [$sram_gate getName] $::env(SRAM_CLOCK_GATE) [$tap getName] $tap_arrival [expr {$tap_distance / 1000.0}] $buffer_count]
 global_connect
 detailed_placement
 
@@ -128,10 +145,10 @@ set ::clock_tree_built 1
 read_constraints
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
-# The SRAM inputs get their own hold margin in the repair, because their
-# typical-only view hides the spread of the slow and fast corners.
-set sram_clock_pins [lmap item $sram_clocks { get_pins [[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName] }]
-set_clock_uncertainty -hold $::env(SRAM_HOLD_MARGIN) $sram_clock_pins
+# The SRAM inputs get their own hold margin in the repair, for the hold time
+# that their typical-only view leaves out at SS.
+set_clock_uncertainty -hold $::env(SRAM_HOLD_MARGIN) \
+  [lmap iterm $sram_clock_pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
