@@ -224,6 +224,70 @@ see the synchronizer's last stage, so they drop on the same edge as the reset
 reaches the logic. No flop has an asynchronous reset, which also suits the
 kit's scan flops.
 
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+The four SRAMs take their read and write clocks from one clock gate in the
+freeze group (``vertex_buffer.gate_memory``), so they skip the frozen edges
+together with the registers around them. Where that gate taps the register
+tree sets the SRAM clock latency, and both sides of the SRAMs bound it. The
+registers that write the SRAMs launch at 328 to 356 ps at SS and 176 to 191 ps
+at FF, and the select registers that take the read data capture at 322 to
+350 ps and 168 to 187 ps (run sram-branch).
+
+The SRAM's view is typical only: 218 ps from clock to read data and 50 ps of
+setup and hold at every corner. Sign-off derates its delays by 10% and its
+checks not at all, and the cells and wires by 5%. To see what the view leaves
+out, we scale it as the kit's own flops scale. In the ASAP7 Liberty of
+``DFFHQNx1`` and ``SDFHx1``, clock to output grows by 1.46 to 1.50 from TT to
+SS and shrinks to 0.71 to 0.72 at FF, and the hold constraint grows by 1.47
+to 1.75 at SS and stays at 0.90 to 0.99 of TT at FF. Scaled so, the SRAM's
+read access at SS may be 327 ps against the 240 ps that sign-off times (87 ps
+left out), its fastest access at FF 155 ps against 196 ps (41 ps left out),
+and its hold time at SS 88 ps against 50 ps (38 ps left out). At FF the hold
+time stays within the view's 50 ps.
+
+Each path through the SRAMs then bounds the SRAM clock latency L. The slacks
+are sign-off's for run sram-branch, where L is 196 ps at SS and 105 ps at FF,
+and a change of L moves each slack by about 1.05 (late) or 0.95 (early)
+times as much.
+
+=============================== ====== ===== ============= ======== ===================
+path                            corner bound slack (ps)    left out bound on L (ps)
+=============================== ====== ===== ============= ======== ===================
+read data into select registers SS     setup 644.3         87       L at SS <= 727
+read data into select registers SS     hold  33.2          0        L at SS >= 161
+read data into select registers FF     hold  102.6         41       L at FF >= 40
+write data, address and enables FF     hold  53.5          38       L at FF <= 120
+write data, address and enables SS     hold  162.7         38       L at SS <= 315
+=============================== ====== ===== ============= ======== ===================
+
+The write side is held to the 38 ps margin at FF too, because the repair
+applies one hold margin at both corners (``SRAM_HOLD_MARGIN``). Without it
+the bound at FF would be 156 ps. The write setup at SS binds nowhere near,
+since the write data leave their registers about 140 ps after the SRAM edge
+and have the rest of the cycle. The branch delay grows by 1.87 from FF to SS,
+so the window is 161 to 224 ps at SS, or 86 to 120 ps at FF.
+
+The branch is built inside it. Before the tree is built, the clock tree
+script takes the SRAM clock pins and their gate off the register tree. Once
+the tree stands, the gate is resized from ``ICGx1`` to ``ICGx4``, placed in
+the channel at the centre of the eight SRAM clock pins, and connected to the
+ungated tree net nearest to them whose driver switches within 50 ps at SS
+(``SRAM_CLOCK_TAP``). On this floorplan that is the root buffer's net at the
+south edge, about 100 um away. The gate drives one ``BUFx16f`` beside each
+SRAM, whose two clock pins load it with 50 fF. In the flow's estimate the
+root switches at 42 ps, the gate's output at 128 ps and the buffers' at 199
+ps at SS, and sign-off reads 196 ps at the pins, 35 ps above the window's
+lower edge and 28 ps below its upper edge. The first pass (run full2) hung
+the gate on a leaf of the tree and put one buffer on each row of two SRAMs,
+which gave 533 ps at SS and 271 ps at FF, and hold repair then put 2,235
+buffers into the write paths to make up the difference.
+
+``make sram-clocks`` reports the branch from the last full sign-off run's
+parasitics and fails where a path through the SRAMs keeps less slack than the
+view leaves out at that corner.
+
 Floorplan
 ---------
 
@@ -250,6 +314,107 @@ horizontal straps (the M5 straps cross the SRAMs to reach their M4 supply
 stripes), and M8 and M9 straps, which carry the power and form the block's
 supply pins on M9. The static drop limit is 3% per rail, with each SRAM taken
 as 3 mW (an estimate).
+
+Size
+----
+
+The size is planned from the synthesized netlist at the largest allowed
+output queue (``OUT_QUEUE_DEPTH`` = 5). The design is neither padded nor cut
+to approach a planned count. The tables give the netlist of commit 36d076f at
+depth 5, which is byte for byte the netlist of runs full2 and full3. Flops,
+clock gates and SRAMs keep their instance names in the flat netlist. Every
+other cell is counted with the unit whose flops, clock gates or SRAMs it
+feeds. A cell that feeds several units goes with the unit that drives it, or
+else with the one that takes most of its loads.
+``scripts/unit_size.py`` prints both tables and checks that the totals equal
+those of the synthesis report (31,720 cells, 7,413 registers and 5,897.4 um2,
+SRAMs included). Areas are the slow-corner Liberty areas.
+
+========================================== ====== ===== ========== ======== =======================================
+unit                                        cells flops area (um2) in flops content
+========================================== ====== ===== ========== ======== =======================================
+vertex port (``vertex_port``)                 954   533      175.3      89% four 128-bit vertex stages
+primitive port (``primitive_port``)           129    69       23.6      85% pin register, read stage
+vertex buffer (``vertex_buffer``)              32     0        3.8       0% SRAM clock gate and enables
+vertex select (``vertex_select``)           1,503   665      272.8      71% slot compares, five 124-bit vertices
+shared stage (``shared_stage``)             7,282 1,479    1,033.4      42% three FP32 adders, a multiplier, queue
+view pipe (``view_stage``)                 15,823 1,670    2,118.1      23% determinant, reciprocal, FP32 operators
+emitter (``output_stage``)                  4,323 2,314      874.6      77% output queue, rasterizer register
+ring node (``ring``)                        1,215   469      211.3      65% shadow and committed sets
+configuration crossing (``configuration``)    436   208       81.1      75% active set, handshake
+core reset synchronizer (``core_reset``)        6     3        1.1      80% synchronizer
+ring reset synchronizer (``ring_reset``)        4     3        0.9      95% synchronizer
+top level                                       9     0        0.7       0% scan-out buffers
+standard cells                             31,716 7,413    4,796.6      45%
+SRAMs (4 macros)                                4          1,100.8          abstract view (estimate)
+netlist                                    31,720 7,413    5,897.4
+========================================== ====== ===== ========== ======== =======================================
+
+The view pipe holds half of the cells, since it contains the determinant, the
+reciprocal and five FP32 operators. The emitter and the shared stage are
+mostly queue flops. Because a cell is counted where its output goes, the read
+select of the shared stage's queue (about 1,300 cells whose inputs all come
+from the shared stage) appears in the view pipe. The SRAM row is the area of
+the abstract view that synthesis reads, and the four SRAMs take 1,124 um2 in
+the layout. The units with several parts divide as follows.
+
+============ ===== ===== ========== ======== ============================================
+unit         cells flops area (um2) in flops part
+============ ===== ===== ========== ======== ============================================
+shared stage 2,487   148      274.4      16% z deltas, two FP32 adders
+shared stage   573   106       78.0      40% y deltas and their FP32 conversion
+shared stage 1,833   104      230.2      13% nx products, one FP32 multiplier
+shared stage 1,073    74      124.7      17% nx difference, one FP32 adder
+shared stage 1,282 1,041      320.6      95% queue of five 207-bit triangle entries
+shared stage    34     6        5.4      33% valids and clock gates
+view pipe    1,495   582      244.9      69% x of both views, deltas, 60-bit x delay line
+view pipe    2,028   124      278.8      13% determinant, two 21 x 21 products
+view pipe      888    96      108.1      26% x deltas and determinant to FP32
+view pipe    2,399   125      307.2      12% reciprocal, seed table and two products
+view pipe    4,350   250      540.9      13% ny, two FP32 multipliers and an adder
+view pipe    2,490    80      329.0       7% depth gradients, two FP32 multipliers
+view pipe    2,086   386      294.9      38% register P, gradient rounding, clipped box
+view pipe       87    27       14.2      56% valids, facing, culls, clock gates
+emitter      2,314 1,920      578.4      97% output queue, five 384-bit entries
+emitter      1,966   389      291.0      39% rasterizer register and read select
+emitter         43     5        5.2      28% write pointer and freeze
+============ ===== ===== ========== ======== ============================================
+
+In run full2 the 31,716 standard cells of synthesis became 37,545 placed
+cells (taps aside), 18% more. The scan flops replace the plain flops one for
+one, so scan adds only buffers. The steps were counted by instance name in the
+run's final DEF, and its 2,101 tap and edge cells are left out.
+
+============================================================= =======
+step in run full2                                               cells
+============================================================= =======
+synthesized standard cells                                     31,716
+port buffers (236 inputs, 436 outputs)                           +672
+buffers of ``scan_en`` (322) and of the scan outputs (9)          +331
+tie cells, one per load                                          +274
+buffers of the design and timing repair                        +1,000
+logic restructured by the timing repair (904 cells for 1,168)    -264
+clock tree (382 buffers, 2 at the SRAMs)                         +384
+hold buffers                                                   +3,432
+placed cells, taps aside                                       37,545
+============================================================= =======
+
+The placed figure of run full2 includes its 3,432 hold buffers. About two
+thirds of them (2,235) lay on paths into the SRAM inputs, whose clock arrived
+late on the gated branch. With the SRAM clock branch (section Clocks and resets), run sram-branch
+(commit bef0d3c, same netlist) places 35,368 cells with taps aside, with
+1,115 hold buffers and none of them on the SRAM inputs. That is the planned
+placed size. The specification's limit of 100,000 cells applies to the
+synthesized count, which the design meets with 31,716.
+
+The requirements estimate about 50,000 placed cells without a breakdown by
+unit, so we can only say where this design is small. The vertex buffer keeps
+its 32,768 bits in four SRAMs, which count as four cells, and both views go
+through one set of arithmetic one edge apart, with no datapath wider than the
+42-bit determinant, so the shared stage and the view pipe together come to
+23,105 cells. Flops, on the other hand, are 45% of the standard-cell area,
+and the two queues alone hold 2,955 of them (the emitter's five 384-bit
+entries and the shared stage's five 207-bit entries).
 
 Scan, clock gating and Vt
 -------------------------
