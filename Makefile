@@ -115,6 +115,7 @@ early: place
 	signoff run signoff/tsu.toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early
 
 picture:
+	@mkdir -p $(BUILD_DIR)/logs
 	@for stage in 6_final 5_route 4_cts 3_place 2_floorplan; do \
 	  if [ -f $(BUILD_DIR)/$$stage.def ]; then \
 	    LAYOUT_DEF=$(BUILD_DIR)/$$stage.def LAYOUT_PNG=$(BUILD_DIR)/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen \

@@ -1,19 +1,47 @@
-# Layout picture from the DEF in LAYOUT_DEF to the PNG in LAYOUT_PNG
-# Needs QT_QPA_PLATFORM=offscreen when no display is present.
+# Layout picture: placement, SRAMs, supply straps and port pins
 
 set def_file $::env(LAYOUT_DEF)
 set png_file $::env(LAYOUT_PNG)
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+
+read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $def_file
 
-# Supply straps above M7 would hide the cells, so M8, M9 and their vias
-# are left out of the picture.
-set hidden {}
-foreach layer {M8 M9 V7 V8 Pad} {
-  lappend hidden -display_option [list "Layers/$layer" false]
+# Hidden parts
+# The M1 and M2 rails run along every row and would cover the cells, so both
+# layers are hidden. The signal nets stay on, because the port pins go with
+# them, and only their wires and vias are left out. The kit's decap cells
+# are CORE SPACER like its fillers, so the fill control hides both.
+set options {}
+foreach control {
+  "Layers/M1"
+  "Layers/M2"
+  "Shape Types/Routing/Segments"
+  "Shape Types/Routing/Vias"
+  "Shape Types/Special Routing/Vias"
+  "Instances/Physical/Fill cell"
+  "Misc/Instances/Names"
+} {
+  lappend options -display_option [list $control false]
 }
-save_image -resolution 0.2 {*}$hidden $png_file
+
+# Strap colours
+# Colours are given as #RRGGBBAA. The default ones draw the straps brighter
+# than the cells, so M5 and M6 are toned down and M7 to M9 made translucent.
+# A layer colour can only be set while the GUI runs, so the offscreen GUI is
+# opened for the picture and closed again.
+file delete -force $png_file
+gui::show {
+  gui::set_display_controls "Layers/M5" color "#b83c3ca0"
+  gui::set_display_controls "Layers/M6" color "#3c64c8a0"
+  foreach layer {M7 M8 M9} {
+    gui::set_display_controls "Layers/$layer" color "#b0802060"
+  }
+  save_image -width 480 {*}$options $png_file
+} false
+
+if {![file exists $png_file]} {
+  error "no picture written to $png_file"
+}
