@@ -177,6 +177,11 @@ sram-clocks:
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_SCRATCH ?= build/handoff-scratch
 HANDOFF_INPUTS := 6_final.odb final/$(DESIGN_NAME).def final/$(DESIGN_NAME).v final/$(DESIGN_NAME).gds
+# The hand-off SDCs are made and checked in the sign-off timer, which applies
+# the committed SDCs' reference pins differently from the router.
+HANDOFF_TIMER = $(PIN) openroad -no_splash -exit -threads $(THREADS)
+HANDOFF_CHECK_ARGS = --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --def $(BUILD_DIR)/final/$(DESIGN_NAME).def \
+  --timer "$(HANDOFF_TIMER)" --sdc func=$(SDC_FILE) --sdc shift=$(SDC_SHIFT_FILE) --reference $(HANDOFF_SCRATCH)/sdc
 
 .PHONY: handoff
 
@@ -184,7 +189,7 @@ handoff:
 	@for file in $(HANDOFF_INPUTS); do \
 	  [ -s $(BUILD_DIR)/$$file ] || { echo "handoff: no $(BUILD_DIR)/$$file, run make finish first"; exit 1; }; \
 	done
-	@rm -rf $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_SCRATCH)/sdc $(HANDOFF_SCRATCH)/check $(HANDOFF_SCRATCH)/faults
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SCRATCH)/logs
 	@start=$$(date +%s); \
 	for corner in SS FF; do \
@@ -193,14 +198,24 @@ handoff:
 	    $(PNR_CMD) -log $$log flow/handoff.tcl > /dev/null \
 	    || { echo "handoff: $$corner run failed, see $$log"; tail -5 $$log; exit 1; }; \
 	  grep '^handoff ' $$log; \
+	  for mode in func shift; do \
+	    sdc=$$([ $$mode = func ] && echo $(SDC_FILE) || echo $(SDC_SHIFT_FILE)); \
+	    log=$(HANDOFF_SCRATCH)/logs/handoff_sdc_$${mode}_$$corner.log; \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=$$sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	      HANDOFF_DEF=$(BUILD_DIR)/final/$(DESIGN_NAME).def HANDOFF_SDC_SCRATCH=$(HANDOFF_SCRATCH)/sdc \
+	      $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $$log 2>&1 \
+	      || { echo "handoff: $$mode SDC at $$corner failed, see $$log"; tail -5 $$log; exit 1; }; \
+	    grep '^handoff_sdc ' $$log; \
+	  done; \
 	done; \
-	echo "handoff: router runs done in $$(( $$(date +%s) - start )) s"
+	echo "handoff: views and SDCs done in $$(( $$(date +%s) - start )) s"
 	cp $(BUILD_DIR)/final/$(DESIGN_NAME).gds $(BUILD_DIR)/final/$(DESIGN_NAME).v $(HANDOFF_DIR)/
-	cp $(SDC_FILE) $(SDC_SHIFT_FILE) $(HANDOFF_DIR)/
 	$(PYTHON) scripts/vt_report.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def \
 	  --netlist $(BUILD_DIR)/final/$(DESIGN_NAME).v --log $(HANDOFF_SCRATCH)/logs/leakage.log \
 	  --out $(HANDOFF_DIR)/vt_leakage.rst
-	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) \
-	  --def $(BUILD_DIR)/final/$(DESIGN_NAME).def
-	$(PYTHON) tests/cases/handoff_faults.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) \
-	  --def $(BUILD_DIR)/final/$(DESIGN_NAME).def --out $(HANDOFF_SCRATCH)/faults
+	@$(PYTHON) scripts/pin_map.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  --design $(DESIGN_NAME) > $(HANDOFF_SCRATCH)/pin_map.rst; status=$$?; \
+	  echo "pin map: $$(head -1 $(HANDOFF_SCRATCH)/pin_map.rst)"; exit $$status
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --scratch $(HANDOFF_SCRATCH)/check
+	$(PYTHON) tests/cases/handoff_faults.py $(HANDOFF_CHECK_ARGS) --cache $(HANDOFF_SCRATCH)/check \
+	  --out $(HANDOFF_SCRATCH)/faults

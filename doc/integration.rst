@@ -2,19 +2,137 @@ Bamako-TSU integration notes
 ============================
 
 One Bamako-TSU sits in each graphics cluster, between the viewport transform
-(west) and the rasterizer (east), with its ring node on the cluster's
-register ring (north). This note gives what chip integration needs beyond the
-interface specification.
+(west) and the rasterizer (east), with its ring node on the cluster's register
+ring (north). It is one flat hard block, ``tsu``, with four SRAMs inside. This
+note gives what chip integration needs beyond the Bamako-TSU interface, which
+defines the ports, records, registers and resets.
+
+Figures marked (full2) come from run full2 or from ``make handoff`` on its
+layout (a clean checkout of commit 83bfd30 rebuilds that layout byte for
+byte). They change with every new layout, and the hand-off views always carry
+the current ones. Figures marked (estimate) rest on the SRAMs' abstract,
+typical-only views.
+
+Outline and pins
+----------------
+
+The die is 104.652 x 125.28 um, with a core of 102.492 x 123.12 um placed
+1.08 um inside it on every side. The block routes its signals on M7 and below
+and its supply grid up to M9. The abstract blocks M1 to M9 over the whole die,
+so the top routes no wire across the block and reaches each pin at the die
+edge.
+
+Every signal pin is a minimum shape on the die edge: 0.024 x 0.084 um on M5,
+0.07 x 0.032 um on M6 and 0.084 x 0.024 um on M4. The map below was printed by
+``scripts/pin_map.py`` from the routed DEF, and the script found every pin of
+the hand-off LEF on the same layer and at the same place (full2). Positions
+run along the edge from the die's lower left corner, as x on the north and
+south edges and as y on the west and east edges.
+
+===== ===== =========================== ==== ======= =======
+edge  layer ports                       pins from um to um
+===== ===== =========================== ==== ======= =======
+north M5    ring_in_data[31:0]          32   46.812  72.252
+north M5    ring_out_data[31:0]         32   48.348  71.772
+north M5    ring_rst_n                  1    54.300  54.300
+north M5    ring_out_node[5:0]          6    56.508  61.692
+north M5    ring_in_node[5:0]           6    56.604  60.156
+north M5    ring_node_id[5:0]           6    56.892  59.868
+north M5    ring_clk                    1    58.332  58.332
+north M5    ring_in_valid               1    58.908  58.908
+north M5    ring_out_valid              1    60.060  60.060
+north M5    ring_in_ack                 1    60.252  60.252
+north M5    ring_out_ack                1    60.828  60.828
+north M5    ring_in_write               1    61.116  61.116
+north M5    ring_in_addr[7:0]           8    62.076  66.300
+north M5    ring_out_write              1    62.172  62.172
+north M5    ring_out_addr[7:0]          8    62.844  66.588
+west  M6    vtx_valid                   1    27.856  27.856
+west  M6    vtx_ready                   1    28.240  28.240
+west  M6    vtx_slot[6:0]               7    28.624  30.928
+west  M6    vtx_data[127:0]             128  31.312  80.080
+west  M6    prim_valid                  1    80.464  80.464
+west  M6    prim_ready                  1    80.848  80.848
+west  M6    prim_data[39:0]             40   81.232  96.208
+south M5    scan_in[8:0]                9    40.380  64.284
+south M5    clk                         1    44.508  44.508
+south M5    rst_n                       1    44.604  44.604
+south M5    scan_en                     1    46.812  46.812
+south M5    scan_out[8:0]               9    62.844  64.092
+east  M4    rast_data[382:0], even bits 192  1.260   123.084
+east  M4    rast_ready                  1    123.708 123.708
+east  M6    rast_data[383:1], odd bits  192  1.552   123.408
+east  M6    rast_valid                  1    124.048 124.048
+===== ===== =========================== ==== ======= =======
+
+Supply
+------
+
+The block has one supply, VDD and VSS, and its supply pins are the M9 straps
+of its own grid. The grid is built as follows.
+
+========= =========== ====================== ========= ========== =========
+layer     direction   role                   width um  gap um     pitch um
+========= =========== ====================== ========= ========== =========
+M1, M2    horizontal  rails along the rows   0.018     -          0.54
+M5        vertical    straps                 0.12      0.072      5.4
+M5        vertical    straps over each SRAM  0.12      0.072      2.16
+M6        horizontal  straps                 0.288     0.096      5.4
+M7        vertical    straps                 0.544     0.128      21.6
+M8        horizontal  straps                 1.6       1.0        21.6
+M9        vertical    straps, supply pins    1.6       1.0        21.6
+========= =========== ====================== ========= ========== =========
+
+The gap is the space between the VDD and the VSS strap of one pair, and the
+pitch is that of the pairs. The M5 straps over the SRAMs reach the SRAMs' M4
+supply stripes. On M9 there are five pairs, running from y = 1.071 um to
+124.209 um, with the first VSS strap centred at x = 3.08 um and the first VDD
+strap at x = 5.68 um (full2). The chip grid must join every one of the ten
+straps.
+
+The specification allows a static drop of 3% per rail, with each SRAM taken as
+3 mW. The block's own drop, with the supply applied at its M9 straps, is 2.27%
+of 0.70 V on the worse rail (full2, estimate). The chip grid's drop adds to
+it, so the chip grid may lose at most 0.73% per rail, about 5.1 mV, from the
+bumps to the block's M9 straps. The block's figure rests on the SRAM power
+estimate and will move with it.
 
 Clocks and resets
 -----------------
 
-``clk`` must be the cluster's core clock at up to 1.0 GHz and ``ring_clk``
-the register ring's 200 MHz clock. They may have any phase relation. Both
-resets may be asserted and released at any time, in any order. Hold each one
-for at least its minimum length (Bamako-TSU interface, section Resets). The
-block synchronizes them itself, so no reset needs to be released in step
-with a clock.
+========== =================== ============== ===========================
+port       in functional mode  in scan shift  notes
+========== =================== ============== ===========================
+clk        1.0 GHz             100 MHz        core clock of the cluster
+ring_clk   200 MHz             100 MHz        clock of the register ring
+========== =================== ============== ===========================
+
+The two clocks may have any phase relation. Each reset is sampled on the
+rising edges of its own clock and taken through a synchronizer, and no flop in
+the block has an asynchronous reset. A reset therefore acts only while its
+clock runs, and its minimum length (Bamako-TSU interface, section Resets)
+counts cycles of a running clock. After power-up:
+
+1. Hold ``rst_n`` and ``ring_rst_n`` low and ``scan_en`` at 0 from the start.
+2. Start both clocks and let them settle.
+3. Keep each reset low for at least its minimum length after that.
+4. Release the resets in any order. Since they overlapped, the core reloads
+   the default register set once both have ended.
+5. The block takes its first primitive once that reload is done, which
+   ``prim_ready`` shows. Configuration writes follow the software rule
+   below.
+
+Either reset may later be applied alone, at any time and in any order with the
+other, as the interface specification describes.
+
+Ring node ID strap
+------------------
+
+``ring_node_id[5:0]`` sets the node number that the ring node answers to. Tie
+each bit to a constant at the top, and give every node on one ring a number of
+its own. The strap must never change while the block runs. The hand-off SDCs
+time it with the other ring inputs, which tie cells next to the pins meet with
+a wide margin.
 
 Software rule for configuration
 -------------------------------
@@ -35,36 +153,142 @@ committed set, which sets busy for its duration.
 Distributor credits
 -------------------
 
-The cluster's primitive distributor sizes its credits on the latency bound:
-at most 22 ``clk`` cycles from a primitive's accept to its left-view record at
+The cluster's primitive distributor sizes its credits on the latency bound: at
+most 22 ``clk`` cycles from a primitive's accept to its left-view record at
 the port with the rasterizer ready, and the right-view record one cycle later.
+
+Scan
+----
+
+============ ========== ============ =============
+chains       clock      inputs       outputs
+============ ========== ============ =============
+0 to 7       clk        scan_in[7:0] scan_out[7:0]
+8            ring_clk   scan_in[8]   scan_out[8]
+============ ========== ============ =============
+
+The chain lengths are given in the Bamako-TSU plan (section Scan, clock gating
+and Vt), and the chain order is that of the hand-off netlist. While
+``scan_en`` is 1 every scan flop shifts and every clock gate is open. Shift
+with both clocks at 100 MHz or slower, for as many cycles as the longest chain
+holds.
+
+``scan_en`` is held constant in the timing of both modes, so its own changes
+are not timed. To enter or leave shift, stop both clocks and change
+``scan_en`` at least 1 ns after the last rising edge at the clock pins and at
+least 1 ns before the next one. At SS, with the 5% late derate, ``scan_en``
+reaches the last of its 7,460 loads (scan flops and clock gates) 683 ps after
+its pin (full2). This margin comes from timing analysis and has not been
+simulated. Scan leaves every register in an arbitrary state, so apply both
+resets as after power-up before functional use.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below into ``build/tsu/handoff/``. Figures
-that rest on the SRAMs' abstract views are estimates, since the SRAMs are
-represented by their LEF and a typical-only Liberty derated by 10%.
+``make handoff`` builds the views below into ``build/tsu/handoff/`` and checks
+them. Each timing view is written in a session that loads one corner's
+libraries only.
 
-=================== ==========================================================
-view                contents
-=================== ==========================================================
-tsu.gds             layout, SRAMs as abstract cells
-tsu.lef             abstract with pins on M4 to M6 and supply pins on M9
-tsu.v               final netlist with scan
-tsu_ss.lib          timing model at SS, 0.63 V, 100 C
-tsu_ff.lib          timing model at FF
-tsu.spef            parasitics of the routed layout
-tsu_func.sdc        functional constraints
-tsu_shift.sdc       scan shift constraints
-vt_leakage.rst      Vt mix and TT leakage of the routed layout
-=================== ==========================================================
+====================== ========================================= ==========================================
+view                   contents                                  left out
+====================== ========================================= ==========================================
+tsu.gds                routed layout with fill and decap cells   SRAM layout (each SRAM is an empty
+                                                                 abstract cell to be merged), metal fill
+tsu.lef                outline, 692 signal pins on M4 to M6,     antenna data, so the top must check the
+                       VDD and VSS on M9, M1 to M9 blocked over  antennas of nets into the block itself
+                       the die
+tsu.v                  final netlist with the scan chains        supply connections
+                       stitched, taps, fill and decap included
+tsu_ss.lib, tsu_ff.lib timing models at SS (0.63 V, 100 C) and   see the table below
+                       FF, from the functional constraints
+tsu_ss.spef,           parasitics, each corner extracted in its  a corner-specific RC: the platform's rules
+tsu_ff.spef            own run with the platform's RC rules      hold one model, which both corners use
+tsu_func_ss.sdc,       functional and shift constraints, one     the helper's tracking of the clock tree,
+tsu_func_ff.sdc,       file per mode and corner, with the port   so the figures fit this layout and
+tsu_shift_ss.sdc,      budgets as plain numbers                  corner only
+tsu_shift_ff.sdc
+vt_leakage.rst         Vt mix and TT leakage                     leakage at other corners; the SRAMs'
+                                                                 figure is their view's (estimate)
+====================== ========================================= ==========================================
 
-Each timing model is written in a session with its own corner loaded, from
-the functional constraints without the input driving cells. The models carry
-none of the block's derates, so the top applies its own. The crossing bounds
-(maximum delays to inner pins) are not part of the models, which are tighter
-there than the block. ``scan_en`` has no arcs, since the functional mode
-holds it at 0, and there is no shift-mode model. The SDC files set their port
-budgets through the sign-off command's helper for mean clock arrival, so they
-are read with that helper on the path.
+The timing models hold the following of the functional constraints.
+
+===================== ============================================ ==============================================
+constraint            held in both models                          left out
+===================== ============================================ ==============================================
+derates               the constraints' derates (5% on cells and    clock-to-output arcs and clock tree delays,
+                      nets, 10% on the SRAMs), in the input setup  which the top's own cell derates then cover
+                      and hold checks, the minimum pulse width
+                      and the minimum period
+clock uncertainty     in the minimum period                        port checks, which take the top's own
+case analysis         ``scan_en`` at 0, so it has no arcs          a shift-mode model
+reset exceptions      no hold checks on ``rst_n`` and              the 1,000 ps bound with clock latency
+                      ``ring_rst_n``                               ignored: each reset gets an ordinary setup
+                                                                   check against its own clock instead, so the
+                                                                   top must bound the reset nets itself
+crossing bounds       none, since the crossing lies inside the     the configuration crossing's bounds, which
+                      block and is met there                       the block's sign-off covers
+port drivers          none                                         the SDC's BUFx2 driving cells, since a cell
+                                                                   on the clock port would enter every arc
+===================== ============================================ ==============================================
+
+The largest clock insertion delay of the SS model, 499.9 ps (without derates),
+is that of the SRAMs' clock pins and is an estimate (full2). No data path from
+or to a port passes an SRAM, so no port arc rests on the SRAMs' views. The
+worst internal path sets the SS model's minimum period of 989.6 ps for
+``clk``, and in full2 that path does not pass an SRAM either.
+
+The committed constraints count the port budgets from the mean clock arrival
+at the registers, through a helper of the sign-off command. The helper picks,
+for each clock, the register whose clock arrival stands for the mean, and each
+port delay then counts from that register's clock pin. The sign-off timer
+takes the pin's late arrival for a ``-max`` delay and its early arrival for a
+``-min`` delay, for inputs and outputs alike. The hand-off SDCs give the same
+budgets as plain numbers from the edge at the clock port, measured on the
+routed tree with the hand-off parasitics and the derates: an input's figure is
+its budget plus that arrival, and an output's figure its budget less it. For
+example, at SS (full2) the reference for ``clk`` arrives 328.33 ps late and
+280.38 ps early, so the vertex link's input budget of 450 ps becomes
+``-max 778.33`` and ``-min 280.38``, and the output budget of 450 ps on
+``vtx_ready`` becomes ``-max 121.67`` and ``-min -280.38``.
+
+The figures differ by corner, so each corner has its own file. Each file holds
+only at its corner and with propagated clocks, which it sets. The figures are
+those that sign-off's timer (OpenROAD's) gives the committed constraints. The
+router's timer applies a reference pin on an output differently, so the plain
+figures also settle that difference between timers.
+
+The hand-off check reads every file in a session of that timer with no
+sign-off helper loaded, and compares the worst setup and hold slack through
+every port, and of every port group, with those of the committed constraints.
+The largest difference was 0.01 ps (full2), within the check's limit of 1 ps.
+That timer passes no clock edge through a clock gate whose test enable is held
+at 1, so in scan shift it would leave every register behind a gate untimed.
+The check holds the 52 gates' test-enable pins at 0 in both sessions, so that
+all registers are timed, as sign-off times them. Integration needs the same
+setting to time the shift SDCs in such a timer.
+
+The hand-off parasitics come from the router's extraction, not from
+sign-off's. In the sign-off timer with the committed functional constraints
+(full2), the worst setup slack at SS was 11.5 ps on the hand-off parasitics
+and 19.8 ps on sign-off's, which equals sign-off's own report. The worst hold
+slack at FF was 10.1 ps and 9.9 ps. Single port groups differed by up to 15 ps
+at setup (the ring inputs at SS) and 4 ps at hold.
+
+Estimates
+---------
+
+These figures rest on the SRAMs' abstract views (a LEF and a typical-only
+Liberty, derated by 10% in the constraints).
+
+========================================= =====================
+figure                                    value (full2)
+========================================= =====================
+static IR drop, SRAMs at 3 mW each        2.27%
+power on the workload                     53.1 mW
+TT leakage of the SRAMs                   516 uW
+utilization, SRAMs included               56.2%
+clock insertion delay at the SRAM pins    499.9 ps at SS
+slack of paths into and out of the SRAMs  part of the block's
+                                          setup and hold slack
+========================================= =====================

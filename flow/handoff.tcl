@@ -28,13 +28,13 @@ foreach lib $::env(MACRO_LIBS) {
 read_db $build/6_final.odb
 
 # parasitics
-# Extracted once with the platform's RC rules, in the slow run. The fast run
-# reads the same file.
-set spef $out/$design.spef
-if {$corner eq "SS"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-}
+# Each corner is extracted in its own run. The platform's rules hold a single
+# RC model (index 0) with no corner variants, so both corners take that model
+# and their SPEF files agree to within the extraction's rounding.
+set spef $out/${design}_[string tolower $corner].spef
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
 read_spef $spef
 
 # constraints

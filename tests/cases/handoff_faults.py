@@ -52,12 +52,58 @@ def empty_report(folder, design):
     (folder / "vt_leakage.rst").write_text("")
 
 
+def sdc_with_helper(folder, design):
+    # The committed SDC under a generated header: only its call to the sign-off helper gives it away.
+    path = folder / f"{design}_func_ss.sdc"
+    header = path.read_text().splitlines()[0]
+    committed = (ROOT / "constraints" / f"{design}_func.sdc").read_text()
+    path.write_text(f"{header}\n{committed}")
+
+
+def sdc_wrong_budget(folder, design, shift_ps=2.0):
+    path = folder / f"{design}_func_ss.sdc"
+    changed, count = re.subn(r"(set_input_delay -clock clk -max )(-?[\d.]+)( \$link_in)",
+                             lambda match: f"{match.group(1)}{float(match.group(2)) + shift_ps:.2f}{match.group(3)}",
+                             path.read_text(), count=1)
+    if count != 1:
+        raise ValueError(f"{path}: no -max input delay on $link_in")
+    path.write_text(changed)
+
+
+def sdc_one_port_off(folder, design, port="rast_data[0]", shift_ps=2.0):
+    # One bit of a wide group, most likely not its worst path, so only the comparison port by port sees it.
+    path = folder / f"{design}_func_ss.sdc"
+    text = path.read_text()
+    found = re.search(r"^set_output_delay -clock clk -max (-?[\d.]+) \$rast_out$", text, re.MULTILINE)
+    if not found:
+        raise ValueError(f"{path}: no single -max output delay on $rast_out")
+    path.write_text(text + f"set_output_delay -clock clk -max {float(found.group(1)) + shift_ps:.2f} [get_ports {{{port}}}]\n")
+
+
+def sdc_unknown_port(folder, design):
+    path = folder / f"{design}_shift_ff.sdc"
+    path.write_text(path.read_text() + "set_load 5 [get_ports rast_vaild]\n")
+
+
+def sdc_ideal_clocks(folder, design):
+    path = folder / f"{design}_func_ff.sdc"
+    changed, count = re.subn(r"^set_propagated_clock .*\n", "", path.read_text(), flags=re.MULTILINE)
+    if count != 1:
+        raise ValueError(f"{path}: set_propagated_clock found {count} times")
+    path.write_text(changed)
+
+
 FAULTS = {
     "lef_pin_removed": (drop_lef_pin, "the LEF lacks scan_out[8]"),
     "lef_size": (shrink_lef, "the LEF is one site narrower than the die"),
     "ff_model_slow": (slow_fast_model, "the FF model holds the SS delays"),
     "ss_model_names_ff": (name_other_library, "the SS model names an FF library"),
     "vt_report_empty": (empty_report, "the Vt and leakage report is empty"),
+    "sdc_sources_helper": (sdc_with_helper, "the func SS SDC still sources the sign-off helper"),
+    "sdc_wrong_budget": (sdc_wrong_budget, "the func SS SDC's link input -max is 2 ps too large"),
+    "sdc_one_port_off": (sdc_one_port_off, "rast_data[0] alone has a -max 2 ps too large in the func SS SDC"),
+    "sdc_unknown_port": (sdc_unknown_port, "the shift FF SDC names a port that does not exist"),
+    "sdc_ideal_clocks": (sdc_ideal_clocks, "the func FF SDC leaves the clocks ideal"),
 }
 
 # Large views are linked, not copied, since no fault touches them.
@@ -81,7 +127,15 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True, help="folder for the bad copies")
     parser.add_argument("--design", default="tsu")
+    parser.add_argument("--timer", required=True)
+    parser.add_argument("--sdc", action="append", default=[])
+    parser.add_argument("--reference", required=True, help="folder of the committed slack tables")
+    parser.add_argument("--cache", required=True, help="scratch folder of the check on the good views")
     args = parser.parse_args()
+    # Only the SDC that a fault changes is timed again; the others reuse the good check's tables.
+    timing = ["--timer", args.timer, "--reference", args.reference, "--cache", args.cache]
+    for item in args.sdc:
+        timing += ["--sdc", item]
     good = Path(args.dir)
     missed = []
     for name, (fault, purpose) in FAULTS.items():
@@ -89,7 +143,8 @@ def main():
         make_copy(good, folder)
         fault(folder, args.design)
         run = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_handoff.py"), "--dir", str(folder),
-                              "--design", args.design, "--def", args.def_path], capture_output=True, text=True)
+                              "--design", args.design, "--def", args.def_path, "--scratch", f"{folder}.check"]
+                             + timing, capture_output=True, text=True)
         findings = [line.strip() for line in run.stdout.splitlines() if line.startswith("  ")]
         caught = run.returncode == 1 and "check_handoff FAIL" in run.stdout
         print(f"{name}: {'caught' if caught else 'MISSED'} ({purpose}): {findings[0] if findings else run.stdout.strip()[-200:]}")
