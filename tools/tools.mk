@@ -14,6 +14,10 @@ SYNTH_RUN = $(PIN) $(SYNTH_TOOL) tools/synth.tcl -out $(NETLIST) -depth $(OUT_QU
 # Place and route; each stage is one script run to completion
 PNR_TOOL ?= laypnr
 PNR_CMD = $(PIN) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+# Options of the router's own hold repair. Without -hold_missed_only it also
+# pads ends that already meet the margin narrowly, which cost 316 buffers
+# after global route in run sram-branch.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
 
 # Messages of the constraint reader for an object or clock that is not found
 SDC_NOMATCH_PATTERN = STA-0366|STA-0363|STA-0364|STA-0365|STA-0138|does nothing
