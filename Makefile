@@ -39,7 +39,7 @@ define run_stage
 	[ -f $(BUILD_DIR)/$(1).stamp ] || { echo "$(1): failed, see $(BUILD_DIR)/logs/$(1).log"; tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: port-clocks sram-clocks signoff all synth floorplan gplace place cts route finish eco early check-floorplan picture utilization ci-flow ci clean-layout equivalence equivalence-final
+.PHONY: port-clocks sram-clocks signoff all synth floorplan gplace place cts route finish eco recover early check-floorplan picture utilization ci-flow ci clean-layout equivalence equivalence-final
 
 all: finish
 
@@ -79,8 +79,11 @@ route: cts
 eco: route
 	$(call run_stage,5_2_eco,eco,5_route,)
 
-finish: route
-	$(call run_stage,6_final,finish,5_route,scripts/def_to_gds.py)
+recover: eco
+	$(call run_stage,5_3_recover,recover,5_2_eco,)
+
+finish: recover
+	$(call run_stage,6_final,finish,5_3_recover,scripts/def_to_gds.py)
 
 # Checks of the flow itself: every endpoint timed in some mode, every
 # constraint matching an object, legal SRAMs and a connected supply grid.

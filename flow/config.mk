@@ -84,6 +84,14 @@ export DRT_ITERATIONS = 64
 # Detailed routing waits for a global route whose setup slack is above -this (ps).
 export ROUTE_SLACK_LIMIT = 50
 
+# ECO and leakage recovery
+# Slack kept in hand against the flow's own extraction of the routed wires
+# (ps), derived in the plan, section Leakage recovery: the extraction read at
+# most 8.8 ps more setup slack than sign-off at any SS endpoint, and up to
+# 10.8 ps more hold slack at an FF endpoint.
+export ROUTED_SETUP_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 11
+
 # finish
 FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))

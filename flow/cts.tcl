@@ -152,7 +152,7 @@ set_clock_uncertainty -hold $::env(SRAM_HOLD_MARGIN) \
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 

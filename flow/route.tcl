@@ -26,7 +26,7 @@ puts [format "5_1_grt: first route, worst setup slack %.1f ps (slow)" [worst_sla
 # once more and the touched nets routed again.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
