@@ -428,6 +428,102 @@ and three handshake synchronizers) stay plain flops, so no chain passes
 through them. In run full2 chains 0 to 7 hold 867 or 868 flops and chain 8
 holds 469, 7,408 scan flops in all.
 
+Clock gates sit on every pipeline stage group, and each data gate opens
+only on an advance that brings its stage an item. Both views of a triangle
+pass the view pipe, so its data gates open twice for each triangle, and the
+shared stage's gates once, except for its multiplier, which is used twice.
+Assertions in the view pipe and the shared stage state these rules for
+every gated register outside reset and scan shift. The sign-off mutant runs
+leave assertions out, so a separate clock gating testbench (``tsu_gate_tb``)
+also counts the edges of every clock gate in the freeze group against the
+vertices, triangles and views that passed it, on traffic with gaps and
+rasterizer stalls. That bench reaches into the design's clock gate cells,
+which the top-level testbench never does, and it counts as an extra bench
+of the mutant check.
+
 Timing is closed with a free Vt mix. Leakage recovery then swaps cells with
 slack to slower Vt on the routed layout until SLVT is at most 25% of the cells
 and RVT at least 35%, with setup and hold met at both corners.
+
+Leakage recovery
+----------------
+
+Once timing is closed, a stage on the routed layout moves every cell whose
+slack allows to the next slower Vt of the same cell, SLVT to LVT and then
+LVT to RVT. The kit's three flavours of a cell have the same size, pins and
+routing obstructions and differ only in their implant layers, so the wires
+stay as they are and only the GDS changes. Clock gates, the cells of the
+clock tree, taps and fill keep their flavour. The swaps are made in batches,
+from the cells with the most slack down. After each batch both modes are
+timed with scan_en as their SDCs set it, setup at SS and hold at FF, on the
+stage's own extraction of the routed wires, and swaps are taken back on
+every path that ends under the margin. An endpoint that starts under the
+margin may not lose slack.
+
+The margin covers the difference between the flow's timing and sign-off's.
+We compared them endpoint by endpoint on the routed layout of run full2,
+whose netlist the clean-checkout sign-off run also timed: 15,618 setup
+endpoints at SS and 15,613 hold endpoints at FF in the func mode. A timer
+session of our own with sign-off's parasitics gave sign-off's slacks to
+within 0.1 ps at SS and 0.4 ps at FF, so the endpoints and constraints
+match. The table gives the flow's slack minus sign-off's, in ps (positive
+where the flow reads more slack).
+
+============================== ============ =========== ============ ================== ========== =========== ==========
+estimate in the flow           setup mean   setup 99%   setup worst  setup worst < 100  hold mean  hold 99%    hold worst
+============================== ============ =========== ============ ================== ========== =========== ==========
+global routes                  -7.3         +3.1        +15.0        -2.4               +0.4       +6.6        +11.4
+extraction of the routed wires -4.7         +4.7        +8.8         -3.2               +0.2       +3.2        +9.9
+============================== ============ =========== ============ ================== ========== =========== ==========
+
+The column "setup worst < 100" takes only the endpoints with less than
+100 ps of setup slack at sign-off.
+
+The extraction is the closer estimate, so the stage extracts. Recovery
+brings endpoints that have slack today down to the margin, so the error at
+every endpoint counts, not only at those that are critical now. We
+therefore take the worst error over all endpoints rather than a percentile.
+The 99th percentile (5 ps at setup) would leave about one endpoint in a
+hundred failing at sign-off once it sits at the margin. The setup margin is
+10 ps, above the worst 8.8 ps. At hold the worst error was 9.9 ps on full2
+and 10.8 ps on the layout of the recovery run below, both at the same
+multiplier register with about 90 ps of hold slack, so the hold margin is
+11 ps. Near the margin the flow reads setup 3 to 24 ps worse than sign-off,
+so in practice the setup margin is larger than its figure.
+
+The flow reads the most setup slack in excess at the registers behind the
+vertex input bus (``vertex_port.stage1_*``, 6.5 to 8.1 ps at about 310 ps of
+slack) and on some scan hops, which agrees with the requirements' caution
+about the input buses. The repair stages free scan_en, but on the full2
+layout that showed some func endpoints up to 13.7 ps better at setup and
+20.2 ps better at hold than with scan_en held at 0, which would have used up
+the margin. The stage therefore times both modes as written.
+
+On the working tree of 23 December (35,899 cells, already different from
+full2's netlist) the stage gave these figures. The Vt mix and TT leakage
+come from ``scripts/vt_mix.py`` and ``scripts/leakage.py``, and the slacks
+from ``signoff run --only slack,electrical`` on a final layout made from the
+stage's input and from its output.
+
+============================ =============== ===============
+figure                       before          after
+============================ =============== ===============
+RVT cells                    21,371 (59.5%)  25,724 (71.7%)
+LVT cells                    9,026 (25.1%)   8,364 (23.3%)
+SLVT cells                   5,502 (15.3%)   1,811 (5.0%)
+TT leakage, standard cells   51.0 uW         25.0 uW
+TT leakage, SRAMs            516 uW          516 uW
+setup slack, SS, func        +27.5 ps        +15.3 ps
+hold slack, FF               +11.5 ps        +11.5 ps
+============================ =============== ===============
+
+The SRAM leakage rests on the SRAM's abstract Liberty view and is an
+estimate.
+
+The stage swapped 2,921 cells from SLVT to LVT, 770 from SLVT to RVT and
+3,583 from LVT to RVT. The endpoints that stopped further swaps are the
+arithmetic of the view pipe and the shared stage (the multipliers, the
+reciprocal and the subtractors). After recovery 718 endpoints are under
+50 ps at SS, 714 of them in these two units. The
+rasterizer output bus keeps about 170 ps of setup slack and the input
+buses about 310 ps, so neither limited the recovery.

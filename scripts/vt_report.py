@@ -14,6 +14,11 @@ from leakage import parse as parse_power  # noqa: E402
 MIX_LINE = re.compile(r"cells (\d+): RVT (\d+) \(([\d.]+)%\), LVT (\d+) \(([\d.]+)%\), SLVT (\d+) \(([\d.]+)%\)")
 LIMIT_LINE = re.compile(r"limits: (.+)")
 LEAKAGE_LINE = re.compile(r"TT leakage: standard cells ([\d.]+) uW, SRAMs ([\d.]+) uW .*total ([\d.]+) uW")
+RECOVERY_REPORT = "5_3_recover.rpt"
+RECOVERY_KEYS = re.compile(
+    r"(netlist|def) (before|after)|margin (setup|hold)|cells (before|after) (R|L|SL)|leakage SS (before|after)"
+    r"|swapped (SL_L|SL_R|L_R)|worst (setup|hold) \S+ after|worst (setup|hold) before"
+    r"|histogram (before|after) -?\d+|near (before|after) .+|taken back .+")
 
 
 class ReportError(Exception):
@@ -46,6 +51,102 @@ def leakage(netlist, log):
     return [float(value) for value in found.groups()], groups
 
 
+def read_recovery(path):
+    """Key and value of each line of the recovery stage's report; any other line is an error."""
+    values = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        key, tab, value = line.partition("\t")
+        if not tab or not RECOVERY_KEYS.fullmatch(key):
+            raise ReportError(f"{path}:{number}: unread line {line!r}")
+        values[key] = value
+    needed = ["netlist before", "def before", "netlist after", "margin setup", "margin hold",
+              "leakage SS before", "leakage SS after", "worst setup before", "worst hold before"]
+    needed += [f"cells {tag} {flavour}" for tag in ("before", "after") for flavour in ("R", "L", "SL")]
+    needed += [f"swapped {move}" for move in ("SL_L", "SL_R", "L_R")]
+    missing = [key for key in needed if key not in values]
+    if missing:
+        raise ReportError(f"{path}: no {', '.join(missing)}")
+    if not any(key.startswith("histogram after ") for key in values):
+        raise ReportError(f"{path}: no slack histogram")
+    return values
+
+
+def recovery(path, mix_after, log_dir):
+    """Figures before and after leakage recovery: the stage's own, and the project's scripts on its input."""
+    values = read_recovery(path)
+    stage_after = {flavour: int(values[f"cells after {flavour}"]) for flavour in ("R", "L", "SL")}
+    handed = {"R": int(mix_after[1][0][1]), "L": int(mix_after[1][1][1]), "SL": int(mix_after[1][2][1])}
+    if stage_after != handed:
+        raise ReportError(f"{path} leaves RVT/LVT/SLVT {stage_after['R']}/{stage_after['L']}/{stage_after['SL']} cells, "
+                          f"but the layout has {handed['R']}/{handed['L']}/{handed['SL']}: it is not the recovered layout")
+    mix_before = vt_mix(values["def before"])
+    log = Path(log_dir) / "leakage_before.log"
+    power_before = leakage(values["netlist before"], str(log))
+    return values, mix_before, power_before
+
+
+def recovery_lines(path, values, mix_before, power_before, mix_after, power_after):
+    def share(mix, index):
+        _, rows, _, _, _ = mix
+        return f"{rows[index][1]} ({rows[index][2]}%)"
+
+    (cells_before, srams_before, _), _ = power_before
+    (cells_after, srams_after, _), _ = power_after
+    leakage_ss = [float(values[f"leakage SS {tag}"]) * 1e6 for tag in ("before", "after")]
+    rows = [
+        ("RVT cells", share(mix_before, 0), share(mix_after, 0)),
+        ("LVT cells", share(mix_before, 1), share(mix_after, 1)),
+        ("SLVT cells", share(mix_before, 2), share(mix_after, 2)),
+        ("TT leakage, standard cells (uW)", f"{cells_before:.1f}", f"{cells_after:.1f}"),
+        ("TT leakage, SRAMs (uW, estimate)", f"{srams_before:.1f}", f"{srams_after:.1f}"),
+        ("SS leakage, standard cells (uW)", f"{leakage_ss[0]:.1f}", f"{leakage_ss[1]:.1f}"),
+        ("worst setup slack, SS (ps)", values["worst setup before"],
+         min((value for key, value in values.items() if key.startswith("worst setup ") and key.endswith(" after")),
+             key=float, default="-")),
+        ("worst hold slack, FF (ps)", values["worst hold before"],
+         min((value for key, value in values.items() if key.startswith("worst hold ") and key.endswith(" after")),
+             key=float, default="-")),
+    ]
+    lines = [
+        "Leakage recovery",
+        "----------------",
+        "",
+        "The recovery stage swapped cells with slack to a slower Vt flavour of the",
+        f"same footprint, keeping {values['margin setup']} ps of setup and {values['margin hold']} ps of hold slack "
+        "in hand in",
+        f"both modes. Its report is ``{path}``. The Vt mix and the TT leakage before",
+        f"are from ``scripts/vt_mix.py`` and ``scripts/leakage.py`` on ``{values['def before']}``",
+        f"and ``{values['netlist before']}``, those after from the hand-off layout above. The SS",
+        "leakage and the slacks are the stage's own, on its extracted wires.",
+        "",
+    ]
+    lines += table(("figure", "before", "after"), rows)
+    lines += ["", "Cells swapped, by flavour:", ""]
+    lines += table(("from", "to", "cells"), [("SLVT", "LVT", values["swapped SL_L"]), ("SLVT", "RVT", values["swapped SL_R"]),
+                                           ("LVT", "RVT", values["swapped L_R"])])
+    worst_rows = [(key.split()[2], key.split()[1], value) for key, value in values.items()
+                  if key.startswith("worst ") and key.endswith(" after")]
+    if worst_rows:
+        lines += ["", "Worst slack after recovery, by scene (ps):", ""]
+        lines += table(("scene", "check", "slack"), worst_rows)
+    bins = sorted({int(key.split()[2]) for key in values if key.startswith("histogram ")})
+    if bins:
+        top = bins[-1]
+        lines += ["", "Setup slack of the endpoints at SS in the func mode, by bin (the last bin",
+                  "holds every endpoint from its start up):", ""]
+        lines += table(("slack from (ps)", "before", "after"),
+                       [(f"{start}" if start < top else f">= {start}", values.get(f"histogram before {start}", "0"),
+                         values.get(f"histogram after {start}", "0")) for start in bins])
+    near = [(key[len("near after "):], value) for key, value in values.items() if key.startswith("near after ")]
+    if near:
+        lines += ["", "Endpoints close to the setup margin after recovery, by path group:", ""]
+        lines += table(("path group", "endpoints"), sorted(near, key=lambda item: -int(item[1])))
+    lines.append("")
+    return lines
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = " ".join("=" * width for width in widths)
@@ -55,7 +156,7 @@ def table(header, rows):
     return lines
 
 
-def write_report(path, def_path, netlist, mix, power):
+def write_report(path, def_path, netlist, mix, power, recovered=None):
     total, rows, limits, verdict, _ = mix
     (cells, srams, whole), groups = power
     lines = [
@@ -95,6 +196,17 @@ def write_report(path, def_path, netlist, mix, power):
         f"{whole:.1f} uW in all (estimate).",
         "",
     ]
+    if recovered:
+        lines += recovery_lines(*recovered, mix, power)
+    else:
+        lines += [
+            "Leakage recovery",
+            "----------------",
+            "",
+            "No report of the leakage recovery stage was found beside this layout, so",
+            "no figures before and after recovery are given.",
+            "",
+        ]
     Path(path).write_text("\n".join(lines))
 
 
@@ -104,14 +216,27 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--recovery", help="report of the leakage recovery stage; default "
+                        f"reports/{RECOVERY_REPORT} of the build folder that holds the DEF's folder, if there is one")
     args = parser.parse_args()
+    recovery_path = args.recovery
+    if recovery_path is None:
+        default = Path(args.def_path).resolve().parent.parent / "reports" / RECOVERY_REPORT
+        recovery_path = str(default) if default.is_file() else None
     try:
         mix = vt_mix(args.def_path)
         power = leakage(args.netlist, args.log)
+        recovered = None
+        if recovery_path:
+            recovered = (recovery_path, *recovery(recovery_path, mix, Path(args.log).parent))
     except (ReportError, OSError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"vt_report FAIL: {error}")
         return 1
-    write_report(args.out, args.def_path, args.netlist, mix, power)
+    write_report(args.out, args.def_path, args.netlist, mix, power, recovered)
+    if recovered:
+        print(f"vt_report: leakage recovery figures from {recovery_path}")
+    else:
+        print("vt_report: no leakage recovery report found, figures after recovery left out")
     print(f"vt_report: {args.out} written, Vt mix {mix[3]}")
     return 0 if mix[3] == "PASS" and mix[4] == 0 else 1
 
