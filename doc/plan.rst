@@ -499,31 +499,32 @@ layout that showed some func endpoints up to 13.7 ps better at setup and
 20.2 ps better at hold than with scan_en held at 0, which would have used up
 the margin. The stage therefore times both modes as written.
 
-On the working tree of 23 December (35,899 cells, already different from
-full2's netlist) the stage gave these figures. The Vt mix and TT leakage
-come from ``scripts/vt_mix.py`` and ``scripts/leakage.py``, and the slacks
-from ``signoff run --only slack,electrical`` on a final layout made from the
-stage's input and from its output.
+Run recovered (commit 73a5344) gave these figures. The Vt mix and TT leakage
+come from ``scripts/vt_mix.py`` and ``scripts/leakage.py`` on the stage's
+input (``5_2_eco``) and on the final layout. The slacks before are the
+stage's own, on its extraction, and those after are sign-off's.
 
 ============================ =============== ===============
 figure                       before          after
 ============================ =============== ===============
-RVT cells                    21,371 (59.5%)  25,724 (71.7%)
-LVT cells                    9,026 (25.1%)   8,364 (23.3%)
-SLVT cells                   5,502 (15.3%)   1,811 (5.0%)
+RVT cells                    20,381 (58.4%)  24,740 (70.9%)
+LVT cells                    9,026 (25.9%)   8,359 (23.9%)
+SLVT cells                   5,502 (15.8%)   1,810 (5.2%)
 TT leakage, standard cells   51.0 uW         25.0 uW
 TT leakage, SRAMs            516 uW          516 uW
-setup slack, SS, func        +27.5 ps        +15.3 ps
-hold slack, FF               +11.5 ps        +11.5 ps
+setup slack, SS, func        +23.0 ps (flow) +16.2 ps
+hold slack, FF               +11.0 ps (flow) +10.4 ps
 ============================ =============== ===============
 
 The SRAM leakage rests on the SRAM's abstract Liberty view and is an
 estimate.
 
-The stage swapped 2,921 cells from SLVT to LVT, 770 from SLVT to RVT and
-3,583 from LVT to RVT. The endpoints that stopped further swaps are the
+The stage swapped 2,906 cells from SLVT to LVT, 786 from SLVT to RVT and
+3,573 from LVT to RVT. The endpoints that stopped further swaps are the
 arithmetic of the view pipe and the shared stage (the multipliers, the
-reciprocal and the subtractors). After recovery 718 endpoints are under
-50 ps at SS, 714 of them in these two units. The
-rasterizer output bus keeps about 170 ps of setup slack and the input
-buses about 310 ps, so neither limited the recovery.
+reciprocal and the subtractors), which took back 1,907 and 687 swaps. After
+recovery 720 endpoints are under 50 ps at SS, 713 of them in these two
+units. On the hand-off check's own extraction, with the committed SDC, the
+rasterizer output bus keeps 138 ps of setup slack at SS and the link inputs
+296 ps, so neither limited the recovery. The
+tightest port group is ``rast_ready``, at 61 ps.

@@ -279,11 +279,19 @@ within 12.42 um of a tap (limit 30 um). The placed design stands at 53 to 54%
 of the core against a placement density of 0.62, so legalization has room
 and no fix is needed.
 
+What followed
+-------------
+
+The router's hold repair pads, by default, ends that already meet the margin
+narrowly. With that padding switched off in the clock tree, route and ECO
+stages (commit 38e3cb6 and 2317073), the same netlist came out of the route
+stage with 576 + 31 hold buffers where sram-branch had 589 + 526, and the ECO
+stage added 58 more against its extracted 6.3 ps. Run recovered then holds
+656 hold buffers in all (56.4 um2) and keeps +10.4 ps of hold at FF at
+sign-off, against +8.4 ps in sram-branch. So the surplus was the padding.
+
 Not checked
 -----------
-
-- The route stage's surplus of hold buffers has no established cause, and no
-  trial without the padding was run.
 - The FF hold figures use the same RC as SS. No extraction with minimum RC
   exists for this run.
 - Our own shift-mode sessions time no register behind a clock gate, because

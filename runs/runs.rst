@@ -70,3 +70,23 @@ abstract, typical-only views and are estimates.
      - 0
      - 5,909
      - `clean-signoff <2026-12-23-clean-signoff.rst>`_
+   * - sram-branch, SRAM clock branch
+     - bef0d3c
+     - sign-off
+     - +27.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 5,707
+     - `sram-clock-branch <2026-12-23-sram-clock-branch.rst>`_, `violation-classes <2026-12-23-violation-classes.rst>`_
+   * - recovered, ECO and leakage recovery
+     - 73a5344
+     - sign-off, hand-off
+     - +16.2
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,670
+     - `leakage-recovery <2026-12-23-leakage-recovery.rst>`_

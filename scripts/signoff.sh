@@ -34,6 +34,7 @@ step layout make finish
 step equivalence make equivalence-final
 step signoff signoff_full
 step port-clocks make port-clocks
+step sram-clocks make sram-clocks
 step scan-shift make scan-shift
 step reset-x-check make xcheck
 step reset-x-check-netlist make xcheck XCHECK_NETLIST=build/tsu/final/tsu.v

@@ -221,7 +221,7 @@ def main():
     args = parser.parse_args()
     recovery_path = args.recovery
     if recovery_path is None:
-        default = Path(args.def_path).resolve().parent.parent / "reports" / RECOVERY_REPORT
+        default = Path(args.def_path).parent.parent / "reports" / RECOVERY_REPORT
         recovery_path = str(default) if default.is_file() else None
     try:
         mix = vt_mix(args.def_path)
