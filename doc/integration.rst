@@ -7,9 +7,10 @@ ring (north). It is one flat hard block, ``tsu``, with four SRAMs inside. This
 note gives what chip integration needs beyond the Bamako-TSU interface, which
 defines the ports, records, registers and resets.
 
-Figures marked (full2) come from run full2 or from ``make handoff`` on its
-layout (a clean checkout of commit 83bfd30 rebuilds that layout byte for
-byte). They change with every new layout, and the hand-off views always carry
+Figures marked (release) come from the release run, ``make signoff`` from a
+clean checkout of commit 82a0b25, or from ``make handoff`` on its layout.
+Outline and pin positions have not changed since run full2. The other
+figures change with every new layout, and the hand-off views always carry
 the current ones. Figures marked (estimate) rest on the SRAMs' abstract,
 typical-only views.
 
@@ -25,7 +26,7 @@ edge.
 Every signal pin is a minimum shape on the die edge: 0.024 x 0.084 um on M5,
 0.07 x 0.032 um on M6 and 0.084 x 0.024 um on M4. The map below was printed by
 ``scripts/pin_map.py`` from the routed DEF, and the script found every pin of
-the hand-off LEF on the same layer and at the same place (full2). Positions
+the hand-off LEF on the same layer and at the same place (release). Positions
 run along the edge from the die's lower left corner, as x on the north and
 south edges and as y on the west and east edges.
 
@@ -87,14 +88,15 @@ The gap is the space between the VDD and the VSS strap of one pair, and the
 pitch is that of the pairs. The M5 straps over the SRAMs reach the SRAMs' M4
 supply stripes. On M9 there are five pairs, running from y = 1.071 um to
 124.209 um, with the first VSS strap centred at x = 3.08 um and the first VDD
-strap at x = 5.68 um (full2). The chip grid must join every one of the ten
+strap at x = 5.68 um (release). The chip grid must join every one of the ten
 straps.
 
 The specification allows a static drop of 3% per rail, with each SRAM taken as
-3 mW. The block's own drop, with the supply applied at its M9 straps, is 2.27%
-of 0.70 V on the worse rail (full2, estimate). The chip grid's drop adds to
-it, so the chip grid may lose at most 0.73% per rail, about 5.1 mV, from the
-bumps to the block's M9 straps. The block's figure rests on the SRAM power
+3 mW. The block's own drop, with the supply applied at its M9 straps, is 2.65%
+of 0.70 V on the worse rail (release, estimate). The chip grid's drop adds to
+it, so the chip grid may lose at most 0.35% per rail, about 2.5 mV, from the
+bumps to the block's M9 straps. That is a tight share for the chip grid, and
+the SRAMs' real power will move it. The block's figure rests on the SRAM power
 estimate and will move with it.
 
 Clocks and resets
@@ -178,7 +180,7 @@ are not timed. To enter or leave shift, stop both clocks and change
 ``scan_en`` at least 1 ns after the last rising edge at the clock pins and at
 least 1 ns before the next one. At SS, with the 5% late derate, ``scan_en``
 reaches the last of its 7,460 loads (scan flops and clock gates) 683 ps after
-its pin (full2). This margin comes from timing analysis and has not been
+its pin (run full2; not measured again on the release layout). This margin comes from timing analysis and has not been
 simulated. Scan leaves every register in an arbitrary state, so apply both
 resets as after power-up before functional use.
 
@@ -232,11 +234,10 @@ port drivers          none                                         the SDC's BUF
                                                                    on the clock port would enter every arc
 ===================== ============================================ ==============================================
 
-The largest clock insertion delay of the SS model, 499.9 ps (without derates),
-is that of the SRAMs' clock pins and is an estimate (full2). No data path from
-or to a port passes an SRAM, so no port arc rests on the SRAMs' views. The
-worst internal path sets the SS model's minimum period of 989.6 ps for
-``clk``, and in full2 that path does not pass an SRAM either.
+The largest clock insertion delay of the SS model is 443.4 ps, without
+derates (release). The SRAMs' clock pins see about 200 ps at SS, on their own
+branch of the tree. No data path from or to a port passes an SRAM, so no port
+arc rests on the SRAMs' views.
 
 The committed constraints count the port budgets from the mean clock arrival
 at the registers, through a helper of the sign-off command. The helper picks,
@@ -247,10 +248,10 @@ takes the pin's late arrival for a ``-max`` delay and its early arrival for a
 budgets as plain numbers from the edge at the clock port, measured on the
 routed tree with the hand-off parasitics and the derates: an input's figure is
 its budget plus that arrival, and an output's figure its budget less it. For
-example, at SS (full2) the reference for ``clk`` arrives 328.33 ps late and
-280.38 ps early, so the vertex link's input budget of 450 ps becomes
-``-max 778.33`` and ``-min 280.38``, and the output budget of 450 ps on
-``vtx_ready`` becomes ``-max 121.67`` and ``-min -280.38``.
+example, at SS (release) the reference for ``clk`` arrives 337.10 ps late and
+286.02 ps early, so the vertex link's input budget of 450 ps becomes
+``-max 787.10`` and ``-min 286.02``, and the output budget of 450 ps on
+``vtx_ready`` becomes ``-max 112.90`` and ``-min -286.02``.
 
 The figures differ by corner, so each corner has its own file. Each file holds
 only at its corner and with propagated clocks, which it sets. The figures are
@@ -261,7 +262,7 @@ figures also settle that difference between timers.
 The hand-off check reads every file in a session of that timer with no
 sign-off helper loaded, and compares the worst setup and hold slack through
 every port, and of every port group, with those of the committed constraints.
-The largest difference was 0.01 ps (full2), within the check's limit of 1 ps.
+The largest difference was 0.01 ps (release), within the check's limit of 1 ps.
 That timer passes no clock edge through a clock gate whose test enable is held
 at 1, so in scan shift it would leave every register behind a gate untimed.
 The check holds the 52 gates' test-enable pins at 0 in both sessions, so that
@@ -270,10 +271,10 @@ setting to time the shift SDCs in such a timer.
 
 The hand-off parasitics come from the router's extraction, not from
 sign-off's. In the sign-off timer with the committed functional constraints
-(full2), the worst setup slack at SS was 11.5 ps on the hand-off parasitics
-and 19.8 ps on sign-off's, which equals sign-off's own report. The worst hold
-slack at FF was 10.1 ps and 9.9 ps. Single port groups differed by up to 15 ps
-at setup (the ring inputs at SS) and 4 ps at hold.
+(release), the worst setup slack at SS was 9.4 ps on the hand-off parasitics,
+where sign-off's own report gives 16.2 ps. The worst hold slack at FF was
+11.0 ps, where sign-off gives 10.4 ps. In run full2 single port groups
+differed by up to 15 ps at setup (the ring inputs at SS) and 4 ps at hold.
 
 Estimates
 ---------
@@ -282,13 +283,13 @@ These figures rest on the SRAMs' abstract views (a LEF and a typical-only
 Liberty, derated by 10% in the constraints).
 
 ========================================= =====================
-figure                                    value (full2)
+figure                                    value (release)
 ========================================= =====================
-static IR drop, SRAMs at 3 mW each        2.27%
-power on the workload                     53.1 mW
+static IR drop, SRAMs at 3 mW each        2.65%
+power on the workload                     52.1 mW
 TT leakage of the SRAMs                   516 uW
-utilization, SRAMs included               56.2%
-clock insertion delay at the SRAM pins    499.9 ps at SS
+utilization, SRAMs included               54.3%
+clock latency at the SRAM pins            201 ps at SS
 slack of paths into and out of the SRAMs  part of the block's
                                           setup and hold slack
 ========================================= =====================

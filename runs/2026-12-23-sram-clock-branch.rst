@@ -43,9 +43,9 @@ that the view leaves out at SS.
 Results
 -------
 
-================================================ ====================== ======================
+================================================ ======================= ============================
 figure                                           before (full2, 83bfd30) after (sram-branch, bef0d3c)
-================================================ ====================== ======================
+================================================ ======================= ============================
 SRAM clock latency, SS                           533 ps                  196 ps
 SRAM clock latency, FF                           272 ps                  105 ps
 write registers' clock latency, SS / FF          322-352 / 170-187 ps    328-356 / 176-191 ps
@@ -63,7 +63,7 @@ worst write-side hold at the SRAM inputs, SS     +143.8 ps               +162.7 
 worst setup slack, SS                            +19.8 ps                +27.5 ps
 worst hold slack, FF                             +9.9 ps                 +8.4 ps
 static IR drop (estimate)                        2.27%                   2.65%
-================================================ ====================== ======================
+================================================ ======================= ============================
 
 The worst read path at SS now starts 337 ps earlier and keeps 644 ps, more
 than the 87 ps that the view may leave out there. The worst write-side hold
