@@ -90,3 +90,13 @@ abstract, typical-only views and are estimates.
      - 0
      - 5,670
      - `leakage-recovery <2026-12-23-leakage-recovery.rst>`_
+   * - release, make signoff from a clean checkout
+     - 82a0b25
+     - sign-off, own checks, hand-off
+     - +16.2
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,670
+     - `release <2026-12-23-release.rst>`_
