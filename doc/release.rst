@@ -3,10 +3,10 @@ Bamako-TSU release 1.0
 
 Release 1.0 is the stereo triangle setup unit as one routed block, ``tsu``,
 on ASAP7 at 1.0 GHz at SS, with timing closed, the Vt mix recovered and the
-views for chip integration built and checked. It is tag ``v1.0``. Its design,
-constraints and flow are those of commit 82a0b25, from a clean checkout of
-which ``make signoff`` gave the results below (run release,
-runs/2026-12-23-release.rst).
+views for chip integration built and checked. It is tag ``v1.0``, on commit
+8bfd683. Its design, constraints and flow are those of commit 82a0b25, from
+a clean checkout of which ``make signoff`` gave the results below (run
+release, runs/2026-12-23-release.rst).
 
 Contents
 --------
