@@ -39,7 +39,7 @@ define run_stage
 	[ -f $(BUILD_DIR)/$(1).stamp ] || { echo "$(1): failed, see $(BUILD_DIR)/logs/$(1).log"; tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: port-clocks sram-clocks signoff all synth floorplan gplace place cts route finish eco recover early check-floorplan picture congestion ir-map utilization ci-flow ci clean-layout equivalence equivalence-final
+.PHONY: port-clocks sram-clocks signoff all synth floorplan spares gplace place cts route finish eco recover early check-floorplan picture congestion ir-map utilization ci-flow ci clean-layout equivalence equivalence-final
 
 all: finish
 
@@ -64,8 +64,11 @@ synth:
 floorplan: synth
 	$(call run_stage,2_floorplan,floorplan,,$(BUILD_DIR)/netlist.sum flow/pdn.tcl flow/scan.tcl)
 
-gplace: floorplan
-	$(call run_stage,3_1_gplace,place,2_floorplan,flow/scan.tcl)
+spares: floorplan
+	$(call run_stage,2_1_spares,spares,2_floorplan,)
+
+gplace: spares
+	$(call run_stage,3_1_gplace,place,2_1_spares,flow/scan.tcl)
 
 place: gplace
 	$(call run_stage,3_place,place,3_1_gplace,flow/scan.tcl)

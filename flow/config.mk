@@ -51,6 +51,17 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# spare cells (plan, section Spare cells)
+# A cluster holds a quarter of the sizing case, tie cells aside.
+export SPARE_CLUSTER = INVx1_ASAP7_75t_R:7 NAND2x1_ASAP7_75t_R:6 NOR2x1_ASAP7_75t_R:6 \
+  XOR2x2_ASAP7_75t_R:3 XNOR2x2_ASAP7_75t_R:3 AOI21x1_ASAP7_75t_R:3 OAI21x1_ASAP7_75t_R:3 \
+  AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 BUFx4_ASAP7_75t_L:2 SDFHx1_ASAP7_75t_R:2
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_EAST_COLUMNS = 3
+export SPARE_GRID_ROWS = 4
+export SPARE_CLUSTER_ROWS = 4
+
 # scan
 export SCAN_CHAINS_CLK = 8
 export SCAN_CHAINS_RING = 1

@@ -65,6 +65,33 @@ proc read_constraints {} {
   }
 }
 read_constraints
+
+# spare cells
+# The spares and their tie nets are held against every resize, buffer and
+# removal. The spare flops are held only once the clock tree is built, since
+# the tree builder stops on a dont_touch sink.
+proc hold_spares {} {
+  set cells {}
+  set nets {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {[string match SDF* [[$inst getMaster] getName]] && !$::clock_tree_built} continue
+    lappend cells [$inst getName]
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $cells]} {
+    set_dont_touch [get_cells $cells]
+  }
+  if {[llength $nets]} {
+    set_dont_touch [get_nets $nets]
+  }
+}
+hold_spares
 source $::env(SET_RC_TCL)
 # The kit gives the M8 and M9 supply straps no resistance, which stops the
 # supply analysis; these are the values of its extraction rules.
