@@ -631,3 +631,149 @@ SLVT and from 59.0 to 30.0 uW of TT leakage in the standard cells, with
 The view pipe and the shared stage limited it again, and no port register
 was among the endpoints under 50 ps. The comparison with release 1.0 is in
 the run record of the outline at 56%.
+
+Spare cells
+-----------
+
+Once the block's base layers are on masks, a fix that needs a new cell would
+need a new base-layer set for a block that sits eight times on each die. The
+layout therefore carries a pool of unused cells, the spares, that a later
+change can wire in with metal and via changes alone. The integration notes
+give the procedure and the stage that makes such a change.
+
+ECO classes
+~~~~~~~~~~~
+
+The pool is sized for four kinds of change.
+
+================================ ============================================= ===========================================
+class                            example                                       gates
+================================ ============================================= ===========================================
+combinational change in one unit two 12-bit signed compares, their OR gated   26 inverters, 48 NAND2 or NOR2,
+(the sizing case)                into one view's cull, in the view pipe or     24 XOR2 or XNOR2, 22 AOI21 or OAI21
+                                 the emitter                                   (120)
+constant or polarity change      a term tied to 0 or 1, an inverted select     one tie cell or one inverter
+a few extra flops in one unit    up to four state bits                         four scan flops and a reset gate for each
+late setup or hold fix           a loaded net or a short path                  one buffer, or an inverter pair
+================================ ============================================= ===========================================
+
+The sizing case is counted from its gate structure. A 12-bit signed compare
+(a < b) inverts one operand's bits and forms a generate term for each bit
+(12 inverters and 12 NOR2) and an equal term (12 XNOR2). A prefix tree of
+11 nodes then joins the bits, each node with one AOI21 or OAI21 for the
+generate term and one NAND2 or NOR2 for the equal term, with the two
+polarities alternating by level. One compare thus takes 58 gates. Where the
+tree's polarity does not come out right, an inverter follows, so we allow
+one more for each compare. The OR of both compares and its gate into the
+cull take two NAND2 or NOR2. The case is 120 gates in all, the top of the
+100 to 120 that such a change is expected to take.
+
+Cluster
+~~~~~~~
+
+The spares stand in clusters, and a cluster holds a quarter of the sizing
+case, so that four clusters serve it.
+
+=========== ===== ===== ===========================================================
+cell        count Vt    serves
+=========== ===== ===== ===========================================================
+INVx1       7     RVT   the case's 26 inverters (4 x 7 = 28), polarity changes,
+                        the inverter pair of a hold fix
+NAND2x1     6     RVT   the case's 48 NAND2 or NOR2 (4 x 12 = 48)
+NOR2x1      6     RVT
+XOR2x2      3     RVT   the case's 24 XOR2 or XNOR2 (4 x 6 = 24)
+XNOR2x2     3     RVT
+AOI21x1     3     RVT   the case's 22 AOI21 or OAI21 (4 x 6 = 24)
+OAI21x1     3     RVT
+AOI22x1     1     RVT   a 2:1 select or an and-or term in one cell
+OAI22x1     1     RVT
+BUFx4       2     LVT   setup fixes
+SDFHx1      2     RVT   extra flops, two for each cluster
+TIELOx1     4     RVT   one for each of the cluster's rows, ties that row's inputs
+TIEHIx1     1     RVT   a constant 1 for a constant change
+=========== ===== ===== ===========================================================
+
+The gates take the smallest drive that synthesis may use, since the x0.5
+and smaller sizes are excluded from synthesis as too weak. The kit's x2 XOR
+and XNOR are narrower than its x1 (0.594 against 0.648 um), so the pool has
+the x2. The flop is the scan flop of every register in the design.
+
+Every spare leaks for the life of the part and most are never used, so the
+gates, the flops and the ties are RVT, which leaks about a tenth of LVT in
+the kit's TT views (an INVx1 about 50 against 490 pW). The two buffers are
+LVT, because a setup fix needs speed: at SS with an input slew of 5 ps and
+11.5 fF of load, the LVT BUFx4 switches in 39.2 ps against 49.8 ps for RVT.
+A hold fix wants the slower cells, and takes two RVT inverters.
+
+Every input of a spare gate is tied to the low tie cell of its row, so none
+floats and the cell draws no switching current. A spare's output is left
+open. A change that uses a spare takes its inputs off the tie net and
+connects them, which is a metal change only. The high tie drives nothing
+until a constant change needs a 1.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop has D tied low and its clock on the ungated core clock
+(``clk``), so the tree builder balances it with the other registers. A metal
+change could not give a flop a clock buffer later, so a flop wired in then
+is on the tree already. The kit's scan flop has no reset pin, and a spare
+flop that needs a reset takes a spare gate in front of D, as the design's own
+flops take their reset term in logic.
+
+The spare flops are stitched into the scan chains by location like every
+other scan flop, with SE on the ``scan_en`` tree. The chains then test them
+in production, and a flop that a change uses is already on a chain, so the
+change need not touch the scan wiring. The 32 spare flops make each of the
+eight ``clk`` chains four flops longer (871 or 872 flops). The scan-shift
+check flushes every chain as before, and the spare flops are ordinary chain
+members to it. Sign-off's equivalence compares the functional mode with
+``scan_en`` held at 0, where a spare flop feeds nothing that is compared. No
+spare flop is on ``ring_clk``, since every class above lies in the units of
+the core clock.
+
+Placement
+~~~~~~~~~
+
+The clusters stand on a grid of four columns and four rows, derived by the
+insertion stage from the core and the SRAM positions. One column stands in
+the input channel between the copies (x 17.0 um), where the vertex port and
+the vertex select sit, and three share the logic east of copy B evenly
+(x 44.9, 67.8 and 90.6 um). The rows share the core height (y 16.2, 46.5,
+76.8 and 107.2 um). The units do not keep to regions of their own. In run
+outline4, 96% of the view pipe's flops lay within x 16 to 96 um and
+y 12 to 105 um, the shared stage's within x 16 to 86 and y 3 to 110, and the
+emitter's within x 36 to 100 and y 19 to 115, so a weighted grid would serve
+one of them at the cost of the others. The view pipe's region holds 12 of
+the 16 clusters, the emitter's 9, the shared stage's 12 and the vertex
+select's (x 10 to 39, y 19 to 102) 2, so the sizing case fits within the
+region of each unit that it could land in several times over.
+
+A cluster is four rows high and 4.16 um wide, its cells ordered by width
+into the row with the least width so far. The farthest point of the core
+from a cluster centre is 31.1 um away (Manhattan distance), below the SRAM
+stack at the west corners, and the cells of one type lie within 2.6 um of
+their cluster's centre. We therefore commit to at most 34 um from any cell
+of any unit to the nearest spare of every type. The spare report measures
+the figure on the layout for each unit and type.
+
+The pool is inserted by its own stage after the floorplan and before global
+placement, so that the placer sees the clusters and places the logic around
+them. Every spare is placed fixed and set dont_touch, so no later stage
+moves, resizes, buffers, swaps or removes it. The flops are set dont_touch
+once the clock tree is built, because the tree builder stops on a
+dont_touch sink. The leakage recovery leaves dont_touch cells alone, so the
+spares keep their Vt.
+
+Budget
+~~~~~~
+
+The 16 clusters hold 672 cells (592 gates, 32 flops and 80 ties) of
+71.4 um2, 0.58% of the core. From release 1.1's 55.99% that gives 56.57%
+before the clock tree and hold buffers react, against the band of 55 to 57%.
+The outline does not change, so the die stays at 12,726 um2 against the goal
+of 12,730 um2. A pool of five cases would need 89 um2 and 56.7%, and leave
+less than a third of a point for the repair buffers of a new placement, so
+the pool holds the sizing case four times. The spares are 672 of about
+35,600 cells, all but 32 of them RVT, so they raise the RVT share by about
+one point. Their TT leakage is given in the run record of release 1.2.
