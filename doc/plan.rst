@@ -721,8 +721,11 @@ is on the tree already. The kit's scan flop has no reset pin, and a spare
 flop that needs a reset takes a spare gate in front of D, as the design's own
 flops take their reset term in logic.
 
-The spare flops are stitched into the scan chains by location like every
-other scan flop, with SE on the ``scan_en`` tree. The chains then test them
+The spare flops are stitched into the scan chains, with SE on the
+``scan_en`` tree. Each one follows the functional flop nearest to it in its
+chain. Taken as a group of their own, as the stitching takes the flops of
+each clock gate, they were chained cluster to cluster across the core, with
+hops of up to 110 um. The chains then test them
 in production, and a flop that a change uses is already on a chain, so the
 change need not touch the scan wiring. The 32 spare flops make each of the
 eight ``clk`` chains four flops longer (871 or 872 flops). The scan-shift

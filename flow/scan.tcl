@@ -281,7 +281,12 @@ proc scan_stitch {} {
   # sees their skew and would need hold buffers.
   set band [expr {int(2 * 0.27 * $dbu)}]
   set groups {}
+  set spares {}
   foreach inst [dict get $domains clk] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+      continue
+    }
     dict lappend groups [clock_gate_of $inst] $inst
   }
   set keyed {}
@@ -296,6 +301,26 @@ proc scan_stitch {} {
   foreach item [lsort -integer -index 1 $keyed] {
     lappend clk_flops {*}[snake_order [dict get $groups [lindex $item 0]] $band]
   }
+  # The spare flops stand in clusters across the core and share the ungated
+  # clock. Chained as one group they made hops of up to 110 um, so each one
+  # follows the functional flop nearest to it instead.
+  foreach spare $spares {
+    lassign [$spare getLocation] spare_x spare_y
+    set nearest 0
+    set nearest_distance ""
+    set index 0
+    foreach inst $clk_flops {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    set clk_flops [linsert $clk_flops [expr {$nearest + 1}] $spare]
+  }
+
   set chains {}
   set count $::env(SCAN_CHAINS_CLK)
   set total [llength $clk_flops]
