@@ -153,6 +153,23 @@ ir-map:
 utilization:
 	$(PYTHON) scripts/utilization.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def
 
+# Spare cells of the final layout against their insertion, with the reach
+# that the plan commits to (section Spare cells), and the report's own bad
+# inputs
+SPARE_MAX_DISTANCE = 34
+SPARE_SCRATCH ?= build/spare-faults
+.PHONY: spare-report spare-faults
+
+spare-report:
+	@mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) scripts/spare_report.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def \
+	  --insertion $(BUILD_DIR)/2_1_spares.def --max-distance $(SPARE_MAX_DISTANCE) \
+	  --out $(BUILD_DIR)/reports/spares.rst
+
+spare-faults:
+	$(PYTHON) tests/cases/spare_faults.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def \
+	  --insertion $(BUILD_DIR)/2_1_spares.def --out $(SPARE_SCRATCH)
+
 clean-layout:
 	rm -rf $(BUILD_DIR)/[2-6]_* $(BUILD_DIR)/*.stamp $(BUILD_DIR)/logs $(BUILD_DIR)/final
 

@@ -1,4 +1,4 @@
-# Layout picture: placement, SRAMs, supply straps and port pins
+# Layout picture: placement, SRAMs, spare cells, supply straps and port pins
 
 set def_file $::env(LAYOUT_DEF)
 set png_file $::env(LAYOUT_PNG)
@@ -39,6 +39,8 @@ gui::show {
   foreach layer {M7 M8 M9} {
     gui::set_display_controls "Layers/$layer" color "#b0802060"
   }
+  # Spare cells in highlight group 2, which draws them cyan over the straps
+  select -type Inst -name spare_* -highlight 2
   save_image -width 480 {*}$options $png_file
 } false
 

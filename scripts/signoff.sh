@@ -39,6 +39,8 @@ step scan-shift make scan-shift
 step reset-x-check make xcheck
 step reset-x-check-netlist make xcheck XCHECK_NETLIST=build/tsu/final/tsu.v
 step utilization make utilization
+step spare-report make spare-report
+step spare-faults make spare-faults
 step vt-mix python3 scripts/vt_mix.py --def build/tsu/final/tsu.def
 step leakage python3 scripts/leakage.py --netlist build/tsu/final/tsu.v --log build/signoff/leakage.log
 step handoff make handoff
