@@ -1,0 +1,53 @@
+# Metal-only ECO on a finished layout: make metal-eco ECO_CHANGE=eco/FILE.chg
+# The stage reads ECO_BASE/6_final.odb and writes only into ECO_DIR.
+#
+# A change file holds one edit a line, with instance, pin and net names as
+# the DEF writes them, and '#' starts a comment:
+#   net NAME                   a new net
+#   disconnect INSTANCE PIN
+#   connect INSTANCE PIN NET   the pin must be free, or disconnected above
+# A line that would add, remove, move or resize a cell is refused, as is an
+# input left open or a net with two drivers.
+
+ECO_BASE ?= $(BUILD_DIR)
+ECO_CHANGE ?= eco/$(DESIGN_NAME).chg
+ECO_DIR ?= build/metal-eco
+ECO_FROM_STAGE = 6_final
+ECO_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+ECO_WORK = $(ECO_DIR)/work
+ECO_LOG = $(ECO_DIR)/logs/metal_eco.log
+
+.PHONY: metal-eco
+
+metal-eco:
+	@for file in $(ECO_BASE)/$(ECO_FROM_STAGE).odb $(ECO_BASE)/final/$(DESIGN_NAME).def \
+	    $(ECO_BASE)/final/$(DESIGN_NAME).gds $(ECO_CHANGE); do \
+	  [ -s $$file ] || { echo "metal-eco: no $$file"; exit 1; }; \
+	done
+	@[ "$$(realpath -m $(ECO_DIR))" != "$$(realpath $(ECO_BASE))" ] && ! ls $(ECO_DIR)/*.stamp > /dev/null 2>&1 \
+	  || { echo "metal-eco: ECO_DIR $(ECO_DIR) holds a flow build"; exit 1; }
+	@rm -rf $(ECO_WORK) $(ECO_DIR)/final $(ECO_DIR)/reports $(ECO_DIR)/metal_eco.odb $(ECO_LOG)
+	@mkdir -p $(ECO_WORK) $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@date +%s > $(ECO_WORK)/start
+	@echo "metal-eco: $(ECO_CHANGE) on $(ECO_BASE)/$(ECO_FROM_STAGE).odb"
+	@STAGE=metal_eco BUILD_DIR=$(ECO_BASE) FROM_STAGE=$(ECO_FROM_STAGE) ECO_DIR=$(ECO_DIR) ECO_CHANGE=$(ECO_CHANGE) \
+	  $(PNR_CMD) -log $(ECO_LOG) flow/metal_eco.tcl > /dev/null && [ -s $(ECO_WORK)/router.txt ] \
+	  || { echo "metal-eco: router run failed, see $(ECO_LOG)"; grep -E '^Error|metal_eco:' $(ECO_LOG) | tail -3; exit 1; }
+	@grep '^metal_eco: ' $(ECO_LOG)
+	@$(PYTHON) scripts/eco_def.py compare --base $(ECO_BASE)/final/$(DESIGN_NAME).def --eco $(ECO_WORK)/$(DESIGN_NAME).def \
+	  --changed $(ECO_WORK)/changed_nets.txt --self-test | tee $(ECO_WORK)/compare.txt
+	@$(KLAYOUT) -zz -rd def_file=$(ECO_WORK)/$(DESIGN_NAME).def -rd gds_out=$(ECO_WORK)/$(DESIGN_NAME).gds \
+	  -rd tech_file=$(LAYER_MAP) -rd lef_files="$(ECO_LEFS)" -rd gds_files="$(SC_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r scripts/def_to_gds.py > $(ECO_DIR)/logs/gds.log 2>&1 \
+	  || { echo "metal-eco: GDS merge failed, see $(ECO_DIR)/logs/gds.log"; tail -3 $(ECO_DIR)/logs/gds.log; exit 1; }
+	@grep '^def_to_gds: ' $(ECO_DIR)/logs/gds.log
+	@$(PYTHON) scripts/eco_report.py --base $(ECO_BASE) --base-def $(ECO_BASE)/final/$(DESIGN_NAME).def \
+	  --base-gds $(ECO_BASE)/final/$(DESIGN_NAME).gds --eco-def $(ECO_WORK)/$(DESIGN_NAME).def \
+	  --eco-gds $(ECO_WORK)/$(DESIGN_NAME).gds --result $(ECO_DIR)/final --change $(ECO_CHANGE) --changed $(ECO_WORK)/changed_nets.txt \
+	  --router $(ECO_WORK)/router.txt --compare $(ECO_WORK)/compare.txt --layer-map $(LAYER_MAP) \
+	  --lef $(ECO_LEFS) --start $$(cat $(ECO_WORK)/start) --out $(ECO_DIR)/reports/metal_eco.rpt
+	@mkdir -p $(ECO_DIR)/final
+	@mv $(ECO_WORK)/$(DESIGN_NAME).def $(ECO_WORK)/$(DESIGN_NAME).v $(ECO_WORK)/$(DESIGN_NAME)_pg.v \
+	  $(ECO_WORK)/$(DESIGN_NAME).gds $(ECO_DIR)/final/
+	@mv $(ECO_WORK)/metal_eco.odb $(ECO_DIR)/
+	@echo "metal-eco: passed, layout in $(ECO_DIR)/final, report in $(ECO_DIR)/reports/metal_eco.rpt"
