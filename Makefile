@@ -261,3 +261,32 @@ handoff:
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --scratch $(HANDOFF_SCRATCH)/check
 	$(PYTHON) tests/cases/handoff_faults.py $(HANDOFF_CHECK_ARGS) --cache $(HANDOFF_SCRATCH)/check \
 	  --out $(HANDOFF_SCRATCH)/faults
+
+# Metal-only ECO stage (make metal-eco), then its checks against the base:
+# every instance as in the base, no change on the base layers of the GDS,
+# the ECO netlist equal to the RTL, and sign-off with the ECO's own
+# configuration. The checks' own bad inputs run in metal-eco-faults.
+include flow/metal_eco.mk
+
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+ECO_SIGNOFF_OUT ?= build/signoff/metal-eco
+ECO_FAULTS_SCRATCH ?= build/metal-eco-faults
+.PHONY: metal-eco-check metal-eco-faults
+
+metal-eco-check:
+	@[ -s $(ECO_DIR)/final/$(DESIGN_NAME).def ] || { echo "metal-eco-check: no ECO layout in $(ECO_DIR), run make metal-eco first"; exit 1; }
+	@[ -n "$(KLAYOUT_PYTHON)" ] || { echo "metal-eco-check: no Python with the klayout module (KLAYOUT_PYTHON)"; exit 1; }
+	$(PYTHON) scripts/eco_instances.py $(ECO_BASE)/final/$(DESIGN_NAME).def $(ECO_DIR)/final/$(DESIGN_NAME).def \
+	  --report $(ECO_DIR)/reports/instances.txt
+	$(PIN) $(KLAYOUT_PYTHON) scripts/gds_xor.py $(ECO_BASE)/final/$(DESIGN_NAME).gds $(ECO_DIR)/final/$(DESIGN_NAME).gds \
+	  --threads $(THREADS) --report $(ECO_DIR)/reports/gds_xor.txt
+	$(EQCHECK_RUN) --netlist $(ECO_DIR)/final/$(DESIGN_NAME).v --synth $(ECO_BASE)/synth/$(DESIGN_NAME).v --scan \
+	  --work build/eqcheck-eco
+	signoff run signoff/tsu_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) \
+	  > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; grep -v '^        note' $(ECO_SIGNOFF_OUT).log | tail -40; \
+	  [ $$status -eq 0 ] && tail -1 $(ECO_SIGNOFF_OUT).log | grep -q "SIGNOFF PASS"
+
+metal-eco-faults:
+	@[ -n "$(KLAYOUT_PYTHON)" ] || { echo "metal-eco-faults: no Python with the klayout module (KLAYOUT_PYTHON)"; exit 1; }
+	$(PIN) $(KLAYOUT_PYTHON) tests/cases/metal_eco_faults.py --def $(ECO_BASE)/final/$(DESIGN_NAME).def \
+	  --gds $(ECO_BASE)/final/$(DESIGN_NAME).gds --scratch $(ECO_FAULTS_SCRATCH)
