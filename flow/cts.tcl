@@ -211,7 +211,7 @@ for {set index 0} {$index < $buffer_count} {incr index} {
 # timing against the built tree
 set ::clock_tree_built 1
 read_constraints
-hold_spares
+hold_cells
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 # The SRAM inputs get their own hold margin in the repair, for the hold time

@@ -333,12 +333,26 @@ proc scan_stitch {} {
   puts "scan: [dict size $groups] clock gate groups in the clk domain"
 
   set scan_en [port_net scan_en]
+  set core [$block getCoreArea]
   set chain 0
   foreach flops $chains {
     if {[llength $flops] == 0} {
       error "scan chain $chain is empty"
     }
-    set previous [port_net scan_in\[$chain\]]
+
+    # Each scan input gets a buffer at its pin. Wired straight to the
+    # chain's first flop, a port drove up to 100 um of wire, which the
+    # timing model lumps into the pin, so a top read up to 7.6 ps more hold
+    # than the layout has.
+    set port [$block findBTerm scan_in\[$chain\]]
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    set master [scan_master BUFx2_ASAP7_75t_R]
+    set buffer_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set buffer_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [new_buffer scan_in_buffer_$chain BUFx2_ASAP7_75t_R $buffer_x $buffer_y]
+    [$buffer findITerm A] connect [port_net scan_in\[$chain\]]
+    set previous [odb::dbNet_create $block scan_in_net_$chain]
+    [$buffer findITerm Y] connect $previous
     foreach inst $flops {
       [$inst findITerm SI] connect $previous
       [$inst findITerm SE] connect $scan_en

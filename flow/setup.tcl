@@ -66,23 +66,34 @@ proc read_constraints {} {
 }
 read_constraints
 
-# spare cells
+# held cells
 # The spares and their tie nets are held against every resize, buffer and
-# removal. The spare flops are held only once the clock tree is built, since
-# the tree builder stops on a dont_touch sink.
-proc hold_spares {} {
+# removal, and so are the scan input buffers, which must stay at their pins.
+# The spare flops are let go only while the chains are stitched and while
+# the clock tree is built, since the stitching rewires them and the tree
+# builder stops on a dont_touch sink.
+proc hold_cells {} {
+  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
+  set free_flops [expr {$stage eq "3_1_gplace" || ($stage eq "4_cts" && !$::clock_tree_built)}]
   set cells {}
+  set free {}
   set nets {}
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} continue
-    if {[string match SDF* [[$inst getMaster] getName]] && !$::clock_tree_built} continue
-    lappend cells [$inst getName]
+    if {![string match spare_* [$inst getName]] && ![string match scan_in_buffer_* [$inst getName]]} continue
+    if {$free_flops && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend free [$inst getName]
+    } else {
+      lappend cells [$inst getName]
+    }
   }
   foreach net [$block getNets] {
     if {[string match spare_* [$net getName]]} {
       lappend nets [$net getName]
     }
+  }
+  if {[llength $free]} {
+    unset_dont_touch [get_cells $free]
   }
   if {[llength $cells]} {
     set_dont_touch [get_cells $cells]
@@ -91,7 +102,7 @@ proc hold_spares {} {
     set_dont_touch [get_nets $nets]
   }
 }
-hold_spares
+hold_cells
 source $::env(SET_RC_TCL)
 # The kit gives the M8 and M9 supply straps no resistance, which stops the
 # supply analysis; these are the values of its extraction rules.

@@ -212,7 +212,7 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
   }
 }
-hold_spares
+hold_cells
 global_connect
 puts [format "spares: %d clusters of %d cells, %d cells, %.2f um2, cluster %.3f um wide" \
   [expr {[llength $columns] * [llength $grid_rows]}] [expr {$cell_count / ([llength $columns] * [llength $grid_rows])}] \
