@@ -3,8 +3,10 @@ Bamako-TSU design review
 
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. A second set of cases came from a later reading of the plan
-(S1 and S2). Each finding below was fixed in the plan before the RTL was
-written. The last column names the testbench run (``+test=NAME`` of the
+(S1 and S2). Each of those findings was fixed in the plan before the RTL was
+written. The spare cells and the metal-only ECO stage of release 1.2 were
+reviewed the same way (S3 to S9), and S10 and S11 came from the hand-off
+check and from building the ECO stage. The last column names the testbench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers it.
 
 .. list-table::
@@ -116,3 +118,79 @@ top-level testbench) or the flow run that covers it.
      - A fourth write stage keeps each record, slot and valid for one cycle
        after the SRAM write, and the select forwards from it too.
      - ``hazards``: vertices on consecutive edges at every offset
+   * - S3
+     - Release 1.2's spare flops sit on the ungated clock. Their 32 clock
+       pins and the tree buffers that serve only them switch every cycle:
+       about 87 uW at TT and 1 GHz by a timer estimate (run cand2), against 0.14 uW of
+       spare leakage, and the plan's budget left it out.
+     - serious
+     - The budget states the cost measured by sign-off. The flops stay on
+       the tree, since a metal change cannot give a flop a clock buffer. A
+       clock gate with its enable tied low was not tried.
+     - sign-off power check, per-instance power of the release run
+       (runs/2026-12-23-release-1.2.rst)
+   * - S4
+     - The sizing case needs the gates of four clusters 22.9 x 30.2 um apart.
+       From the view pipe's cull flops the fourth-nearest cluster is 37.4 um
+       away, and the compare tree crosses clusters at least three times,
+       roughly +100 ps at SS with RVT gates, while the committed 34 um bounds
+       only the nearest spare.
+     - moderate
+     - The plan states the spread and its delay, and the spare gates are LVT
+       (NAND2x1 at 6.5 fF: 46.4 against 57.9 ps at SS) for 0.5 uW more
+       leakage. No sizing-case change has been routed yet.
+     - spare report (reach by unit and kind), plan section Spare cells
+   * - S5
+     - As written (12 NOR2 and 12 XNOR2 for each compare), two compares need
+       24 XNOR2 and 24 NOR2 of one polarity, and four clusters hold 12 and
+       24.
+     - minor
+     - The second compare takes the other polarity; the plan gives the split
+       and which types are used up.
+     - plan section Spare cells, cluster counts in the spare report
+   * - S6
+     - An extra flop on the ungated clock needs a hold select and an
+       inverter for its QN besides its reset gate, and four flops span two
+       clusters.
+     - minor
+     - The class table counts three gates for each flop.
+     - plan section Spare cells
+   * - S7
+     - The budget gave 592 gates (the clusters hold 560 gates and buffers),
+       a farthest point of 31.1 um (31.35 um with the cluster rows as
+       placed), and a one-point rise of RVT (0.49 point).
+     - minor
+     - Figures corrected from the layout.
+     - spare report on the release layout
+   * - S8
+     - Each hop into or out of a spare flop runs between the ungated tree
+       and a gated branch: 21 hold buffers (1.65 um2) on such hops in run
+       cand2, and hops
+       out of spare flops up to 36.6 um, while the spare report gave only
+       the hops into them.
+     - minor
+     - The plan counts the hold buffers as a cost of the pool. The report
+       still gives only the longest hop into a spare flop.
+     - spare report; hold buffers in the run record
+   * - S9
+     - The spare flops were not dont_touch between insertion and the clock
+       tree, so the placement stage's repair could have resized one.
+     - minor
+     - They are held in every stage but the stitching and the tree build.
+     - spare report, comparison with the insertion stage
+   * - S10
+     - Stitched straight to its chain's first flop, ``scan_in[8]`` drove
+       about 100 um of wire, which the timing model lumps into the pin: a
+       top read 7.6 ps more hold at SS than the layout (hand-off check, run
+       cand2).
+     - moderate
+     - Each scan input has a buffer at its pin.
+     - hand-off check, model timed as a top (release run)
+   * - S11
+     - A metal-only change of 32 nets, routed on the finished database,
+       moved one neighbouring net (release 1.1 layout).
+     - serious
+     - The ECO stage holds every other net's wires as special wiring during
+       the route, and compares every net with the base.
+     - the stage's DEF comparison and its self-test, sign-off's frozen check
+       on the drill (runs/2026-12-23-metal-eco-drill.rst)

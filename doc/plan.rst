@@ -653,7 +653,9 @@ combinational change in one unit two 12-bit signed compares, their OR gated   26
 (the sizing case)                into one view's cull, in the view pipe or     24 XOR2 or XNOR2, 22 AOI21 or OAI21
                                  the emitter                                   (120)
 constant or polarity change      a term tied to 0 or 1, an inverted select     one tie cell or one inverter
-a few extra flops in one unit    up to four state bits                         four scan flops and a reset gate for each
+a few extra flops in one unit    up to four state bits                         four scan flops, and for each a hold
+                                                                               select (AOI22 or OAI22), an inverter and
+                                                                               a reset gate
 late setup or hold fix           a loaded net or a short path                  one buffer, or an inverter pair
 ================================ ============================================= ===========================================
 
@@ -662,11 +664,26 @@ The sizing case is counted from its gate structure. A 12-bit signed compare
 (12 inverters and 12 NOR2) and an equal term (12 XNOR2). A prefix tree of
 11 nodes then joins the bits, each node with one AOI21 or OAI21 for the
 generate term and one NAND2 or NOR2 for the equal term, with the two
-polarities alternating by level. One compare thus takes 58 gates. Where the
-tree's polarity does not come out right, an inverter follows, so we allow
-one more for each compare. The OR of both compares and its gate into the
-cull take two NAND2 or NOR2. The case is 120 gates in all, the top of the
-100 to 120 that such a change is expected to take.
+polarities alternating by level. One compare thus takes at most 58 gates
+(a minimal one needs 55, since bit 0's equal term and three of the tree's
+are unused). Where the tree's polarity does not come out right, an inverter
+follows, so we allow one more for each compare. The OR of both compares and
+its gate into the cull take two NAND2 or NOR2. The case is 120 gates in
+all, the top of the 100 to 120 that such a change is expected to take.
+
+The pool holds each type once per polarity, so the second compare is built
+in the opposite polarity to the first: XOR2 equal terms, NAND2 generate
+terms and OAI21 on the first tree level. Four clusters then serve the case
+with 27 of their 28 inverters, all 24 NAND2, all 24 NOR2, all 12 XOR2 and
+12 XNOR2, and 11 of the 12 AOI21 and of the 12 OAI21. The AOI22 and OAI22
+stand in where a type runs out.
+
+An extra flop needs more than its cell. The spare flops run on the ungated
+clock, while a unit's registers sit behind its clock gates, so a flop that
+should hold its value takes a select of its own output (an AOI22 or OAI22),
+and the kit's scan flop gives only QN, so an inverter follows it. A reset
+takes one more gate. Four extra flops thus take two clusters' flops and
+their AOI22 and OAI22.
 
 Cluster
 ~~~~~~~
@@ -677,18 +694,18 @@ case, so that four clusters serve it.
 =========== ===== ===== ===========================================================
 cell        count Vt    serves
 =========== ===== ===== ===========================================================
-INVx1       7     RVT   the case's 26 inverters (4 x 7 = 28), polarity changes,
+INVx1       7     LVT   the case's 26 inverters (4 x 7 = 28), polarity changes,
                         the inverter pair of a hold fix
-NAND2x1     6     RVT   the case's 48 NAND2 or NOR2 (4 x 12 = 48)
-NOR2x1      6     RVT
-XOR2x2      3     RVT   the case's 24 XOR2 or XNOR2 (4 x 6 = 24)
-XNOR2x2     3     RVT
-AOI21x1     3     RVT   the case's 22 AOI21 or OAI21 (4 x 6 = 24)
-OAI21x1     3     RVT
-AOI22x1     1     RVT   a 2:1 select or an and-or term in one cell
-OAI22x1     1     RVT
+NAND2x1     6     LVT   the case's 48 NAND2 or NOR2 (4 x 12 = 48)
+NOR2x1      6     LVT
+XOR2x2      3     LVT   the case's 24 XOR2 or XNOR2 (4 x 6 = 24)
+XNOR2x2     3     LVT
+AOI21x1     3     LVT   the case's 22 AOI21 or OAI21 (4 x 6 = 24)
+OAI21x1     3     LVT
+AOI22x1     1     LVT   a 2:1 select or an and-or term in one cell
+OAI22x1     1     LVT
 BUFx4       2     LVT   setup fixes
-SDFHx1      2     RVT   extra flops, two for each cluster
+SDFHx1      2     LVT   extra flops, two for each cluster
 TIELOx1     4     RVT   one for each of the cluster's rows, ties that row's inputs
 TIEHIx1     1     RVT   a constant 1 for a constant change
 =========== ===== ===== ===========================================================
@@ -698,18 +715,25 @@ and smaller sizes are excluded from synthesis as too weak. The kit's x2 XOR
 and XNOR are narrower than its x1 (0.594 against 0.648 um), so the pool has
 the x2. The flop is the scan flop of every register in the design.
 
-Every spare leaks for the life of the part and most are never used, so the
-gates, the flops and the ties are RVT, which leaks about a tenth of LVT in
-the kit's TT views (an INVx1 about 50 against 490 pW). The two buffers are
-LVT, because a setup fix needs speed: at SS with an input slew of 5 ps and
-11.5 fF of load, the LVT BUFx4 switches in 39.2 ps against 49.8 ps for RVT.
-A hold fix wants the slower cells, and takes two RVT inverters.
+The gates, buffers and flops are LVT. A change lands in a unit whose paths
+are already close to the clock (after recovery in release 1.0, 713 of the
+720 endpoints under 50 ps at SS lay in the view pipe and the shared stage),
+and its gates are spread over the clusters
+below, so their wires are long. At SS a NAND2x1 driving 6.5 fF, about 30 um
+of wire, switches in 46.4 ps in LVT against 57.9 ps in RVT, and the LVT
+BUFx4 at 11.5 fF in 39.2 against 49.8 ps (input slews of 20 and 5 ps). LVT leaks about ten times as much
+as RVT in the kit's TT views (an INVx1 about 490 against 50 pW), which for
+the whole pool is 0.66 uW instead of 0.14 uW, 3% of the standard cells'
+leakage after recovery. The ties have no speed to gain and stay RVT. A hold
+fix wants slow cells, and an LVT inverter pair adds about 20 ps at FF,
+enough for the misses that the flow's hold margin leaves.
 
 Every input of a spare gate is tied to the low tie cell of its row, so none
 floats and the cell draws no switching current. A spare's output is left
 open. A change that uses a spare takes its inputs off the tie net and
 connects them, which is a metal change only. The high tie drives nothing
-until a constant change needs a 1.
+until a constant change needs a 1. A low tie drives 16 to 20 inputs, and
+neither the kit nor the constraints limit a tie cell's load.
 
 Spare flops
 ~~~~~~~~~~~
@@ -717,23 +741,33 @@ Spare flops
 A spare flop has D tied low and its clock on the ungated core clock
 (``clk``), so the tree builder balances it with the other registers. A metal
 change could not give a flop a clock buffer later, so a flop wired in then
-is on the tree already. The kit's scan flop has no reset pin, and a spare
-flop that needs a reset takes a spare gate in front of D, as the design's own
-flops take their reset term in logic.
+is on the tree already. The price is clock power: the 32 clock pins and the
+tree buffers that serve only them switch every cycle while ``clk`` runs,
+which sign-off's power analysis puts at about 0.1 mW on the workload at TT
+(see Budget). A clock gate with its enable tied low in each cluster would
+save most of it, and was not tried in this release. The kit's scan flop has
+no reset pin, and a spare flop that needs a reset takes a spare gate in
+front of D, as the design's own flops take their reset term in logic.
 
 The spare flops are stitched into the scan chains, with SE on the
 ``scan_en`` tree. Each one follows the functional flop nearest to it in its
 chain. Taken as a group of their own, as the stitching takes the flops of
 each clock gate, they were chained cluster to cluster across the core, with
-hops of up to 110 um. The chains then test them
-in production, and a flop that a change uses is already on a chain, so the
-change need not touch the scan wiring. The 32 spare flops make each of the
-eight ``clk`` chains four flops longer (871 or 872 flops). The scan-shift
-check flushes every chain as before, and the spare flops are ordinary chain
-members to it. Sign-off's equivalence compares the functional mode with
-``scan_en`` held at 0, where a spare flop feeds nothing that is compared. No
-spare flop is on ``ring_clk``, since every class above lies in the units of
-the core clock.
+hops of up to 110 um. The chains then test them in production, and a flop
+that a change uses is already on a chain, so the change need not touch the
+scan wiring. Each hop into or out of a spare flop runs between the ungated
+tree and a gated branch, and the hold repair puts buffers on some of them.
+The 32 spare flops make each of the eight ``clk`` chains four flops longer
+(871 or 872 flops). The scan-shift check flushes every chain as before, and
+the spare flops are ordinary chain members to it. Sign-off's equivalence
+compares the functional mode with ``scan_en`` held at 0, where a spare flop
+feeds nothing that is compared. No spare flop is on ``ring_clk``, since
+every class above lies in the units of the core clock.
+
+Each scan input has its own buffer at its pin. Before, the stitching wired
+a port straight to its chain's first flop, up to 100 um away, and the
+hand-off timing model lumped that wire into the pin, so a top read up to
+7.6 ps more hold on ``scan_in[8]`` than the layout has.
 
 Placement
 ~~~~~~~~~
@@ -742,41 +776,80 @@ The clusters stand on a grid of four columns and four rows, derived by the
 insertion stage from the core and the SRAM positions. One column stands in
 the input channel between the copies (x 17.0 um), where the vertex port and
 the vertex select sit, and three share the logic east of copy B evenly
-(x 44.9, 67.8 and 90.6 um). The rows share the core height (y 16.2, 46.5,
-76.8 and 107.2 um). The units do not keep to regions of their own. In run
-outline4, 96% of the view pipe's flops lay within x 16 to 96 um and
-y 12 to 105 um, the shared stage's within x 16 to 86 and y 3 to 110, and the
-emitter's within x 36 to 100 and y 19 to 115, so a weighted grid would serve
-one of them at the cost of the others. The view pipe's region holds 12 of
-the 16 clusters, the emitter's 9, the shared stage's 12 and the vertex
-select's (x 10 to 39, y 19 to 102) 2, so the sizing case fits within the
-region of each unit that it could land in several times over.
+(x 44.9, 67.8 and 90.6 um). The rows share the core height, on the row grid
+(y 16.2, 46.4, 76.7 and 106.9 um). The units do not keep to regions of
+their own. In run outline4, 96% of the view pipe's flops lay within x 16 to
+96 um and y 12 to 105 um, the shared stage's within x 16 to 86 and y 3 to
+110, and the emitter's within x 36 to 100 and y 19 to 115, so a weighted
+grid would serve one of them at the cost of the others. The view pipe's
+region holds 12 of the 16 clusters, the emitter's 9, the shared stage's 12
+and the vertex select's (x 10 to 39, y 19 to 102) 2, so the sizing case fits
+within the region of each unit that it could land in several times over.
 
 A cluster is four rows high and 4.16 um wide, its cells ordered by width
 into the row with the least width so far. The farthest point of the core
-from a cluster centre is 31.1 um away (Manhattan distance), below the SRAM
-stack at the west corners, and the cells of one type lie within 2.6 um of
-their cluster's centre. We therefore commit to at most 34 um from any cell
-of any unit to the nearest spare of every type. The spare report measures
-the figure on the layout for each unit and type.
+from a cluster centre is 31.4 um away (Manhattan distance), at the
+north-west corner, and the cells of one type lie within 2.6 um of their
+cluster's centre. We therefore commit to at most 34 um from any cell of any
+unit to the nearest spare of every type. The spare report measures the
+figure on the layout for each unit and type.
+
+That figure holds for one spare. The sizing case needs the gates of four
+clusters, and the clusters stand 22.9 um apart in x and 30.2 um in y, so its
+gates are spread over about 23 x 30 um at best. From the view pipe's cull
+flops the four nearest clusters lie 7.5 to 37.4 um away, and for the view
+pipe as a whole the fourth-nearest is up to 63 um away. The case's compare
+tree crosses between clusters at least three times, so with wires of about
+30 um it adds roughly 100 ps at SS to the path it joins. A change of that
+size therefore suits a path with that much slack, or a new pipeline stage,
+and one on a critical path must first be timed with its wires.
 
 The pool is inserted by its own stage after the floorplan and before global
 placement, so that the placer sees the clusters and places the logic around
 them. Every spare is placed fixed and set dont_touch, so no later stage
-moves, resizes, buffers, swaps or removes it. The flops are set dont_touch
-once the clock tree is built, because the tree builder stops on a
+moves, resizes, buffers, swaps or removes it. The spare flops are let go
+only while the scan chains are stitched and while the clock tree is built,
+because the stitching rewires them and the tree builder stops on a
 dont_touch sink. The leakage recovery leaves dont_touch cells alone, so the
 spares keep their Vt.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change that uses the spares may alter only the metal and via layers, so
+that the base-layer masks stay as they are. The base layers are those of
+the kit's layer map below M1: the front-end and implant layers well (1/0),
+fin (2/0), gate (7/0), dummy gate (8/0), gate cut (10/0), active (11/0),
+N and P select (12/0, 13/0), SDT (88/0) and the Vt layers SLVT (97/0), LVT
+(98/0) and SRAMVT (110/0), the local interconnect LIG (16/0) and LISD
+(17/0), and the contact V0 (18/0), with their pin, label, net and blockage
+datatypes, the SRAM marker (99/0) and the cell and die outlines (100/0,
+235/0). M1 to M9 and V1 to V9 may change. The kit's cells draw V0, and the
+router starts at V1, so a routed change never needs V0.
+
+The change is made by its own stage on the released database, which
+rewires pins only and routes only the changed nets. Its checks hold every
+instance to the base, XOR the GDS against the base with zero differences
+allowed on every base layer, prove the new netlist equal to the RTL, and
+run sign-off with a configuration that freezes the layout against the base
+(integration notes, section Metal-only ECO).
 
 Budget
 ~~~~~~
 
-The 16 clusters hold 672 cells (592 gates, 32 flops and 80 ties) of
-71.4 um2, 0.58% of the core. From release 1.1's 55.99% that gives 56.57%
-before the clock tree and hold buffers react, against the band of 55 to 57%.
-The outline does not change, so the die stays at 12,726 um2 against the goal
-of 12,730 um2. A pool of five cases would need 89 um2 and 56.7%, and leave
-less than a third of a point for the repair buffers of a new placement, so
-the pool holds the sizing case four times. The spares are 672 of about
-35,600 cells, all but 32 of them RVT, so they raise the RVT share by about
-one point. Their TT leakage is given in the run record of release 1.2.
+The 16 clusters hold 672 cells (560 gates and buffers, 32 flops and 80
+ties) of 71.4 um2, 0.58% of the core. From release 1.1's 55.99% that gives
+56.57% before the clock tree and hold buffers react, against the band of
+55 to 57%. The outline does not change, so the die stays at 12,726 um2
+against the goal of 12,730 um2. Measured on the layout (run cand3), the
+routed utilization is 56.68%, 0.11 point above the sum, since the tree and
+the hold repair grew with the new placement. A pool of five cases would add
+another 17.8 um2 (0.15 point) and leave 0.17 point of the band for the
+repair of a new placement, so the pool holds the sizing case four times.
+
+The spares are 672 of about 35,600 cells, 592 LVT and 80 RVT. In run cand3
+they lowered the RVT share after recovery from 68.9% of the functional
+cells to 67.8% of all cells, against the limit of 35%, and took 0.66 uW of
+TT leakage against 24.3 uW for the functional cells (``scripts/vt_mix.py``
+and ``scripts/leakage.py``). Their clock power is in the run record of
+release 1.2.
