@@ -150,6 +150,12 @@ ir-map:
 	    --power $(IR_RUN_DIR)/power/instances.tsv --vdd 0.7 --sram-mw 3 || exit 1; \
 	done
 
+# Workload power of the spares and of the clock buffers that serve only the
+# spare flops, from the last full sign-off run
+spare-power:
+	$(PYTHON) scripts/spare_power.py --power $(IR_RUN_DIR)/power/instances.tsv \
+	  --def $(BUILD_DIR)/final/$(DESIGN_NAME).def
+
 utilization:
 	$(PYTHON) scripts/utilization.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def
 
@@ -158,7 +164,7 @@ utilization:
 # inputs
 SPARE_MAX_DISTANCE = 34
 SPARE_SCRATCH ?= build/spare-faults
-.PHONY: spare-report spare-faults
+.PHONY: spare-report spare-faults spare-power
 
 spare-report:
 	@mkdir -p $(BUILD_DIR)/reports

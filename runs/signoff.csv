@@ -14,3 +14,18 @@ tsu,setup_slack_ns,0.014468
 tsu,synth_cells,31716
 tsu,timed_endpoints,31236
 tsu,wire_length_um,229363
+tsu-eco,bench_latency_cycles,13
+tsu-eco,bench_view_records_per_cycle,1
+tsu-eco,cell_area_um2,5755.5
+tsu-eco,core_area_um2,12241.8
+tsu-eco,die_area_um2,12726.4
+tsu-eco,excepted_endpoints,808
+tsu-eco,exceptions,14
+tsu-eco,hold_slack_ns,0.008477
+tsu-eco,max_delays_ns,1
+tsu-eco,period_ns,1
+tsu-eco,power_mw,52.4828
+tsu-eco,setup_slack_ns,0.014912
+tsu-eco,synth_cells,31716
+tsu-eco,timed_endpoints,31300
+tsu-eco,wire_length_um,230408
