@@ -314,6 +314,86 @@ models were not affected. ``make handoff`` now prints the summary with the
 drivers read back: 272.9 ps of setup and 8.9 ps of hold at FF, and 9.3 ps
 and 24.6 ps at SS (release).
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 672 spare cells in 16 clusters, so that a
+later fix can be made in metal and vias alone while the block's base layers
+stay on their masks. The Bamako-TSU plan (section Spare cells) derives the
+pool. Each cluster holds 7 INVx1, 6 NAND2x1, 6 NOR2x1, 3 XOR2x2, 3 XNOR2x2,
+3 AOI21x1, 3 OAI21x1, one AOI22x1 and one OAI22x1 (all RVT), two LVT BUFx4,
+two SDFHx1 scan flops, four TIELOx1 and one TIEHIx1, in four rows 4.16 um
+wide. Every gate input is tied to its row's low tie cell and every output is
+open. The flops have D tied low, their clock on the ungated ``clk`` tree and
+their scan pins on the chains, each after the functional flop nearest to it.
+
+======= =============================== ======= ===============================
+cluster centre x, y (um)                cluster centre x, y (um)
+======= =============================== ======= ===============================
+c00     17.04, 16.20                    c20     67.80, 16.20
+c01     17.04, 46.44                    c21     67.80, 46.44
+c02     17.04, 76.68                    c22     67.80, 76.68
+c03     17.04, 106.92                   c23     67.80, 106.92
+c10     44.90, 16.20                    c30     90.64, 16.20
+c11     44.90, 46.44                    c31     90.64, 46.44
+c12     44.90, 76.68                    c32     90.64, 76.68
+c13     44.90, 106.92                   c33     90.64, 106.92
+======= =============================== ======= ===============================
+
+The centres are in die coordinates. A spare is named
+``spare_c<column><row>_<kind>_<n>`` (for example ``spare_c31_buf_0``), its
+low ties ``spare_c<column><row>_tie_low<row>`` and their nets
+``spare_c<column><row>_low<row>``. No cell of the block is more than 28.5 um
+(Manhattan distance) from a spare of every kind, against the plan's 34 um.
+``make spare-report`` checks each spare's connections and place against
+the insertion stage and prints the reach by unit and kind and a map.
+
+The spares are in every hand-off view: the GDS, the LEF's obstructions, the
+netlist, the timing models (a spare adds no arc, since no spare output
+reaches a port) and the SPEFs. They take 71.4 um2 and 0.14 uW of TT leakage.
+A top-level netlist check will see 640 gates and 80 tie cells with open
+outputs, and 32 registers whose D is tied low.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A change of the block after its base layers are fixed goes as follows.
+
+1. Write the change as a file of pin edits in the block's names:
+   ``net NAME`` for a new net, ``disconnect INSTANCE PIN`` and
+   ``connect INSTANCE PIN NET``. A spare is used by disconnecting its inputs
+   from the tie net and connecting them, and its output to a new net. The
+   stage refuses anything that would add, remove, move or resize a cell,
+   fill and tie cells included, an input left open and a net with two
+   drivers.
+2. ``make metal-eco ECO_BASE=build/tsu ECO_CHANGE=FILE`` starts from the
+   base release's final database, routes only the changed nets and writes
+   the ECO's DEF, netlist and GDS to ``build/metal-eco/final/``. It fails if
+   any other net's wiring or the supply wiring differs from the base, or if
+   the route leaves a design-rule violation. Its report gives the wiring and
+   via change of each changed net by layer.
+3. ``make metal-eco-check`` then holds every instance to the base, XORs the
+   GDS against the base (the front-end, implant, local interconnect and V0
+   layers must not change at all), proves the ECO netlist equal to the RTL,
+   and runs sign-off with ``signoff/tsu_eco.toml``, whose frozen table
+   compares the layout with the base and whose goals allow no added,
+   removed, moved or resized cell.
+
+A change of function also needs its RTL change as a patch and its
+resynthesized netlist named as the configuration's ``synth``. The stage
+was qualified on a timing fix that changes no function, which routed three
+nets in 28 s (runs/2026-12-23-metal-eco-drill.rst). Only the metal and via
+layers of the GDS change, so only those masks are made again.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 keeps release 1.1's outline, pins, rows, taps and supply grid,
+and adds the spare cells, so the placement and routing of the logic around
+them changed. Every view must be taken again. The pin map and the
+``scan_in`` and ``scan_out`` ports are unchanged, while each ``clk`` chain is
+four flops longer (871 or 872 flops).
+
 Changes from release 1.0
 ------------------------
 

@@ -1,6 +1,76 @@
 Bamako-TSU releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's design with a pool of spare cells in its base
+layers and a scripted metal-only ECO stage, so that a fix after tape-out
+needs new metal and via masks only. It is commit RELEASE_COMMIT. Its
+design, constraints and flow are those of commit 63f32d5, from a clean
+checkout of which ``make signoff`` gave SIGNOFF PASS and passed every one
+of the project's own checks (run release-1.2,
+runs/2026-12-23-release-1.2.rst). The RTL, the constraints, both
+testbenches and their vectors are unchanged, synthesis gives the same
+netlist, and the outline, pins and supply grid are those of release 1.1.
+A clone holds no tags, so each release is named by its commit wherever a
+command needs it: ``git checkout 69fc0a1`` rebuilds release 1.1 and
+``git checkout 8bfd683`` release 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare cells: 16 clusters of 42 cells on a 4 x 4 grid, inserted fixed and
+  dont_touch by a stage of their own after the floorplan (plan, section
+  Spare cells): 560 LVT gates and buffers, 32 LVT scan flops on the
+  ungated clock and the scan chains, 80 RVT tie cells, 71.4 um2 in all.
+  No later stage moves, resizes, swaps or removes them.
+- Scan: each spare flop follows the functional flop nearest to it in its
+  chain, so the ``clk`` chains hold 871 or 872 flops, and each scan input
+  has a buffer at its pin.
+- Metal-only ECO: ``make metal-eco`` rewires pins from a change file on the
+  final database and routes only the changed nets, and
+  ``make metal-eco-check`` holds the instances and the base layers to the
+  base, proves equivalence and runs sign-off with ``signoff/tsu_eco.toml``.
+- Reports: ``make spare-report`` and ``make spare-power``; the Vt, leakage
+  and hand-off reports give the spares apart; the layout picture marks
+  them.
+
+Evidence
+~~~~~~~~
+
+=========================================== ============================= ============================
+figure                                      release 1.1 (run release-1.1) release 1.2 (run release-1.2)
+=========================================== ============================= ============================
+sign-off                                    SIGNOFF PASS, 29 checks       SIGNOFF PASS, 29 checks
+die area (goal)                             12,726 um2 (12,730)           12,726 um2 (12,730)
+routed utilization (estimate)               55.99%                        56.68%
+setup at SS, func / shift                   +14.5 / +794.1 ps             +14.3 / +797.1 ps
+hold at FF, both modes                      +9.9 ps                       +10.6 ps
+static drop, VDD / VSS (estimate)           1.34% / 1.32%                 1.34% / 1.32%
+SLVT / RVT after recovery                   7.3% / 65.6%                  4.8% / 67.8%
+TT leakage of the standard cells            30.0 uW                       25.0 uW (spares 0.66 uW)
+power on the workload (estimate)            52.4 mW                       52.6 mW
+placed cells, taps aside                    34,846                        35,599 (672 spares)
+spare cells, largest distance to each kind  none                          672, 28.5 um (plan: 34 um)
+=========================================== ============================= ============================
+
+The drill of the ECO stage (runs/2026-12-23-metal-eco-drill.rst) moved
+nine loads of a net on the worst setup path behind a spare buffer: three
+nets rerouted, no instance or base-layer change, the ECO netlist equal to
+the RTL, and SIGNOFF PASS with the ECO configuration. It is not released.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The spare flops sit on the ungated clock: with the seven clock buffers
+  that serve only them they take 94 uW of the workload's power at TT.
+- A change as large as the sizing case spreads over four clusters and adds
+  roughly 100 ps at SS. The ECO stage has carried a spare buffer only, not
+  yet a spare gate, flop or tie cell or a change of function.
+- The limitations of release 1.1 below still hold, except its TT leakage
+  note: release 1.2 leaks 25.0 uW in the standard cells.
+
 Release 1.1
 -----------
 
@@ -78,7 +148,7 @@ Known limitations
 Release 1.0
 -----------
 
-Release 1.0 stays as it was released. ``git checkout v1.0`` and ``make``
+Release 1.0 stays as it was released. ``git checkout 8bfd683`` and ``make``
 rebuild its layout from an empty build folder, and the final netlist, DEF
 and database came out byte for byte those of run recovered. ``signoff run``
 at that commit now stops at its lock check, because the locked limits have

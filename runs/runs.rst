@@ -160,3 +160,63 @@ abstract, typical-only views and are estimates.
      - 0
      - 5,671
      - `release-1.1 <2026-12-23-release-1.1.rst>`_
+   * - sp1, spares inserted (release 1.1 netlist and outline)
+     - 16549cc
+     - finish
+     - +19.6 (flow's extraction)
+     - 
+     - +11.1 (flow)
+     - 0
+     - 0
+     - 5,815 (utilization script)
+     - `release-1.2 <2026-12-23-release-1.2.rst>`_
+   * - cand1, sign-off of run sp1's layout
+     - 16549cc
+     - sign-off
+     - +13.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 5,755
+     - `release-1.2 <2026-12-23-release-1.2.rst>`_
+   * - cand2, spare flops stitched beside their nearest flop
+     - 28ab430
+     - sign-off, hand-off check failed
+     - +14.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 5,755
+     - `release-1.2 <2026-12-23-release-1.2.rst>`_
+   * - metal-eco drill trial on cand2
+     - 992feee
+     - metal-only ECO, its checks and sign-off
+     - +14.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 5,755
+     - `metal-eco-drill <2026-12-23-metal-eco-drill.rst>`_
+   * - cand3, scan input buffers, LVT spares
+     - 8ee6a82
+     - sign-off, hand-off
+     - +14.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,756
+     - `release-1.2 <2026-12-23-release-1.2.rst>`_
+   * - metal-eco drill on cand3
+     - 7bf8a14
+     - metal-only ECO, its checks and sign-off
+     - +14.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,756
+     - `metal-eco-drill <2026-12-23-metal-eco-drill.rst>`_
