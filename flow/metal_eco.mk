@@ -51,3 +51,28 @@ metal-eco:
 	  $(ECO_WORK)/$(DESIGN_NAME).gds $(ECO_DIR)/final/
 	@mv $(ECO_WORK)/metal_eco.odb $(ECO_DIR)/
 	@echo "metal-eco: passed, layout in $(ECO_DIR)/final, report in $(ECO_DIR)/reports/metal_eco.rpt"
+
+# Slack through chosen pins (ECO_SLACK_PINS, names as the netlist gives them)
+# on the base and on the ECO, at SS and FF, each with the parasitics of its
+# own sign-off run. A pin that a layout lacks fails the target.
+ECO_BASE_SIGNOFF ?= build/signoff/full
+ECO_SLACK_PINS ?=
+ECO_SLACK_TIMER = $(PIN) openroad -no_splash -exit -threads $(THREADS)
+
+.PHONY: metal-eco-slack
+
+metal-eco-slack:
+	@[ -n "$(ECO_SLACK_PINS)" ] || { echo "metal-eco-slack: no ECO_SLACK_PINS given"; exit 1; }
+	@mkdir -p $(ECO_DIR)/logs
+	@for layout in base eco; do \
+	  if [ $$layout = base ]; then def=$(ECO_BASE)/final/$(DESIGN_NAME).def; spefs=$(ECO_BASE_SIGNOFF)/parasitics; \
+	  else def=$(ECO_DIR)/final/$(DESIGN_NAME).def; spefs=$(ECO_SIGNOFF_OUT)/parasitics; fi; \
+	  for corner in SS FF; do \
+	    log=$(ECO_DIR)/logs/pin_slack_$${layout}_$$corner.log; \
+	    [ -s $$def ] && [ -s $$spefs/$$corner.spef ] || { echo "metal-eco-slack: no $$def or $$spefs/$$corner.spef"; exit 1; }; \
+	    CORNER=$$corner LABEL=$$layout DEF=$$def SPEF=$$spefs/$$corner.spef SDC=$(SDC_FILE) PINS='$(ECO_SLACK_PINS)' \
+	      $(ECO_SLACK_TIMER) scripts/pin_slack.tcl > $$log 2>&1 \
+	      || { echo "metal-eco-slack: $$layout at $$corner failed, see $$log"; grep '^pin_slack' $$log; exit 1; }; \
+	    grep '^pin_slack' $$log; \
+	  done; \
+	done
