@@ -7,10 +7,11 @@ ring (north). It is one flat hard block, ``tsu``, with four SRAMs inside. This
 note gives what chip integration needs beyond the Bamako-TSU interface, which
 defines the ports, records, registers and resets.
 
-Figures marked (release) come from the release run of release 1.1, ``make
-signoff`` from a clean checkout of commit 021c200, or from ``make handoff``
-on its layout, which is byte for byte that of run outline4. Release 1.1 has a smaller outline than release 1.0, and the section
-Changes from release 1.0 lists what integration must redo. The figures change
+Figures marked (release) come from the release run of release 1.2, ``make
+signoff`` from a clean checkout of commit a109929, whose last step is
+``make handoff`` on its layout. Release 1.2 keeps release 1.1's outline and
+adds spare cells, and the sections Changes from release 1.1 and Changes
+from release 1.0 list what integration must redo. The figures change
 with every new layout, and the hand-off views always carry the current ones.
 Figures marked (estimate) rest on the SRAMs' abstract, typical-only views.
 
@@ -235,7 +236,7 @@ port drivers          none                                         the SDC's BUF
                                                                    top times each pin with its own driver
 ===================== ============================================ ==============================================
 
-The largest clock insertion delay of the SS model is 446.7 ps, without
+The largest clock insertion delay of the SS model is 434.9 ps, without
 derates (release). The SRAMs' clock pins see about 200 ps at SS, on their own
 branch of the tree. No data path from or to a port passes an SRAM, so no port
 arc rests on the SRAMs' views.
@@ -249,10 +250,10 @@ takes the pin's late arrival for a ``-max`` delay and its early arrival for a
 budgets as plain numbers from the edge at the clock port, measured on the
 routed tree with the hand-off parasitics and the derates: an input's figure is
 its budget plus that arrival, and an output's figure its budget less it. For
-example, at SS (release) the reference for ``clk`` arrives 338.32 ps late and
-285.00 ps early, so the vertex link's input budget of 450 ps becomes
-``-max 788.32`` and ``-min 285.00``, and the output budget of 450 ps on
-``vtx_ready`` becomes ``-max 111.68`` and ``-min -285.00``.
+example, at SS (release) the reference for ``clk`` arrives 336.99 ps late and
+285.72 ps early, so the vertex link's input budget of 450 ps becomes
+``-max 786.99`` and ``-min 285.72``, and the output budget of 450 ps on
+``vtx_ready`` becomes ``-max 113.01`` and ``-min -285.72``.
 
 The figures differ by corner, so each corner has its own file. Each file holds
 only at its corner and with propagated clocks, which it sets. The figures are
@@ -272,9 +273,9 @@ setting to time the shift SDCs in such a timer.
 
 The hand-off parasitics come from the router's extraction, not from
 sign-off's. In the sign-off timer with the committed functional constraints
-(release), the worst setup slack at SS was 9.8 ps on the hand-off parasitics,
-where sign-off's own report gives 14.5 ps. The worst hold slack at FF was
-8.9 ps, where sign-off gives 9.9 ps. In run full2 single port groups
+(release), the worst setup slack at SS was 9.7 ps on the hand-off parasitics,
+where sign-off's own report gives 14.3 ps. The worst hold slack at FF was
+10.9 ps, where sign-off gives 10.6 ps. In run full2 single port groups
 differed by up to 15 ps at setup (the ring inputs at SS) and 4 ps at hold.
 
 Hold at the ports
@@ -287,20 +288,22 @@ slew that driver gives, and no driver is counted twice. The hand-off check
 times each model in this way, as a top would: the block as its model under
 the hand-off SDC of its corner, with the ``BUFx2`` drivers. It compares every
 port's slack with the layout's own and fails where the model gives a port
-more than 5 ps over the layout. In release 1.1 the model at a top read, per
-port, the following against the layout.
+more than 5 ps over the layout. In release 1.2 the model at a top read, per
+port, the following against the layout (release).
 
 ====== ================================ ================================ ====================================
 corner setup, model less layout         hold, model less layout          worst port hold, top / layout
 ====== ================================ ================================ ====================================
-SS     -10.2 to +0.3 ps                 -8.9 to +2.1 ps                  23.5 ps / 22.8 ps
-FF     -4.9 to +0.2 ps                  -3.9 to +2.4 ps                  9.3 ps / 8.9 ps
+SS     -10.3 to +0.4 ps                 -9.0 to +1.0 ps                  36.3 ps / 35.4 ps
+FF     -4.9 to +0.2 ps                  -3.9 to +1.1 ps                  11.0 ps / 10.9 ps
 ====== ================================ ================================ ====================================
 
 Because the model lumps each port's wire into its pin, the top's driver is
 timed into a lumped load and comes out a little slower than into the real
-wire, which gives the scan inputs up to 2.4 ps more hold and the ring inputs
-up to 10 ps less setup at SS than the layout.
+wire, which gives ``vtx_valid`` up to 1.1 ps more hold and the ring inputs
+up to 10.3 ps less setup at SS than the layout. Before the scan inputs had
+buffers at their pins, the FF model gave ``scan_in[2]`` 7.6 ps more hold than
+the layout, over the 5 ps limit, and the check failed (run cand2).
 
 Time every input of the block with the driver that the top really has
 there. An undriven input switches in no time, and the hold of a port whose
@@ -311,8 +314,8 @@ SS), all of it on ``scan_in[2]``, whose pin reaches its first hold buffer
 over 11 fF of wire. With the constraints' ``BUFx2`` the same path kept
 +12.3 ps, as sign-off read it (runs/2026-12-23-handoff-summary.rst). The
 models were not affected. ``make handoff`` now prints the summary with the
-drivers read back: 272.9 ps of setup and 8.9 ps of hold at FF, and 9.3 ps
-and 24.6 ps at SS (release).
+drivers read back: 275.7 ps of setup and 11.0 ps of hold at FF, and 9.7 ps
+and 23.2 ps at SS (release).
 
 Spare cells
 -----------
@@ -321,8 +324,8 @@ From release 1.2 the block carries 672 spare cells in 16 clusters, so that a
 later fix can be made in metal and vias alone while the block's base layers
 stay on their masks. The Bamako-TSU plan (section Spare cells) derives the
 pool. Each cluster holds 7 INVx1, 6 NAND2x1, 6 NOR2x1, 3 XOR2x2, 3 XNOR2x2,
-3 AOI21x1, 3 OAI21x1, one AOI22x1 and one OAI22x1 (all RVT), two LVT BUFx4,
-two SDFHx1 scan flops, four TIELOx1 and one TIEHIx1, in four rows 4.16 um
+3 AOI21x1, 3 OAI21x1, one AOI22x1, one OAI22x1, two BUFx4 and two SDFHx1
+scan flops, all LVT, and four TIELOx1 and one TIEHIx1 in RVT, in four rows 4.16 um
 wide. Every gate input is tied to its row's low tie cell and every output is
 open. The flops have D tied low, their clock on the ungated ``clk`` tree and
 their scan pins on the chains, each after the functional flop nearest to it.
@@ -350,7 +353,7 @@ the insertion stage and prints the reach by unit and kind and a map.
 
 The spares are in every hand-off view: the GDS, the LEF's obstructions, the
 netlist, the timing models (a spare adds no arc, since no spare output
-reaches a port) and the SPEFs. They take 71.4 um2 and 0.14 uW of TT leakage.
+reaches a port) and the SPEFs. They take 71.4 um2 and 0.66 uW of TT leakage (release).
 A top-level netlist check will see 640 gates and 80 tie cells with open
 outputs, and 32 registers whose D is tied low.
 
@@ -377,12 +380,15 @@ A change of the block after its base layers are fixed goes as follows.
    layers must not change at all), proves the ECO netlist equal to the RTL,
    and runs sign-off with ``signoff/tsu_eco.toml``, whose frozen table
    compares the layout with the base and whose goals allow no added,
-   removed, moved or resized cell.
+   removed, moved or resized cell. ``make metal-eco-slack
+   ECO_SLACK_PINS='PINS'`` then gives the setup and hold slack through the
+   chosen pins on the base and the ECO at SS and FF.
 
 A change of function also needs its RTL change as a patch and its
 resynthesized netlist named as the configuration's ``synth``. The stage
-was qualified on a timing fix that changes no function, which routed three
-nets in 28 s (runs/2026-12-23-metal-eco-drill.rst). Only the metal and via
+was qualified on a timing fix that changes no function: the router
+rerouted three nets in 4.0 s, the whole stage took 36 s and its checks
+with sign-off about 7 minutes (runs/2026-12-23-metal-eco-drill.rst). Only the metal and via
 layers of the GDS change, so only those masks are made again.
 
 Changes from release 1.1
@@ -430,10 +436,10 @@ Liberty, derated by 10% in the constraints).
 figure                                    value (release)
 ========================================= =====================
 static IR drop, SRAMs at 3 mW each        1.34% (VDD), 1.32% (VSS)
-power on the workload                     52.4 mW
+power on the workload                     52.6 mW
 TT leakage of the SRAMs                   516 uW
-utilization, SRAMs included               56.0%
-clock latency at the SRAM pins            197 ps at SS
+utilization, SRAMs included               56.7%
+clock latency at the SRAM pins            195 ps at SS
 slack of paths into and out of the SRAMs  part of the block's
                                           setup and hold slack
 ========================================= =====================

@@ -6,8 +6,8 @@ Release 1.2
 
 Release 1.2 is release 1.1's design with a pool of spare cells in its base
 layers and a scripted metal-only ECO stage, so that a fix after tape-out
-needs new metal and via masks only. It is commit RELEASE_COMMIT. Its
-design, constraints and flow are those of commit 63f32d5, from a clean
+needs new metal and via masks only. It is the commit that adds its release
+record. Its design, constraints and flow are those of commit a109929, from a clean
 checkout of which ``make signoff`` gave SIGNOFF PASS and passed every one
 of the project's own checks (run release-1.2,
 runs/2026-12-23-release-1.2.rst). The RTL, the constraints, both

@@ -220,3 +220,23 @@ abstract, typical-only views and are estimates.
      - 0
      - 5,756
      - `metal-eco-drill <2026-12-23-metal-eco-drill.rst>`_
+   * - release-1.2, make signoff from a clean checkout
+     - a109929
+     - sign-off, own checks, hand-off
+     - +14.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,756
+     - `release-1.2 <2026-12-23-release-1.2.rst>`_
+   * - metal-eco drill on release-1.2
+     - a109929
+     - metal-only ECO, its checks, bad inputs and sign-off
+     - +14.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,756
+     - `metal-eco-drill <2026-12-23-metal-eco-drill.rst>`_
