@@ -6,16 +6,17 @@ Release 1.2
 
 Release 1.2 is release 1.1's design with a pool of spare cells in its base
 layers and a scripted metal-only ECO stage, so that a fix after tape-out
-needs new metal and via masks only. It is the commit that adds its release
-record. Its design, constraints and flow are those of commit a109929, from a clean
+needs new metal and via masks only. It is commit 99f5a81. Its design,
+constraints and layout flow are those of commit a109929, from a clean
 checkout of which ``make signoff`` gave SIGNOFF PASS and passed every one
 of the project's own checks (run release-1.2,
 runs/2026-12-23-release-1.2.rst). The RTL, the constraints, both
 testbenches and their vectors are unchanged, synthesis gives the same
 netlist, and the outline, pins and supply grid are those of release 1.1.
 A clone holds no tags, so each release is named by its commit wherever a
-command needs it: ``git checkout 69fc0a1`` rebuilds release 1.1 and
-``git checkout 8bfd683`` release 1.0.
+command needs it: ``git checkout 99f5a81`` and ``make`` rebuild release
+1.2, ``git checkout 69fc0a1`` release 1.1 and ``git checkout 8bfd683``
+release 1.0.
 
 What changed
 ~~~~~~~~~~~~
