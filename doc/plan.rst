@@ -834,6 +834,36 @@ allowed on every base layer, prove the new netlist equal to the RTL, and
 run sign-off with a configuration that freezes the layout against the base
 (integration notes, section Metal-only ECO).
 
+How the checks see the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No check leaves a cell out because it is a spare, and none leaves out a
+functional cell to make room for one. The figures are those of run
+release-1.2.
+
+- Equivalence of the final netlist with the RTL (and of an ECO netlist):
+  the checker drops only the fill, decap and tap cells, 43,165 of them,
+  which is exactly their count in the netlist. It keeps the 672 spares. It
+  counts 7,497 registers in the final netlist, which matches the 7,413
+  functional flops, the 52 clock gates and the 32 spare flops, and leaves
+  registers free rather than pairing them. With ``scan_en`` held at 0 a
+  spare flop's output, which reaches only the next flop's scan input, and
+  a spare gate's open output reach no compared point, so the proof holds
+  with the pool in place.
+- Scan shift: the spare flops are ordinary members of the ``clk`` chains and
+  are flushed with them (936 bits into each chain).
+- X checks: the RTL check has no spares. The netlist check simulates the
+  final netlist with every spare in it and judges the control outputs after
+  reset; no spare reaches one.
+- Vt mix, leakage and utilization count every cell, the spares included,
+  and the limits apply to that count. The Vt mix and leakage also give the
+  spares and the functional cells apart.
+- Hand-off views carry the spares in the GDS, the LEF's obstructions, the
+  netlist and the SPEFs. The timing models have no arc of a spare, since no
+  spare reaches a port.
+- The spare report finds a spare by its name on the pool's list and by the
+  connections of an unused cell, so a functional cell can't pass as one.
+
 Budget
 ~~~~~~
 

@@ -82,8 +82,8 @@ step                     result
 ======================== ========================================================
 layout                   passed (synthesis to GDS, 4 minutes)
 equivalence              passed, final netlist EQUIVALENT to the RTL with
-                         scan_en at 0; the spares are among the 43,165
-                         candidate instances that drive no compared output
+                         scan_en at 0; the checker dropped the 43,165 fill,
+                         decap and tap cells and kept the 672 spares
 signoff                  passed (SIGNOFF PASS, 29 checks)
 port-clocks              passed, skew 20.4 ps at SS and 14.8 ps at FF on
                          ``clk``, 19.6 / 11.6 ps on ``ring_clk``
@@ -104,7 +104,8 @@ handoff                  passed, twelve views, the bad copies rejected, each
 ======================== ========================================================
 
 ``make ci`` ran from a fresh clone of commit a109929 with an empty home
-folder and passed (8 steps, 2 min 12 s).
+folder and passed (8 steps, 2 min 12 s), and again from a fresh clone of
+commit ebcfb79, which names the release (8 steps, 2 min 13 s).
 
 Findings on the way
 -------------------
