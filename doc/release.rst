@@ -59,7 +59,10 @@ spare cells, largest distance to each kind  none                          672, 2
 The drill of the ECO stage (runs/2026-12-23-metal-eco-drill.rst) moved
 nine loads of a net on the worst setup path behind a spare buffer: three
 nets rerouted, no instance or base-layer change, the ECO netlist equal to
-the RTL, and SIGNOFF PASS with the ECO configuration. It is not released.
+the RTL, and SIGNOFF PASS with the ECO configuration. A second drill on
+the same layout, made after the release commit, put two spare inverters in
+series on another net of that path and passed the same checks. Neither is
+released.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -67,8 +70,9 @@ Known limitations
 - The spare flops sit on the ungated clock: with the seven clock buffers
   that serve only them they take 94 uW of the workload's power at TT.
 - A change as large as the sizing case spreads over four clusters and adds
-  roughly 100 ps at SS. The ECO stage has carried a spare buffer only, not
-  yet a spare gate, flop or tie cell or a change of function.
+  roughly 100 ps at SS. The ECO stage has carried a spare buffer and a
+  pair of spare inverters, not yet a spare gate with more inputs, a flop,
+  a tie cell or a change of function.
 - The limitations of release 1.1 below still hold, except its TT leakage
   note: release 1.2 leaks 25.0 uW in the standard cells.
 

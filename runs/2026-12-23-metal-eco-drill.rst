@@ -113,6 +113,69 @@ it, which does not pass the net, now sets its slack. The moved loads lost
 treat its other paths as well. The drill shows the stage's mechanism and
 checks; it does not raise the block's worst slack.
 
+Second drill: an inverter pair
+------------------------------
+
+To carry spare gates other than a buffer, and a chain of two spares with a
+net between them, a second drill ran on the same release layout from
+``tests/cases/metal_eco_drill_inverters.chg``, with its own build and
+sign-off folders::
+
+    make metal-eco ECO_CHANGE=tests/cases/metal_eco_drill_inverters.chg ECO_DIR=build/metal-eco-inv
+    make metal-eco-check ECO_DIR=build/metal-eco-inv ECO_SIGNOFF_OUT=build/signoff/metal-eco-inv
+    make metal-eco-slack ECO_DIR=build/metal-eco-inv ECO_SIGNOFF_OUT=build/signoff/metal-eco-inv ECO_SLACK_PINS='...'
+
+The same worst path into ``total_q[26]`` passes ``_47649_/A`` on net
+``_22157_``, which an AO222x2 (SLVT) drives with six loads. The four loads
+with 79 to 156 ps of setup slack at SS moved behind ``spare_c21_inv_4`` and
+``spare_c21_inv_5`` in series (LVT INVx1, about 2 um from the driver), so
+that the AO222 drives the two near loads and one inverter, and the pair
+keeps the polarity. The change has 14 pin edits and two new nets; the
+router rerouted five nets (the two new ones, ``_22157_`` and the two tie
+nets that lost an inverter input) in 3.4 s and the stage took 32 s.
+
+============== ====== ======= ==== ===== ===== ===== == == ==
+net            layout wire um vias M2    M3    M4    V1 V2 V3
+============== ====== ======= ==== ===== ===== ===== == == ==
+_22157_        base   5.832   15   1.080 4.752 0.000 7  8  0
+_22157_        ECO    7.002   11   2.214 4.788 0.000 4  7  0
+eco_22157_mid  ECO    0.432   4    0.270 0.162 0.000 2  2  0
+eco_22157_far  ECO    5.976   15   0.378 4.410 1.188 5  6  4
+spare_c21_low2 base   3.906   23   3.834 0.072 0.000 21 2  0
+spare_c21_low2 ECO    3.744   22   3.672 0.072 0.000 20 2  0
+spare_c21_low3 base   3.906   23   3.834 0.072 0.000 21 2  0
+spare_c21_low3 ECO    3.906   22   3.834 0.072 0.000 20 2  0
+============== ====== ======= ==== ===== ===== ===== == == ==
+
+Every check passed: 37,819 other nets held with 0 differences, 0 route
+and layout violations, 78,768 instances unchanged, the GDS XOR 0 on every
+base layer (M2 12 shapes, V1 10, V2 13, M3 7, V3 4, M4 1; M1 and M5 to M9
+unchanged), the ECO netlist EQUIVALENT to the RTL, and SIGNOFF PASS with
+``signoff/tsu_eco.toml`` (30 checks, frozen 10 of 10, goals 7 of 7, record
+17 of 17). ``make metal-eco-check`` took 6 min 58 s.
+
+==================================== ========= ======== ========= ========
+pin                                  SS before SS after FF before FF after
+==================================== ========= ======== ========= ========
+``_47649_/A`` (setup)                +15.3     +22.1    +438.9    +443.3
+``_47649_/A`` (hold)                 +234.0    +230.3   +123.3    +121.0
+``_47701_/A1`` (setup, near load)    +18.6     +25.0    +438.1    +442.2
+``_47508_/A1`` (setup, moved)        +79.1     +44.0    +479.2    +462.3
+``_47588_/A1`` (setup, moved)        +80.1     +48.4    +476.8    +460.0
+``_47774_/A2`` (setup, moved)        +112.4    +80.5    +508.1    +491.3
+``_47784_/A2`` (setup, moved)        +156.4    +124.7   +529.1    +512.4
+``total_q[26]`` endpoint, setup      +15.3     +16.8    +438.1    +438.4
+``total_q[26]`` endpoint, hold       +172.4    +172.4   +78.9     +78.9
+block, worst setup / worst hold      +14.3 /   +14.3 /  +278.3 /  +278.3 /
+                                     +22.9     +22.9    +10.6     +10.6
+==================================== ========= ======== ========= ========
+
+The path through the net gained 6.7 ps at SS, half the buffer drill's
+gain, since the pair's first inverter loads the AO222 and the near load
+``_47701_`` stays on it. The moved loads lost 32 to 35 ps, about two
+inverter delays, and keep at least 44.0 ps. As in the first drill, the
+endpoint gained only 1.5 ps, because other paths into it set its slack.
+
 Trial on run cand2
 ------------------
 
@@ -127,8 +190,9 @@ the ECO configuration, and a run with ``--record`` added it.
 What was not checked
 --------------------
 
-The drill used a spare buffer only. No spare gate, flop or tie cell has
-yet been wired in by the stage, and the stage has not yet carried a change
+The drills used a spare buffer and a pair of spare inverters. No spare
+logic gate with more than one input, flop or tie cell has yet been wired in
+by the stage, and the stage has not yet carried a change
 of function, which needs a resynthesized netlist as the configuration's
 ``synth``. Opens on the changed nets rest on the router's violation report
 and sign-off's routing check.
