@@ -107,6 +107,18 @@ handoff                  passed, twelve views, the bad copies rejected, each
 folder and passed (8 steps, 2 min 12 s), and again from a fresh clone of
 commit ebcfb79, which names the release (8 steps, 2 min 13 s).
 
+Release bars
+------------
+
+``signoff run signoff/tsu.toml --release`` on the same build gave SIGNOFF
+PASS too (29 passed, 6 min 51 s). It counts no extra bench, so the clock
+gating testbench is left out, and its mutant check notes the survivor that
+only that bench catches, as in release 1.1::
+
+    PASS  mutants      2 of 2 items passed, 265 s
+            note: survivor 94 (control): rtl/view_pipe.sv:82: view_stage.valid[1] stuck at 1 in '~freeze_q & valid[stage - 1]', in the logic of view_stage.data_gates[2].stage_gate.en
+    SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Findings on the way
 -------------------
 
@@ -128,7 +140,6 @@ Not checked
 
 - The SRAM-based figures (drop, power, SRAM leakage and the slack of paths
   through the SRAMs) rest on the SRAMs' abstract views.
-- ``signoff run --release`` was not run on this build.
 - ``make spare-power`` on this run's sign-off power report gives the 672
   spares 40.8 uW on the workload at TT (the 32 flops 40.2 uW) and the seven
   clock buffers that serve only spare flops 54.0 uW: 94.2 uW in all, about

@@ -241,7 +241,7 @@ abstract, typical-only views and are estimates.
      - 5,756
      - `metal-eco-drill <2026-12-23-metal-eco-drill.rst>`_
    * - metal-eco drill with an inverter pair on release-1.2
-     - a109929 layout, change of this row's commit
+     - a109929 (layout), 45c143a (change file)
      - metal-only ECO, its checks and sign-off
      - +14.3
      - 0
