@@ -12,6 +12,8 @@ wall=3600
 threads=4
 reference=current
 golden_x=auto
+design=design.json
+mode=replace
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -25,6 +27,8 @@ while [ $# -gt 0 ]; do
     --scan) scan=1; shift ;;
     --reference) reference=$2; shift 2 ;;
     --golden-x) golden_x=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --mode) mode=$2; shift 2 ;;
     *) echo "eqcheck.sh: unknown option $1" >&2; exit 2 ;;
   esac
 done
@@ -41,7 +45,7 @@ tools=$(cd "$(dirname "$0")" && pwd -P)
 for needed in gatesyn eqcheck python3; do
   command -v "$needed" >/dev/null || { echo "eqcheck.sh: $needed is not installed" >&2; exit 5; }
 done
-for needed in "$netlist" design.json; do
+for needed in "$netlist" "$design"; do
   [ -f "$needed" ] || { echo "eqcheck.sh: missing $needed" >&2; exit 5; }
 done
 
@@ -54,12 +58,12 @@ mkdir -p "$work/in" "$work/result"
 
 # Sources and top from the design description
 mapfile -t sources < <(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 print(design["top"])
 for name in design["files"]:
     print(name)
-')
+' "$design")
 top=${sources[0]}
 sources=("${sources[@]:1}")
 for source in "${sources[@]}"; do
@@ -152,6 +156,7 @@ sed -e "s|@TOP@|$top|g" \
     -e "s|@WALL@|$wall|" \
     -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|$threads|" \
+    -e "s|@MODE@|$mode|" \
     "$tools/eqcheck_job.yaml" > "$work/job.yaml"
 
 # Proof
