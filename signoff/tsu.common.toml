@@ -1,5 +1,4 @@
 # Bamako-TSU sign-off settings shared by the release and its ECOs
-design = "design.json"
 
 [[mode]]
 name = "func"

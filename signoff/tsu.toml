@@ -1,4 +1,5 @@
 include = ["signoff/tsu.limits.toml", "signoff/tsu.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/tsu/synth/tsu.v"

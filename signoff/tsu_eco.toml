@@ -2,6 +2,7 @@
 # release, the layout held to its base, and no cell added, moved or resized
 include = ["signoff/tsu.limits.toml", "signoff/tsu.common.toml"]
 name = "tsu-eco"
+design = "design.json"
 
 [vars]
 base = "build/tsu"
