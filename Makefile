@@ -224,7 +224,8 @@ sram-clocks:
 # Run make finish first where the layout is missing or out of date.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_SCRATCH ?= build/handoff-scratch
-HANDOFF_INPUTS := 6_final.odb final/$(DESIGN_NAME).def final/$(DESIGN_NAME).v final/$(DESIGN_NAME).gds
+HANDOFF_DB ?= 6_final.odb
+HANDOFF_INPUTS := $(HANDOFF_DB) final/$(DESIGN_NAME).def final/$(DESIGN_NAME).v final/$(DESIGN_NAME).gds
 # The hand-off SDCs are made and checked in the sign-off timer, which applies
 # the committed SDCs' reference pins differently from the router.
 HANDOFF_TIMER = $(PIN) openroad -no_splash -exit -threads $(THREADS)
@@ -242,7 +243,7 @@ handoff:
 	@start=$$(date +%s); \
 	for corner in SS FF; do \
 	  log=$(HANDOFF_SCRATCH)/logs/handoff_$$corner.log; \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_ODB=$(BUILD_DIR)/$(HANDOFF_DB) \
 	    $(PNR_CMD) -log $$log flow/handoff.tcl > /dev/null \
 	    || { echo "handoff: $$corner run failed, see $$log"; tail -5 $$log; exit 1; }; \
 	  grep '^handoff ' $$log; \
@@ -276,6 +277,12 @@ include flow/metal_eco.mk
 
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 ECO_SIGNOFF_OUT ?= build/signoff/metal-eco
+ECO_SIGNOFF_CONFIG ?= signoff/tsu_eco.toml
+ECO_SIGNOFF_VARS ?=
+# A change of function proves the ECO netlist against its patched copy's RTL.
+ECO_EQ_SYNTH ?= $(ECO_BASE)/synth/$(DESIGN_NAME).v
+ECO_EQ_DESIGN ?= design.json
+ECO_EQ_WORK ?= build/eqcheck-eco
 ECO_FAULTS_SCRATCH ?= build/metal-eco-faults
 .PHONY: metal-eco-check metal-eco-faults
 
@@ -286,9 +293,9 @@ metal-eco-check:
 	  --report $(ECO_DIR)/reports/instances.txt
 	$(PIN) $(KLAYOUT_PYTHON) scripts/gds_xor.py $(ECO_BASE)/final/$(DESIGN_NAME).gds $(ECO_DIR)/final/$(DESIGN_NAME).gds \
 	  --threads $(THREADS) --report $(ECO_DIR)/reports/gds_xor.txt
-	$(EQCHECK_RUN) --netlist $(ECO_DIR)/final/$(DESIGN_NAME).v --synth $(ECO_BASE)/synth/$(DESIGN_NAME).v --scan \
-	  --work build/eqcheck-eco
-	signoff run signoff/tsu_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) \
+	$(EQCHECK_RUN) --netlist $(ECO_DIR)/final/$(DESIGN_NAME).v --synth $(ECO_EQ_SYNTH) --design $(ECO_EQ_DESIGN) --scan \
+	  --work $(ECO_EQ_WORK)
+	signoff run $(ECO_SIGNOFF_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO_DIR) $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT) \
 	  > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; grep -v '^        note' $(ECO_SIGNOFF_OUT).log | tail -40; \
 	  [ $$status -eq 0 ] && tail -1 $(ECO_SIGNOFF_OUT).log | grep -q "SIGNOFF PASS"
 
@@ -296,3 +303,81 @@ metal-eco-faults:
 	@[ -n "$(KLAYOUT_PYTHON)" ] || { echo "metal-eco-faults: no Python with the klayout module (KLAYOUT_PYTHON)"; exit 1; }
 	$(PIN) $(KLAYOUT_PYTHON) tests/cases/metal_eco_faults.py --def $(ECO_BASE)/final/$(DESIGN_NAME).def \
 	  --gds $(ECO_BASE)/final/$(DESIGN_NAME).gds --scratch $(ECO_FAULTS_SCRATCH)
+
+# Release 1.3: the empty-box cull, a change of function made in metal alone
+# on release 1.2's layout. The frozen tree builds the base; eco/ holds the
+# RTL, model, bench and vector patches, applied to a copy in ECO_COPY whose
+# resynthesis is the reference of the change's equivalence and sign-off.
+ECO_COPY ?= build/eco
+ECO_COPY_NETLIST = $(ECO_COPY)/synth/$(DESIGN_NAME).v
+EMPTY_BOX_DIR ?= build/empty-box
+EMPTY_BOX_CHANGE ?= eco/empty_box.chg
+.PHONY: eco-copy eco-synth
+
+eco-copy:
+	$(PYTHON) scripts/eco_copy.py --out $(ECO_COPY)
+
+eco-synth: eco-copy
+	@mkdir -p $(ECO_COPY)/synth $(ECO_COPY)/logs
+	@files=$$($(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/design.json); \
+	sum=$$( (cat $(ECO_COPY)/design.json $$files tools/synth.tcl tools/tools.mk $(SDC_FILE); echo '$(OUT_QUEUE_DEPTH)') | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_COPY)/synth.stamp ] && [ "$$(cat $(ECO_COPY)/synth.stamp)" = "$$sum" ] && [ -f $(ECO_COPY_NETLIST) ]; then \
+	  echo "eco-synth: inputs unchanged"; \
+	else \
+	  rm -f $(ECO_COPY)/synth.stamp; \
+	  echo "eco-synth: running on $(ECO_COPY)/design.json"; \
+	  $(SYNTH_RUN) -design $(ECO_COPY)/design.json > $(ECO_COPY)/logs/synth.log 2>&1 && echo $$sum > $(ECO_COPY)/synth.stamp \
+	    || { tail -20 $(ECO_COPY)/logs/synth.log; exit 1; }; \
+	fi
+
+eco-synth: NETLIST = $(ECO_COPY_NETLIST)
+
+# The change on the base layout, and its checks against the base: the
+# instances, the GDS XOR, the ECO netlist against the copy's RTL and sign-off
+# with the release's limits and a frozen layout.
+EMPTY_BOX_SIGNOFF_OUT ?= build/signoff/empty-box
+.PHONY: empty-box empty-box-check empty-box-differs empty-box-slack
+
+empty-box: eco-synth
+	@$(MAKE) --no-print-directory metal-eco ECO_CHANGE=$(EMPTY_BOX_CHANGE) ECO_DIR=$(EMPTY_BOX_DIR)
+
+empty-box-check:
+	@$(MAKE) --no-print-directory metal-eco-check ECO_DIR=$(EMPTY_BOX_DIR) ECO_SIGNOFF_CONFIG=signoff/tsu_empty_box.toml \
+	  ECO_SIGNOFF_VARS='-D copy=$(ECO_COPY)' ECO_SIGNOFF_OUT=$(EMPTY_BOX_SIGNOFF_OUT) \
+	  ECO_EQ_SYNTH=$(ECO_COPY_NETLIST) ECO_EQ_DESIGN=$(ECO_COPY)/design.json ECO_EQ_WORK=build/eqcheck-empty-box
+
+# Release 1.2's final netlist against the ECO's, register by register: they
+# must differ, and only a NOT-EQUIVALENT verdict passes.
+empty-box-differs:
+	$(PIN) tools/eqcheck_pair.sh --golden $(EMPTY_BOX_DIR)/final/$(DESIGN_NAME).v --candidate $(BUILD_DIR)/final/$(DESIGN_NAME).v \
+	  --expect different --work build/eqcheck-base-differs --threads $(THREADS)
+
+# The copy's model self-tests and vectors: the committed vector patch equals
+# what the patched generator writes, and the vectors differ from release
+# 1.2's only by dropped empty-box records and added cases.
+ECO_MUTANT_DIR ?= build/eco-mutant
+.PHONY: eco-vectors eco-mutants
+
+eco-vectors:
+	$(PYTHON) scripts/eco_vectors.py --check
+	$(PYTHON) scripts/eco_copy.py --out $(ECO_COPY)
+	cd $(ECO_COPY)/src && $(PYTHON) -m unittest -q model.test_model
+	$(PYTHON) scripts/compare_vectors.py --old tests/cases --new $(ECO_COPY)/src/tests/cases
+	$(PYTHON) tests/cases/vector_faults.py
+
+# Mutants of the new logic, each on a copy of its own: the copy's bench must fail.
+eco-mutants:
+	@caught=0; missed=""; \
+	for patch in tests/cases/eco_mutant_*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  rm -rf $(ECO_MUTANT_DIR); \
+	  $(PYTHON) scripts/eco_copy.py --extra $$patch --out $(ECO_MUTANT_DIR) > /dev/null || { echo "$$name: does not apply"; exit 1; }; \
+	  signoff run signoff/tsu_empty_box.toml --only bench -D copy=$(ECO_MUTANT_DIR) --out $(ECO_MUTANT_DIR)-signoff \
+	    > $(ECO_MUTANT_DIR)-$$name.log 2>&1; \
+	  if grep -q '^FAIL  bench' $(ECO_MUTANT_DIR)-$$name.log; then \
+	    caught=$$((caught + 1)); echo "$$name: caught, $$(grep -c '^        fail run/' $(ECO_MUTANT_DIR)-$$name.log) runs fail"; \
+	  else \
+	    missed="$$missed $$name"; echo "$$name: NOT caught, see $(ECO_MUTANT_DIR)-$$name.log"; \
+	  fi; \
+	done; \
+	echo "eco-mutants: $$caught caught$${missed:+, missed:$$missed}"; [ -z "$$missed" ]

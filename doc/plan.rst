@@ -120,8 +120,33 @@ VIEWPORT_MAX). When the view's scissor enable is set, it is intersected with
 the scissor: the larger of the two minimums and the smaller of the two
 maximums, per axis. The box is then
 ``box_xmin = max(xmin, clip_xmin)``, ``box_xmax = min(xmax, clip_xmax)`` and
-likewise for y, all as signed 12-bit values. A box whose minimum lies above
-its maximum is sent as it is.
+likewise for y, all as signed 12-bit values.
+
+A box whose minimum lies above its maximum on either axis
+(``box_xmin > box_xmax`` or ``box_ymin > box_ymax``, signed) is empty: it
+covers no pixel, and from release 1.3 on its view is culled like a view of
+zero area. Release 1.2 sent it as it was. The cull has no enable bit, since
+an empty box cannot change the image. A box whose minimum equals its
+maximum is one pixel wide and is sent. Examples, with the viewport and
+scissor at their defaults unless given:
+
+=============================================== ================================= ========
+triangle and clip rectangle                     box (x, y)                        view
+=============================================== ================================= ========
+x from 10.5 to 20.0, y from 5.0 to 9.0          10..20, 5..9                      sent
+x from 10.2 to 10.9 (one pixel column)          10..10                            sent
+x from 100 to 120, viewport x max 99            100..99                           culled
+x from -30 to -10, viewport x min 0             0..-10                            culled
+y from 40 to 50, scissor y 0..39, scissor on    40..39                            culled
+the same with the scissor off                   40..50                            sent
+x from 2047 to 2047.9, viewport at defaults     2047..2047                        sent
+=============================================== ================================= ========
+
+In stereo an empty box is common: a triangle at the edge of one eye's
+viewport or scissor often lies wholly outside the other eye's. Each view is
+judged on its own, so a primitive may send its left record, its right
+record, both or neither. Primitive IDs skip over culled views as they do
+for the other culls.
 
 Pipeline
 --------

@@ -25,7 +25,12 @@ foreach lib $::env(MACRO_LIBS) {
 }
 
 # routed design
-read_db $build/6_final.odb
+# A metal-only ECO hands off its own database (HANDOFF_ODB) from its folder.
+if {[info exists ::env(HANDOFF_ODB)] && $::env(HANDOFF_ODB) ne ""} {
+  read_db $::env(HANDOFF_ODB)
+} else {
+  read_db $build/6_final.odb
+}
 
 # parasitics
 # Each corner is extracted in its own run. The platform's rules hold a single

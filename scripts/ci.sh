@@ -24,9 +24,14 @@ step() {
 
 # A sign-off run passes only with a PARTIAL verdict (--only and --early leave checks out).
 signoff_step() {
+  local config=signoff/tsu.toml
+  if [ "$1" = "--config" ]; then
+    config=$2
+    shift 2
+  fi
   local out=$1
   shift
-  signoff run signoff/tsu.toml "$@" --out "$out" > "$out.log" 2>&1
+  signoff run "$config" "$@" --out "$out" > "$out.log" 2>&1
   local status=$?
   tail -25 "$out.log"
   [ $status -eq 0 ] && tail -1 "$out.log" | grep -q "SIGNOFF PARTIAL"
@@ -41,6 +46,11 @@ step flow make ci-flow
 step equivalence make equivalence
 step early signoff_step build/ci/early --early build/tsu/3_1_gplace.def
 step floorplan-self-test python3 scripts/check_floorplan.py --def build/tsu/3_1_gplace.def --stage gplace --self-test
+
+# Release 1.3: the patches on a copy of the frozen design
+step eco-vectors make eco-vectors
+step eco-function signoff_step --config signoff/tsu_empty_box.toml build/ci/eco-function --only design,bench,coverage,mutants
+step eco-mutants make eco-mutants
 
 echo
 if [ $failed -gt 0 ]; then
