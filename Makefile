@@ -293,6 +293,8 @@ metal-eco-check:
 	  --report $(ECO_DIR)/reports/instances.txt
 	$(PIN) $(KLAYOUT_PYTHON) scripts/gds_xor.py $(ECO_BASE)/final/$(DESIGN_NAME).gds $(ECO_DIR)/final/$(DESIGN_NAME).gds \
 	  --threads $(THREADS) --report $(ECO_DIR)/reports/gds_xor.txt
+	$(PIN) $(KLAYOUT_PYTHON) scripts/gds_digest.py check $(ECO_DIR)/final/$(DESIGN_NAME).gds --digest $(GDS_DIGEST) \
+	  --below-m1 --jobs 2 --report $(ECO_DIR)/reports/gds_digest.txt
 	$(EQCHECK_RUN) --netlist $(ECO_DIR)/final/$(DESIGN_NAME).v --synth $(ECO_EQ_SYNTH) --design $(ECO_EQ_DESIGN) --scan \
 	  --work $(ECO_EQ_WORK)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO_DIR) $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT) \
@@ -381,3 +383,25 @@ eco-mutants:
 	  fi; \
 	done; \
 	echo "eco-mutants: $$caught caught$${missed:+, missed:$$missed}"; [ -z "$$missed" ]
+
+# Digest of every layer of release 1.2's GDS, a rebuild from the frozen tree
+# (runs/digests), against the layout in BUILD_DIR, and its bad inputs
+GDS_DIGEST ?= runs/digests/release-1.2.gds.sha256
+.PHONY: gds-digest gds-digest-faults spare-report-eco
+
+gds-digest:
+	$(PIN) $(KLAYOUT_PYTHON) scripts/gds_digest.py check $(BUILD_DIR)/final/$(DESIGN_NAME).gds --digest $(GDS_DIGEST) --jobs 2
+
+gds-digest-faults:
+	$(PIN) $(KLAYOUT_PYTHON) tests/cases/gds_digest_faults.py --gds $(BUILD_DIR)/final/$(DESIGN_NAME).gds --digest $(GDS_DIGEST) \
+	  --scratch build/gds-digest-faults --jobs 2
+
+# Spare report of an ECO layout, reading its change file
+spare-report-eco:
+	$(PYTHON) scripts/spare_report.py --def $(ECO_DIR)/final/$(DESIGN_NAME).def --insertion $(ECO_BASE)/2_1_spares.def \
+	  --max-distance $(SPARE_MAX_DISTANCE) --change $(ECO_CHANGE) --out $(ECO_DIR)/reports/spares.rst
+
+spare-faults-eco:
+	$(PYTHON) tests/cases/spare_faults.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def \
+	  --insertion $(BUILD_DIR)/2_1_spares.def --out $(SPARE_SCRATCH) \
+	  --eco-def $(ECO_DIR)/final/$(DESIGN_NAME).def --change $(ECO_CHANGE)

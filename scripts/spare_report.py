@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -24,6 +25,16 @@ CLOCK_PORT = "clk"
 SCAN_ENABLE_PORT = "scan_en"
 UNIT_NAMES = [unit for unit, _, _, _ in unit_size.UNITS] + ["top"]
 
+# ECO classes of the plan and the spare kinds each one needs; a tuple is a
+# choice. A constant change takes a tie cell, which has no reach figure, so
+# that class is judged by the inverter of a polarity change.
+ECO_CLASSES = [
+    ("combinational change in one unit", [("inv",), ("nand2", "nor2"), ("xor2", "xnor2"), ("aoi21", "oai21")]),
+    ("constant or polarity change", [("inv",)]),
+    ("a few extra flops in one unit", [("sdfh",), ("aoi22", "oai22"), ("inv",)]),
+    ("late setup or hold fix", [("buf", "inv")]),
+]
+
 
 class ReadError(Exception):
     pass
@@ -39,6 +50,41 @@ def kind_of(master):
     if match is None:
         raise ReadError(f"cannot name the kind of {master}")
     return match.group(1).lower()
+
+
+# A metal-only change file, with the net each pin it names ends on
+
+class Change:
+    def __init__(self, path):
+        self.path = path
+        self.edits = 0
+        self.new_nets = []
+        self.final = {}
+        try:
+            text = Path(path).read_text()
+        except (OSError, UnicodeDecodeError) as error:
+            raise ReadError(f"change file: {error}")
+        for number, line in enumerate(text.splitlines(), 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            self.edits += 1
+            if words[0] == "net" and len(words) == 2:
+                self.new_nets.append(words[1])
+            elif words[0] == "disconnect" and len(words) == 3:
+                self.final[(words[1], words[2])] = None
+            elif words[0] == "connect" and len(words) == 4:
+                self.final[(words[1], words[2])] = words[3]
+            else:
+                raise ReadError(f"{path}:{number}: unparsed change line: {line.strip()}")
+        if not self.final:
+            raise ReadError(f"{path}: no connect or disconnect line")
+
+    def named(self, inst):
+        return {pin for name, pin in self.final if name == inst}
+
+    def puts_on(self, where, net):
+        return net is not None and self.final.get(tuple(where)) == net
 
 
 # The pool as the flow's settings define it
@@ -80,10 +126,12 @@ def centre(component, lef):
 # Structure
 
 class Checker:
-    def __init__(self, layout, lef, pool):
+    def __init__(self, layout, lef, pool, change=None):
         self.layout = layout
         self.lef = lef
         self.pool = pool
+        self.change = change
+        self.used = set()
         self.netlist = Netlist(layout, lef)
         self.problems = []
 
@@ -171,42 +219,71 @@ class Checker:
                 self.fail(f"{name}: missing")
 
         low = self.tie_nets()
+        if self.change:
+            self.follow_change()
         for name in spares:
             if name not in self.pool.expected:
                 continue
             _, cluster, role = self.pool.expected[name]
+            named = self.change.named(name) if self.change else set()
             if components[name]["status"] != "FIXED":
                 self.fail(f"{name}: {components[name]['status']}, not FIXED")
             if role == "gate":
-                self.gate(name, low[cluster])
+                self.gate(name, low[cluster], named)
             elif role == "flop":
-                self.flop(name, low[cluster])
+                self.flop(name, low[cluster], named)
             elif role == "tie_low":
                 self.tie(name, cluster)
             else:
                 net = self.net(name, "H")
-                if self.loads(net):
-                    self.fail(f"{name}: drives {len(self.loads(net))} loads on {net}")
+                changed = [where for _, where in self.loads(net) if self.change and self.change.puts_on(where, net)]
+                loads = [where for _, where in self.loads(net) if where not in changed]
+                if changed:
+                    self.used.add(name)
+                if loads:
+                    self.fail(f"{name}: drives {len(loads)} loads on {net}")
         return spares
 
-    def gate(self, name, low):
+    def follow_change(self):
+        """Every pin that the change names must be on the net that it gives."""
+        components = self.layout.components
+        for (inst, pin), wanted in sorted(self.change.final.items()):
+            if inst not in components:
+                self.fail(f"{inst}: named by the change, not in the layout")
+                continue
+            if inst.startswith("spare_"):
+                self.used.add(inst)
+            net = self.net(inst, pin)
+            if net is not None and wanted is None and len(self.layout.nets[net]) == 1:
+                net = None
+            if net != wanted:
+                self.fail(f"{inst} {pin}: on {net or 'no net'}, the change puts it on {wanted or 'no net'}")
+        for net in self.change.new_nets:
+            if net not in self.layout.nets:
+                self.fail(f"net {net} of the change is not in the layout")
+
+    # A pin that the change names was checked against it; the others keep the
+    # connections of an unused spare.
+    def gate(self, name, low, named=frozenset()):
         for pin in self.netlist.inputs(name):
             net = self.net(name, pin)
-            if net not in low:
+            if pin not in named and net not in low:
                 self.fail(f"{name}: input {pin} on {net or 'no net'}, not on a low tie net of its cluster")
         output = self.netlist.output(name)
         net = self.net(name, output)
-        if net and (len(self.layout.nets[net]) > 1):
+        if output not in named and net and (len(self.layout.nets[net]) > 1):
             self.fail(f"{name}: output {output} connected ({net})")
 
-    def flop(self, name, low):
-        if self.net(name, "D") not in low:
+    def flop(self, name, low, named=frozenset()):
+        if "D" not in named and self.net(name, "D") not in low:
             self.fail(f"{name}: D on {self.net(name, 'D') or 'no net'}, not on a low tie net of its cluster")
 
         # ungated core clock, through the tree's buffers
         net = self.net(name, "CLK")
         root, passed = self.source(net, lambda master: BUFFER.match(master) or INVERTER.match(master))
-        if root != ("port", CLOCK_PORT) or not passed:
+        if "CLK" in named:
+            pass
+        elif root != ("port", CLOCK_PORT) or not passed:
             where = root[1] if root else "no single driver"
             self.fail(f"{name}: CLK on {net}, which is not a leaf of the ungated {CLOCK_PORT} tree (reaches {where})")
         elif sum(1 for inst in passed if INVERTER.match(self.netlist.master(inst))) % 2:
@@ -214,7 +291,7 @@ class Checker:
 
         net = self.net(name, "SE")
         root, _ = self.source(net, lambda master: BUFFER.match(master))
-        if root != ("port", SCAN_ENABLE_PORT):
+        if "SE" not in named and root != ("port", SCAN_ENABLE_PORT):
             self.fail(f"{name}: SE on {net or 'no net'}, not on the {SCAN_ENABLE_PORT} tree")
 
         net = self.net(name, "SI")
@@ -222,9 +299,11 @@ class Checker:
         chained = root is not None and (
             (root[0] == "port" and root[1].startswith("scan_in"))
             or (root[0] == "pin" and SCAN_FLOP.match(self.netlist.master(root[1])) and root[2] == "QN"))
-        if not chained:
+        if "SI" not in named and not chained:
             self.fail(f"{name}: SI on {net or 'no net'}, not driven along a scan chain")
 
+        if "QN" in named:
+            return
         net = self.net(name, "QN")
         sinks = self.sinks(net) if net else []
         if not sinks:
@@ -233,6 +312,8 @@ class Checker:
             if kind == "port" and where.startswith("scan_out"):
                 continue
             if kind == "pin" and where[1] == "SI" and SCAN_FLOP.match(self.netlist.master(where[0])):
+                continue
+            if kind == "pin" and self.change and self.change.final.get(where):
                 continue
             self.fail(f"{name}: QN reaches {where if kind != 'pin' else ' '.join(where)}, not a scan input or scan output")
 
@@ -245,6 +326,10 @@ class Checker:
             self.fail(f"{name}: {net} has {len(self.drivers(net))} drivers")
         prefix = f"spare_{cluster}_"
         for kind, where in self.loads(net):
+            if kind == "pin" and self.change and self.change.puts_on(where, net):
+                if not where[0].startswith(prefix):
+                    self.used.add(name)
+                continue
             if kind != "pin" or not where[0].startswith(prefix) or "_tie_" in where[0]:
                 self.fail(f"{name}: drives {where if kind != 'pin' else ' '.join(where)}, not a spare input of {cluster}")
 
@@ -512,7 +597,80 @@ def between_spares(checker, name):
             and bool(sinks) and all(kind == "pin" and where[0].startswith("spare_") for kind, where in sinks))
 
 
-def report(args, checker, spares, inserted_count, attribution, reach):
+def change_section(args, checker, spares, reach, free_reach):
+    layout, pool, change = checker.layout, checker.pool, checker.change
+    components = layout.components
+    used = sorted(checker.used)
+    lines = ["Change", "------", ""]
+    lines += textwrap.wrap(f"The layout carries the change ``{change.path}`` ({change.edits} edits). Each of the "
+                           f"{len(change.final)} pins that it names must be on the net it gives. The {len(used)} "
+                           "spares that it uses keep every other pin as an unused spare has it, and every other "
+                           "spare must still be unused. Any difference is listed under Checks.", 80) + [""]
+    rows = []
+    for name in used:
+        pins = [f"{pin} {change.final[(name, pin)] or 'open'}" for pin in sorted(change.named(name))]
+        master = components[name]["master"] if name in components else "-"
+        cluster = pool.expected.get(name, (None, "-"))[1]
+        rows.append([name, master, cluster, ", ".join(pins) or "loads on its output"])
+    if rows:
+        lines += table(["spare", "master", "cluster", "pins as the change gives them"], rows, left=4) + [""]
+
+    distance, _ = reach
+    free_distance, _ = free_reach
+    bar = args.max_distance
+    kinds = Counter(name.split("_")[2] for name in spares if name in pool.expected)
+    used_kinds = Counter(name.split("_")[2] for name in used if name in pool.expected)
+    rows = []
+    for kind in pool.kinds:
+        before = [value for (_, other), value in distance.items() if other == kind and value is not None]
+        after = {unit: value for (unit, other), value in free_distance.items() if other == kind}
+        worst_unit = None
+        if after and None not in after.values():
+            worst_unit = max(after, key=after.get)
+        now = after[worst_unit] if worst_unit else None
+        margin = "-" if bar is None or now is None else f"{bar - now:.2f}"
+        rows.append([kind, worst_unit or "-", kinds[kind], used_kinds[kind], kinds[kind] - used_kinds[kind],
+                     f"{max(before):.1f}" if before else "-", "none" if now is None else f"{now:.1f}", margin])
+    for role, kind in (("tie_low", "tie low"), ("tie_high", "tie high")):
+        count = sum(1 for name in spares if pool.expected.get(name, (None, None, ""))[2] == role)
+        taken = sum(1 for name in used if pool.expected.get(name, (None, None, ""))[2] == role)
+        rows.append([kind, "-", count, taken, count - taken, "-", "-", "-"])
+    lines += textwrap.wrap("Free spares of each kind and their reach in um, the largest over the units (from the "
+                           "farthest unit's cells), for the whole pool and for the free spares alone" +
+                           (f". The margin is what is left of the {bar:g} um bar." if bar is not None else "."), 80)
+    lines += [""] + table(["kind", "farthest unit", "pool", "used", "free", "pool reach", "free reach", "margin"],
+                          rows, left=2)
+    lines.append("")
+
+    if bar is None:
+        return lines + ["No bar was given (--max-distance), so the free reach is not judged.", ""]
+    over = [(unit, kind, value) for (unit, kind), value in sorted(free_distance.items())
+            if distance[(unit, kind)] is not None and (value is None or value > bar)]
+    if not over:
+        spread = [(bar - value, unit, kind) for (unit, kind), value in free_distance.items() if value is not None]
+        margin, unit, kind = min(spread)
+        return lines + [f"The free spares of every kind stay within the {bar:g} um bar from every unit.",
+                        f"The smallest margin is {margin:.1f} um ({kind}, {unit} unit).", ""]
+
+    def fits(unit, group):
+        return any(free_distance.get((unit, kind)) is not None and free_distance[(unit, kind)] <= bar for kind in group)
+
+    lines += [f"Where the free spares of a kind lie beyond the {bar:g} um bar, the ECO classes",
+              "that need that kind no longer fit within the bar in that unit:", ""]
+    for unit, kind, value in over:
+        lost = [name for name, groups in ECO_CLASSES
+                if any(kind in group and not fits(unit, group) for group in groups)]
+        where = f"{value:.2f} um, {value - bar:.2f} um over" if value is not None else "none left"
+        if lost:
+            names = lost[0] if len(lost) == 1 else ", ".join(lost[:-1]) + " and " + lost[-1]
+            verdict = f"the {names} no longer fit{'s' if len(lost) == 1 else ''} there"
+        else:
+            verdict = "another kind serves every class that takes it"
+        lines += textwrap.wrap(f"- {unit}, {kind}: {where}; {verdict}", 80, subsequent_indent="  ")
+    return lines + [""]
+
+
+def report(args, checker, spares, inserted_count, attribution, reach, free_reach=None):
     layout, lef, pool = checker.layout, checker.lef, checker.pool
     components = layout.components
     left, bottom, right, top = layout.core()
@@ -620,6 +778,9 @@ def report(args, checker, spares, inserted_count, attribution, reach):
             text += f", and {len(others)} do not ({', '.join(others)})"
     lines += [text + ".", ""]
 
+    if checker.change:
+        lines += change_section(args, checker, spares, reach, free_reach)
+
     lines += ["Map", "---", "",
               f"The core in {args.map_step:g} um squares, north up, with [] for the SRAMs and the column and",
               "row digits of each cluster at its centre. The coordinates are in um.", "", "::", ""]
@@ -636,6 +797,7 @@ def main():
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"))
     parser.add_argument("--liberty", action="append", help="Liberty file (repeat); the kit's slow corner by default")
     parser.add_argument("--map-step", type=float, default=5.0, help="side of a map square (um)")
+    parser.add_argument("--change", help="metal-only change file that the layout carries")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -645,14 +807,19 @@ def main():
         layout, lef = read_layout(args.def_path, settings)
         inserted = Def(args.insertion) if args.insertion else None
         library = unit_size.read_liberty(args.liberty or unit_size.default_liberty())
-        checker = Checker(layout, lef, pool)
+        change = Change(args.change) if args.change else None
+        checker = Checker(layout, lef, pool, change)
         spares = checker.run()
         problems = checker.problems
         inserted_count = compare_insertion(layout, inserted, problems) if inserted else None
         unit_of, rules, unattributed = attribute(layout, library)
         origins = {name: origin(name) for name in unit_of}
         reach = distances(layout, lef, unit_of, spares, pool)
-        lines, worst = report(args, checker, spares, inserted_count, (unit_of, rules, unattributed, origins), reach)
+        free_reach = None
+        if change:
+            free_reach = distances(layout, lef, unit_of, [name for name in spares if name not in checker.used], pool)
+        lines, worst = report(args, checker, spares, inserted_count, (unit_of, rules, unattributed, origins), reach,
+                              free_reach)
     except (LayoutError, ReadError, unit_size.SizeError, OSError, KeyError, UnicodeDecodeError) as error:
         print(f"spare_report: cannot read the layout: {error}")
         return 2
@@ -671,12 +838,16 @@ def main():
             lines.append(f"- and {len(problems) - 40} more")
     else:
         held = [f"the structure of all {len(spares)} spares"]
+        if change:
+            held[0] += f" ({len(checker.used)} used as the change gives)"
         if inserted_count is not None:
             held.append("no change since insertion")
         if args.max_distance is not None:
             held.append(f"every distance within {args.max_distance:g} um")
         lines.append("All checks hold: " + ", ".join(held) + ".")
-    lines += ["", f"spare_report {'FAIL' if problems else 'PASS'}: {len(spares)} spares, {len(problems)} problem{'' if len(problems) == 1 else 's'}"
+    lines += ["", f"spare_report {'FAIL' if problems else 'PASS'}: {len(spares)} spares"
+              + (f" ({len(checker.used)} used by the change)" if change else "")
+              + f", {len(problems)} problem{'' if len(problems) == 1 else 's'}"
               + (f", largest distance {worst[0]:.1f} um" if worst else "")]
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
