@@ -295,7 +295,8 @@ metal-eco-check:
 	  --threads $(THREADS) --report $(ECO_DIR)/reports/gds_xor.txt
 	$(PIN) $(KLAYOUT_PYTHON) scripts/gds_digest.py check $(ECO_DIR)/final/$(DESIGN_NAME).gds --digest $(GDS_DIGEST) \
 	  --below-m1 --jobs 2 --report $(ECO_DIR)/reports/gds_digest.txt
-	$(EQCHECK_RUN) --netlist $(ECO_DIR)/final/$(DESIGN_NAME).v --synth $(ECO_EQ_SYNTH) --design $(ECO_EQ_DESIGN) --scan \
+	$(EQCHECK_RUN) --netlist $(ECO_DIR)/final/$(DESIGN_NAME).v --synth $(ECO_EQ_SYNTH) --stages $(dir $(ECO_EQ_SYNTH))stages \
+	  --design $(ECO_EQ_DESIGN) --scan \
 	  --work $(ECO_EQ_WORK)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO_DIR) $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT) \
 	  > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; grep -v '^        note' $(ECO_SIGNOFF_OUT).log | tail -40; \
@@ -405,3 +406,26 @@ spare-faults-eco:
 	$(PYTHON) tests/cases/spare_faults.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def \
 	  --insertion $(BUILD_DIR)/2_1_spares.def --out $(SPARE_SCRATCH) \
 	  --eco-def $(ECO_DIR)/final/$(DESIGN_NAME).def --change $(ECO_CHANGE)
+
+# The change file, derived from the new logic and the base's final layout
+# (eco/empty_box.cone): derived again and compared with the committed one,
+# and the derivation's refusals of a patch that needs a type the pool lacks
+# and of one that needs more spares than remain
+DERIVE_JOBS ?= 8
+.PHONY: eco-derive eco-derive-check eco-derive-faults
+
+eco-derive:
+	$(PIN) $(PYTHON) scripts/eco_derive.py eco/empty_box.cone --out $(EMPTY_BOX_CHANGE) --work build/eco-derive --jobs $(DERIVE_JOBS)
+
+eco-derive-check:
+	$(PIN) $(PYTHON) scripts/eco_derive.py eco/empty_box.cone --out $(EMPTY_BOX_CHANGE) --check --work build/eco-derive --jobs $(DERIVE_JOBS)
+
+eco-derive-faults:
+	$(PIN) $(PYTHON) tests/cases/eco_derive_faults.py $(if $(DERIVE_TAMPERED),--committed $(EMPTY_BOX_CHANGE))
+
+# Setup and hold through the change's attach pin and the first pins of its
+# cone, on the base and on the ECO, each with its own sign-off parasitics
+EMPTY_BOX_SLACK_PINS ?= _35194_/B _35194_/Y
+empty-box-slack:
+	@$(MAKE) --no-print-directory metal-eco-slack ECO_DIR=$(EMPTY_BOX_DIR) ECO_SIGNOFF_OUT=$(EMPTY_BOX_SIGNOFF_OUT) \
+	  ECO_SLACK_PINS='$(EMPTY_BOX_SLACK_PINS)'

@@ -6,7 +6,9 @@ cases through it. A second set of cases came from a later reading of the plan
 (S1 and S2). Each of those findings was fixed in the plan before the RTL was
 written. The spare cells and the metal-only ECO stage of release 1.2 were
 reviewed the same way (S3 to S9), and S10 and S11 came from the hand-off
-check and from building the ECO stage. The last column names the testbench run (``+test=NAME`` of the
+check and from building the ECO stage. The empty-box cull of release 1.3,
+made as a metal-only ECO on release 1.2, was read against the requirements,
+the plan, the view pipe and emitter RTL and the ECO stage (E1 to E5). The last column names the testbench run (``+test=NAME`` of the
 top-level testbench) or the flow run that covers it.
 
 .. list-table::
@@ -194,3 +196,74 @@ top-level testbench) or the flow run that covers it.
        the route, and compares every net with the base.
      - the stage's DEF comparison and its self-test, sign-off's frozen check
        on the drill (runs/2026-12-23-metal-eco-drill.rst)
+   * - E1
+     - Once empty boxes are culled, the ring and reset cases that tell the
+       old configuration set from the new one by the records sent lose that
+       power wherever their random viewports miss the test triangle: 121 of
+       the 146 such cases of release 1.2 send no record under either set,
+       and a comparison of the vectors alone would still pass.
+     - serious
+     - None of release 1.2's cases is replaced. Each configuration case is
+       repeated after the last section with a triangle inside both sets'
+       clip rectangles. The generator fails if a repeat does not tell the
+       sets apart, the vector comparison fails a case that lost its power
+       unless its repeat has it, and the bench fails a fork whose two
+       alternatives expect the same records.
+     - ``make eco-vectors`` (vector comparison, 146 cases, and its bad
+       input that no longer tells the sets apart); the copy's bench
+   * - E2
+     - The box is formed in logic in stage 8 and registered only in the
+       output register P. A compare on P's box registers can act only on the
+       emitter's push, which reaches the freeze, the queue's clock gate
+       enables, the pointers and the ready outputs at the west edge.
+     - serious
+     - Both placements were measured on release 1.2's layout with its
+       sign-off parasitics: the stage-8 box nets have 22.1 ps of setup
+       slack at SS, too little for a 12-bit compare, and the path through
+       ``rec_culled`` into the push 362.5 ps. The compare sits on P's box
+       registers and gates the push (plan, section Empty-box cull). The 17
+       endpoints that the push reaches are listed there.
+     - the change's slack at SS and hold at FF on the ECO layout, beside
+       the block's worst (runs/2026-12-23-release-1.3.rst)
+   * - E3
+     - Editing ``rtl/``, the testbenches and the vectors in place would make
+       ``make`` build a new design instead of release 1.2's base, break the
+       locked testbench, and leave the stage's equivalence comparing the
+       ECO netlist with the old synthesis.
+     - serious
+     - ``rtl/``, the benches and the vectors stay as released. The RTL,
+       model, bench and vector changes are patches in ``eco/``, applied to
+       a copy whose resynthesis is the equivalence reference, and the ECO
+       has its own sign-off configuration (``signoff/tsu_empty_box.toml``).
+     - CI applies the patches and runs the copy's model self-tests, bench,
+       coverage and mutants; ``make signoff`` builds the base from the tree
+       and the ECO on it
+   * - E4
+     - The spare report fails any spare off its ties, and its 34 um reach
+       bar is a figure for the unused pool. The change uses 99 spares, and
+       no long new net may get a diode, since no cell can be added.
+     - moderate
+     - The spare report reads the change file, reports its spares as used
+       and still fails any other spare off its ties, and gives the free
+       pool's reach per kind. The derivation places for timing first and
+       then gives back what it can to the reach bar. Where the free reach
+       passes the bar, the plan says by how much and which class no longer
+       fits (section Empty-box cull). Antenna violations would be fixed by
+       layer changes on the new nets; the route left none.
+     - the spare report and its bad inputs on the ECO layout; the stage's
+       antenna count
+   * - E5
+     - No GDS of release 1.2 was kept. Two rebuilds that agree show that the
+       flow repeats, not that it matches the release, and a digest of the
+       layers below M1 alone would not show that an unchanged metal mask of
+       1.2 can be paired with the new ones.
+     - serious
+     - The reference is a rebuild of release 1.2 from the tree, whose
+       sign-off figures equal the release record, and two rebuilds in
+       separate build folders are equal on every layer. A digest of every
+       layer of it is committed (``runs/digests``). The masks changed are
+       listed from the XOR against it on every layer, and each release from
+       1.3 on commits a digest of every layer of its GDS.
+     - ``make gds-digest`` on the rebuilt base (every layer) and the
+       ECO checks' digest below M1, with ``make gds-digest-faults``; the
+       stage's wiring comparison

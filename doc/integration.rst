@@ -7,10 +7,15 @@ ring (north). It is one flat hard block, ``tsu``, with four SRAMs inside. This
 note gives what chip integration needs beyond the Bamako-TSU interface, which
 defines the ports, records, registers and resets.
 
-Figures marked (release) come from the release run of release 1.2, ``make
-signoff`` from a clean checkout of commit a109929, whose last step is
-``make handoff`` on its layout. Release 1.2 keeps release 1.1's outline and
-adds spare cells, and the sections Changes from release 1.1 and Changes
+These notes describe release 1.3, which is release 1.2's layout with one
+change of function made in metal and vias alone (section Changes from
+release 1.2). ``rtl/`` holds release 1.2's RTL, the base of the layout, and
+``eco/`` carries the change as patches. Figures marked (release) come from
+the release run of release 1.2, ``make signoff`` from a clean checkout of
+commit a109929, whose last step is ``make handoff`` on its layout, unless
+they are marked (release 1.3), from the release run of release 1.3
+(runs/2026-12-23-release-1.3.rst). Release 1.2 keeps release 1.1's outline
+and adds spare cells, and the sections Changes from release 1.1 and Changes
 from release 1.0 list what integration must redo. The figures change
 with every new layout, and the hand-off views always carry the current ones.
 Figures marked (estimate) rest on the SRAMs' abstract, typical-only views.
@@ -390,6 +395,58 @@ was qualified on a timing fix that changes no function: the router
 rerouted three nets in 4.0 s, the whole stage took 36 s and its checks
 with sign-off about 7 minutes (runs/2026-12-23-metal-eco-drill.rst). Only the metal and via
 layers of the GDS change, so only those masks are made again.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 culls a view whose clipped bounding box is empty
+(``box_xmin > box_xmax`` or ``box_ymin > box_ymax``, signed 12 bits), as
+the Bamako-TSU interface states in its section on the rasterizer link. The
+rasterizer sees fewer records and no new kind of record: every record that
+1.3 sends, 1.2 sent too, with the same fields, in the same order, and a
+record that 1.2 sent with an empty box is no longer sent. Primitive IDs
+skip over the dropped views as they do for the other culls. In the
+testbench's scripts, 1,703 of release 1.2's 13,107 records were such
+records (vector comparison, run release-1.3); on the sustained workload,
+whose triangles lie inside their viewports, none was, and the workload
+still gives one record per cycle. Latency and throughput are unchanged
+wherever no view is culled.
+
+The change uses 99 spares in seven clusters and touches only metal and
+vias: the XOR against release 1.2's layout (a rebuild from the tree, whose
+digest of every layer is in ``runs/digests``) differs on M2 to M7 and V1 to
+V6 alone, twelve masks. Every base layer, M1, V7, M8, V8 and M9 are
+unchanged, so the masks of those layers are release 1.2's. The outline, pins, LEF, power grid and
+every placed cell are unchanged. The netlist, both timing models, the SPEFs
+and the GDS must be taken again.
+
+Spares used by the change, by cluster (the rest of the spare map above is
+unchanged):
+
+======= ==== ===== ==== ===== =====
+cluster INV  NAND2 NOR2 AOI21 OAI21
+======= ==== ===== ==== ===== =====
+c03     2    1     0    1     2
+c12     3    1     1    3     3
+c13     6    3     3    2     3
+c22     7    1     4    2     3
+c23     6    3     2    2     3
+c32     5    2     2    3     3
+c33     6    5     2    1     3
+======= ==== ===== ==== ===== =====
+
+The 573 free spares keep every kind within 34 um of every cell but AOI21
+(36.5 um) and OAI21 (80.7 um); the plan's section Empty-box cull says which
+later changes still fit where. ``eco/empty_box.chg`` lists every used
+spare's pins.
+
+To rebuild release 1.3 from a clean checkout, ``make signoff`` builds
+release 1.2's layout from the tree, applies the patches to a copy
+(``make eco-copy``, ``make eco-synth``), checks that the committed change
+file is what ``make eco-derive`` derives from that layout, makes the change
+(``make empty-box``, into ``build/empty-box/final/``) and signs it off
+(``make empty-box-check``), then writes its hand-off views into
+``build/empty-box/handoff/``.
 
 Changes from release 1.1
 ------------------------

@@ -6,6 +6,11 @@ written so that a testbench can be built from it alone, together with the
 arithmetic in the plan (section Arithmetic). All numbers are bits unless a
 unit is given. Signed fields are two's complement.
 
+This document describes release 1.3. Its RTL is release 1.2's, which
+``rtl/`` holds unchanged as the base of the layout, with the patches in
+``eco/`` applied. The one difference seen at the ports is the empty-box
+cull (section Rasterizer link).
+
 Clocks and resets
 -----------------
 
@@ -104,7 +109,15 @@ rast_data  out   [383:0] view record; registered, held while not taken
 
 For every primitive the block sends the left record and then the right record,
 in the order in which the primitives were accepted. A culled view sends
-nothing, and its place in the order is simply skipped. With ``rast_ready``
+nothing, and its place in the order is simply skipped. A view is culled when
+its triangle has zero area, when CONTROL culls its facing, or when its
+clipped bounding box is empty, that is ``box_xmin > box_xmax`` or
+``box_ymin > box_ymax`` as signed 12-bit values. A box whose minimum equals
+its maximum is one pixel wide and is sent. The empty-box cull has no enable
+bit. It is new in release 1.3: release 1.2 sent an empty box as it was, so
+a rasterizer that took 1.2 sees fewer records from 1.3, and the primitive
+IDs of the records it sees skip as they do for the other culls. A primitive
+whose two views are both culled sends nothing. With ``rast_ready``
 held at 1, the left record of a primitive accepted on edge 0 is offered
 (``rast_valid`` 1) from edge 22 at the latest and the right record one edge
 later. A stream of primitives, one every two cycles, then gives one record on

@@ -674,7 +674,7 @@ The pool is sized for four kinds of change.
 ================================ ============================================= ===========================================
 class                            example                                       gates
 ================================ ============================================= ===========================================
-combinational change in one unit two 12-bit signed compares, their OR gated   26 inverters, 48 NAND2 or NOR2,
+combinational change in one unit two 12-bit signed compares, their OR gated    26 inverters, 48 NAND2 or NOR2,
 (the sizing case)                into one view's cull, in the view pipe or     24 XOR2 or XNOR2, 22 AOI21 or OAI21
                                  the emitter                                   (120)
 constant or polarity change      a term tied to 0 or 1, an inverted select     one tie cell or one inverter
@@ -908,3 +908,108 @@ cells to 67.8% of all cells, against the limit of 35%, and took 0.66 uW of
 TT leakage against 24.3 uW for the functional cells (``scripts/vt_mix.py``
 and ``scripts/leakage.py``). Their clock power is in the run record of
 release 1.2.
+
+Empty-box cull (release 1.3)
+----------------------------
+
+Release 1.3 culls a view whose clipped box is empty (section Bounding box).
+Its base layers are release 1.2's, taken as already on masks, so the change
+is made in metal and vias alone on release 1.2's layout, with spare cells.
+``rtl/``, the benches and the vectors stay as in release 1.2, so that
+``make`` still builds that base. The change is carried as patches in
+``eco/`` (RTL, model and generator, bench, vectors), which ``make`` applies
+to a copy in ``build/eco``. The copy's resynthesis is the reference of the
+change's equivalence and of its sign-off configuration,
+``signoff/tsu_empty_box.toml``.
+
+Where the compare sits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The box exists as registers only in the output register P. Stage 8 forms
+it in logic from the vertex x registers, the shared y and the clip
+rectangle. Two places were weighed, each measured on release 1.2's layout
+with its sign-off parasitics at SS:
+
+- Compare the stage-8 box nets and OR the result into the D input of
+  ``rec_culled``. These nets reach P's box flops with 22.1 to 41 ps of
+  setup slack, since the min and max chains are close to the clock. A
+  12-bit signed compare on each axis takes about eight gate levels, over
+  300 ps in spares, so this place fails.
+- Compare P's box registers and gate the emitter's push with the result.
+  The push is ``rec_valid & ~rec_culled & ~freeze_q``, and the path from
+  ``rec_culled`` through it has 362.5 ps of setup slack. This place was
+  chosen. It keeps ``rec_culled`` as it is, so a view culled for its box
+  leaves P with ``rec_culled`` 0 and is dropped at the push instead.
+
+The push reaches 17 endpoints, all in the emitter and the two link ports.
+Their slack through the push on release 1.2's layout at SS:
+
+====================================================== ==========
+endpoint                                               slack (ps)
+====================================================== ==========
+``primitive_port.prim_ready`` D (west edge)            362.5
+``vertex_port.vtx_ready`` D (west edge)                433.2
+queue clock gate enables, entries 0 to 4               439.6 to 490.1
+``output_stage.freeze_q`` D                            510.8
+``output_stage.read_wrap``, ``read_index[2:0]`` D      516.8 to 558.5
+``output_stage.write_index[2:0]``, ``write_wrap`` D    604.9 to 610.0
+``output_stage.rast_valid`` D                          638.0
+====================================================== ==========
+
+The ready flops bind. The push feeds the freeze decision, and the freeze
+decision feeds both ready outputs, so the compare's delay crosses the block
+from P (x 57 to 80 um, y 94 to 112 um) to the west edge in the same cycle.
+No register is added: the compare needs no state, and every register of
+release 1.2 maps one to one onto the new RTL's.
+
+Cells and placement
+~~~~~~~~~~~~~~~~~~~
+
+The change file is derived by ``scripts/eco_derive.py`` from the patch's
+new module (``box_empty``), the attach points in ``eco/empty_box.cone`` and
+release 1.2's final layout, and is not edited by hand. P's flops give only
+QN, so the cone takes the inverted box bits and the inverted
+``rec_culled``, and its output ``keep = ~rec_culled & ~empty`` replaces
+``rec_culled``'s QN at the push gate's pin B. That net keeps its other load,
+the scan input of the next flop on its chain.
+
+Offered every type of the pool, synthesis took 13 AOI22 and 11 OAI22, of
+which the pool has one each per cluster. Without them it gives 99 gates in
+eight levels: 35 INVx1, 16 NAND2x1, 14 NOR2x1, 14 AOI21x1 and 20 OAI21x1,
+and no XOR2 or XNOR2. That is fewer gates than the sizing case (section ECO
+classes) but a different mix: four clusters hold only 12 OAI21, so the
+cone spreads over seven clusters (c03, c12, c13, c22, c23, c32, c33).
+
+The placement is made for timing first and then gives back what it can to
+the reach bar. Three placements were routed and timed (run record
+runs/2026-12-23-empty-box-placement.rst): one held within the bar missed
+by 2.1 ps at the ready flop, one for timing alone met with 15.7 ps but left
+the free inverters 55.4 um from the configuration unit, and the chosen one
+meets with the figure in the release record while every kind but AOI21 and
+OAI21 stays within the bar.
+
+The pool after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change uses 99 spares and leaves 573, among them every XOR2, XNOR2,
+AOI22, OAI22, buffer, flop and tie. The spare report on the ECO layout
+gives the free spares' reach by unit and kind. Two kinds pass the 34 um bar:
+
+====== =========== ====================================================
+kind   free reach  where it passes the bar
+====== =========== ====================================================
+AOI21  36.5 um     the emitter (2.5 um over)
+OAI21  80.7 um     every unit, by 2.7 to 46.7 um, most in the emitter,
+                   since every OAI21 of rows 2 and 3 but c02's is
+                   used
+====== =========== ====================================================
+
+The sizing case takes AOI21 or OAI21 for its tree, so it still fits within
+the bar wherever the free AOI21 stay within it, which is every unit but the
+emitter. In the emitter both kinds pass the bar, so a second change of the
+sizing case's size there no longer fits within it, and would take its tree
+from farther clusters at about 100 ps more, or from AOI22 and OAI22 (16
+each, all free). A constant or polarity change, a few extra flops and a
+setup or hold fix still fit everywhere.
+
+The change adds 99 nets and about 2,800 um of wire, mostly on M4 to M7.
