@@ -29,3 +29,18 @@ tsu-eco,setup_slack_ns,0.014912
 tsu-eco,synth_cells,31716
 tsu-eco,timed_endpoints,31300
 tsu-eco,wire_length_um,230408
+tsu-empty-box,bench_latency_cycles,13
+tsu-empty-box,bench_view_records_per_cycle,1
+tsu-empty-box,cell_area_um2,5755.56
+tsu-empty-box,core_area_um2,12241.8
+tsu-empty-box,die_area_um2,12726.4
+tsu-empty-box,excepted_endpoints,808
+tsu-empty-box,exceptions,14
+tsu-empty-box,hold_slack_ns,0.010583
+tsu-empty-box,max_delays_ns,1
+tsu-empty-box,period_ns,1
+tsu-empty-box,power_mw,52.6097
+tsu-empty-box,setup_slack_ns,0.00679
+tsu-empty-box,synth_cells,31485
+tsu-empty-box,timed_endpoints,31300
+tsu-empty-box,wire_length_um,233033

@@ -171,7 +171,8 @@ def run_case(name, spec, def_path, text, args, change=None, used=()):
                 if inst.startswith("spare_") and "_sdfh_" not in inst and pin not in ("Y", "H", "L")]
         if not pins:
             raise CaseError("the change puts no input of a spare gate on a net")
-        spare, pin = pins[0]
+        # the report prints its problems sorted and only the first ones, so take the first by name
+        spare, pin = min(pins)
         if writer is used_pin_moved or writer == "base":
             spare = f"{spare} {pin}"
     else:
