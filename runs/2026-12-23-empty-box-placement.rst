@@ -29,13 +29,14 @@ Placement of the spares
 -----------------------
 
 The cone is 99 gates in eight levels (35 INVx1, 16 NAND2x1, 14 NOR2x1, 14
-AOI21x1, 20 OAI21x1). Four layouts were routed with the metal-only stage
+AOI21x1, 20 OAI21x1). Five layouts were routed with the metal-only stage
 (each 175 to 183 nets, no routing or antenna violation) and timed:
 
 ======================= ============ ============ ======================= =====================================
 placement               estimate     setup at SS  worst path              free reach over 34 um
 ======================= ============ ============ ======================= =====================================
 reach bar held, first   465 ps       -29.2 ps     P box QN to prim_ready  none
+reach bar held, second  not kept     -8.7 ps      P box QN to prim_ready  none
 reach bar held, best    428 ps       -2.1 ps      P box QN to prim_ready  none
 timing alone            383 ps       +14.3 ps     block's own (base)      INV 55.4, AOI21 37.9, OAI21 80.4 um
                                      (+15.7 on
