@@ -1,6 +1,76 @@
 Bamako-TSU releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 culls a view whose clipped bounding box is empty, and makes
+that change in metal and vias alone on release 1.2's layout, with 99 of its
+spare cells. Its design, patches, change file and flow are those of commit
+1041bae. From a clean checkout of that commit, ``make
+signoff`` built release 1.2's base from the tree, derived and checked the
+change file, made the change and signed it off; both sign-off runs gave
+SIGNOFF PASS and every one of the project's own checks passed (run
+release-1.3, runs/2026-12-23-release-1.3.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- Function: a view with ``box_xmin > box_xmax`` or ``box_ymin > box_ymax``
+  (signed 12 bits) is culled like a view of zero area, with no enable bit.
+  The rasterizer sees fewer records; every record it sees is one that
+  release 1.2 sent too.
+- Design files: ``rtl/``, the benches and the vectors are release 1.2's.
+  ``eco/`` holds the patches (RTL: the emitter gates its push with a compare
+  of the output register's box bits; model and generator; bench; vectors)
+  and the derived change file, and ``signoff/tsu_empty_box.toml`` signs the
+  change off with the release's limits and a frozen table.
+- Layout: 99 spares (35 INV, 16 NAND2, 14 NOR2, 14 AOI21, 20 OAI21) in
+  seven clusters, 99 new nets, masks M2 to M7 and V1 to V6. No cell is
+  added, moved, resized or removed, and the LEF is unchanged.
+- Checks: the vector comparison with release 1.2, nine mutants of the new
+  logic, a layer digest of the base GDS, the spare report reading the
+  change, and the register-by-register comparison of the two releases'
+  netlists.
+
+Evidence
+~~~~~~~~
+
+================================================ ============================= =============================
+figure                                           release 1.2 (run release-1.2) release 1.3 (run release-1.3)
+================================================ ============================= =============================
+sign-off                                         SIGNOFF PASS, 29 checks       SIGNOFF PASS, 29 checks (base
+                                                                               and ECO)
+setup at SS, func / shift                        +14.3 / +797.1 ps             +6.8 / +797.2 ps
+setup at SS of the change's path                 (+362.5 ps through the push)  +6.8 ps
+hold at FF, both modes                           +10.6 ps                      +10.6 ps (change's path +89.3)
+static drop, VDD / VSS (estimate)                1.34% / 1.32%                 1.34% / 1.32%
+SLVT / RVT after recovery                        4.8% / 67.8%                  4.8% / 67.8%
+TT leakage of the standard cells                 25.0 uW (spares 0.66 uW)      25.0 uW (spares 0.64 uW)
+power on the workload (estimate)                 52.6 mW                       52.6 mW
+records of the testbench scripts                 13,107                        11,404 of them, and 1,963 of
+                                                                               added cases
+spares used / free                               0 / 672                       99 / 573
+largest distance to a free spare of a kind       28.5 um                       80.7 um (OAI21), 36.5 um
+                                                                               (AOI21), 28.5 um (others)
+================================================ ============================= =============================
+
+The workload's triangles lie inside their viewports, so it sends the same
+3,212 records and its power is unchanged within 0.1%.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The change's path meets setup at SS by 6.8 ps, now the block's worst.
+- The free OAI21 and AOI21 pass the plan's reach bar, so a second change of
+  the sizing case's size no longer fits within it in the emitter.
+- 121 of release 1.2's configuration cases no longer tell the two sets
+  apart; their repeats do.
+- Release 1.2's GDS was not kept. A rebuild from the tree stands in for it,
+  with its sign-off figures equal to the release record and two rebuilds
+  equal on every layer.
+- The limitations of release 1.2 below still hold.
+
 Release 1.2
 -----------
 

@@ -250,3 +250,55 @@ abstract, typical-only views and are estimates.
      - 0
      - 5,756
      - `metal-eco-drill <2026-12-23-metal-eco-drill.rst>`_
+   * - base rebuild of release 1.2 from the tree
+     - 66b0e40
+     - sign-off and every own check (14 steps); second rebuild in another
+       folder to GDS, equal on every layer
+     - +14.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,756
+     - `release-1.3 <2026-12-23-release-1.3.rst>`_
+   * - empty-box placement, reach bar held (three runs)
+     - 66b0e40 (layout), derivation before a2fb06a
+     - metal-only ECO, slack only
+     - -29.2, -8.7, -2.1
+     - -29.2, -8.7, -2.1
+     - +10.6
+     - 0
+     - 0
+     - 5,756
+     - `empty-box-placement <2026-12-23-empty-box-placement.rst>`_
+   * - empty-box placement for timing alone
+     - 66b0e40 (layout), derivation before a2fb06a
+     - metal-only ECO, slack only
+     - +14.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,756
+     - `empty-box-placement <2026-12-23-empty-box-placement.rst>`_
+   * - empty-box ECO, timing first, then reach (chosen)
+     - 1041bae
+     - metal-only ECO, its checks and sign-off
+     - +6.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,756
+     - `empty-box-placement <2026-12-23-empty-box-placement.rst>`_
+   * - release-1.3
+     - 1041bae
+     - make signoff from a clean checkout: base, ECO, sign-off of both and
+       every own check
+     - +6.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,756
+     - `release-1.3 <2026-12-23-release-1.3.rst>`_
