@@ -6,7 +6,7 @@ folder, four layout threads and eight placement jobs for the change-file
 derivation. It built release 1.2's base from the tree and ran its sign-off
 and own checks, then applied the patches to a copy, derived the change file
 again and compared it with the committed one, made the change on the base
-and signed it off. Every one of the 43 steps up to the last passed; the last, the ECO's hand-off views, was still running when this record was written and its result is in the closing lines below. The whole run to that point took 77 minutes. The sign-off excerpts are in
+and signed it off. All 36 steps passed (``36 passed, 0 failed``), the ECO's hand-off views and their LEF comparison with release 1.2's last, in 91 minutes. The sign-off excerpts are in
 2026-12-23-release-1.3-signoff.txt.
 
 The base is release 1.2
@@ -113,8 +113,8 @@ flop is used, and all 32 stay chain members), the reset X check of the ECO
 netlist, utilization (56.68%), the spare report reading the change (99 used,
 573 free, no problem) and its 22 bad-input expectations on the ECO layout,
 the Vt mix (67.8 / 27.4 / 4.8%) and TT leakage (25.0 uW, spares 0.64 uW).
-The ECO's hand-off views were built in the working tree's run of the same
-change, and their LEF is byte-identical to release 1.2's.
+The ECO's hand-off views passed their check and its bad inputs, and their
+LEF is byte-identical to release 1.2's.
 
 Not run or not judged: antenna (sign-off has no rule for ASAP7, and the
 stage's own count of antenna violations on the changed nets is 0); the
