@@ -17,6 +17,7 @@
     "rtl/det_mul.sv",
     "rtl/setup_shared.sv",
     "rtl/view_pipe.sv",
+    "rtl/box_empty.sv",
     "rtl/emitter.sv",
     "rtl/ring_node.sv",
     "rtl/cfg_cdc.sv",
@@ -24,7 +25,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -37,7 +38,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=7", "+test=culls +seed=2",
                  "+test=hazards +seed=3", "+test=hazards +seed=8", "+test=ring +seed=4", "+test=ring +seed=9",
-                 "+test=resets +seed=5", "+test=resets +seed=6", "+test=resets +seed=10"]
+                 "+test=resets +seed=5", "+test=resets +seed=6", "+test=resets +seed=10", "+test=empty_boxes +seed=11"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tsu_model.py",

@@ -494,12 +494,142 @@ class HandWorkedSetupTest(unittest.TestCase):
         registers[model.VIEWPORT_MAX_R] = 0x000A000A
         registers[model.SCISSOR_MIN_R] = 0x00000003
         registers[model.CONTROL] = 0x10 | model.SCISSOR_ENABLE_RIGHT
-        (_, _, left), (_, _, right) = model.setup(v0, v1, v2, 0, registers)
+        (_, left_culled, left), (_, right_culled, right) = model.setup(v0, v1, v2, 0, registers)
         fields = model.unpack_record(right)
         self.assertEqual((fields["box_xmin"], fields["box_ymin"], fields["box_xmax"], fields["box_ymax"]),
                          (20, 20, 10, 8))
         fields = model.unpack_record(left)
         self.assertEqual((fields["box_xmin"], fields["box_xmax"]), (0, 16))
+        self.assertEqual((left_culled, right_culled), (False, True))
+
+
+def rectangle(x, y):
+    return (y & 0xFFF) << 16 | (x & 0xFFF)
+
+
+def clipped(left=None, right=None, control=0x10):
+    """Registers with the given viewports (xmin, ymin, xmax, ymax) and full scissors."""
+    registers = list(model.DEFAULT_CONFIG)
+    for base, viewport in ((model.VIEWPORT_MIN_L, left), (model.VIEWPORT_MIN_R, right)):
+        if viewport is not None:
+            registers[base] = rectangle(viewport[0], viewport[1])
+            registers[base + 1] = rectangle(viewport[2], viewport[3])
+    registers[model.CONTROL] = control
+    return registers
+
+
+def pixel_box(xmin, ymin, xmax, ymax, offset=0):
+    """Vertices of a triangle whose box holds exactly these pixels, the right view offset pixels over."""
+    corners = [(xmin * 256 + 64, ymin * 256 + 64), (xmax * 256 + 192, ymin * 256 + 64),
+               (xmin * 256 + 64, ymax * 256 + 192)]
+    return [model.pack_vertex(x, offset * 256, y, HALF, ONE) for x, y in corners]
+
+
+class EmptyBoxTest(unittest.TestCase):
+    """Views whose clipped box is empty are culled; one-pixel boxes are sent."""
+
+    def outcome(self, vertices, registers):
+        """(sent, box) of each view, the box as signed pixels."""
+        views = []
+        for _, culled, view_record in model.setup(*vertices, 0, registers):
+            fields = model.unpack_record(view_record)
+            box = tuple(model.signed(fields[name], 12) for name in ("box_xmin", "box_ymin", "box_xmax", "box_ymax"))
+            views.append((not culled, box))
+        return views
+
+    def test_empty_on_one_axis_or_both(self):
+        triangle = pixel_box(100, 200, 140, 230)
+        for viewport, box in (((150, 0, 400, 400), (150, 200, 140, 230)),
+                              ((0, 240, 400, 400), (100, 240, 140, 230)),
+                              ((150, 240, 400, 400), (150, 240, 140, 230))):
+            self.assertEqual(self.outcome(triangle, clipped(left=viewport)),
+                             [(False, box), (True, (100, 200, 140, 230))], viewport)
+            self.assertEqual(self.outcome(triangle, clipped(right=viewport)),
+                             [(True, (100, 200, 140, 230)), (False, box)], viewport)
+
+    def test_one_pixel_is_sent(self):
+        triangle = pixel_box(100, 200, 140, 230)
+        for viewport, box in (((140, 0, 400, 400), (140, 200, 140, 230)),
+                              ((0, 0, 100, 400), (100, 200, 100, 230)),
+                              ((0, 230, 400, 400), (100, 230, 140, 230)),
+                              ((0, 0, 400, 200), (100, 200, 140, 200)),
+                              ((140, 230, 400, 400), (140, 230, 140, 230))):
+            self.assertEqual(self.outcome(triangle, clipped(left=viewport, right=viewport)), [(True, box)] * 2)
+
+    def test_minimum_one_above_maximum_is_culled(self):
+        triangle = pixel_box(100, 200, 140, 230)
+        for viewport in ((141, 0, 400, 400), (0, 0, 99, 400), (0, 231, 400, 400), (0, 0, 400, 199)):
+            views = self.outcome(triangle, clipped(left=viewport, right=viewport))
+            self.assertEqual([sent for sent, _ in views], [False, False], viewport)
+
+    def test_range_ends(self):
+        low = (-2048, -2048, -2048, -2048)
+        high = (2047, 2047, 2047, 2047)
+        self.assertEqual(self.outcome(pixel_box(*low), clipped()), [(True, low)] * 2)
+        self.assertEqual(self.outcome(pixel_box(*high), clipped()), [(True, high)] * 2)
+        self.assertEqual(self.outcome(pixel_box(*low), clipped(left=low, right=low)), [(True, low)] * 2)
+        self.assertEqual(self.outcome(pixel_box(-2047, -2047, -2040, -2040), clipped(left=low, right=low)),
+                         [(False, (-2047, -2047, -2048, -2048))] * 2)
+        self.assertEqual(self.outcome(pixel_box(2040, 2040, 2046, 2046), clipped(left=high, right=high)),
+                         [(False, (2047, 2047, 2046, 2046))] * 2)
+        # Signed compare: 2047 above -2048 is empty, -2048 up to 2047 is the whole range
+        views = self.outcome(pixel_box(100, 200, 140, 230), clipped(left=(2047, -2048, -2048, 2047)))
+        self.assertEqual(views[0], (False, (2047, 200, -2048, 230)))
+        wide = (-2048, -100, 2047, -90)
+        self.assertEqual(self.outcome(pixel_box(*wide), clipped()), [(True, wide)] * 2)
+
+    def test_box_empty_reads_signed_fields(self):
+        self.assertTrue(model.box_empty(record(box_xmin=0x7FF, box_xmax=0x800)))
+        self.assertFalse(model.box_empty(record(box_xmin=0x800, box_xmax=0x7FF, box_ymin=0x800, box_ymax=0x7FF)))
+        self.assertTrue(model.box_empty(record(box_ymin=1, box_ymax=0)))
+        self.assertFalse(model.box_empty(record(box_xmin=5, box_xmax=5, box_ymin=0xFFF, box_ymax=0xFFF)))
+
+    def test_scissor_alone_and_off(self):
+        triangle = pixel_box(100, 200, 140, 230)
+        registers = clipped()
+        registers[model.SCISSOR_MIN_L] = rectangle(150, 0)
+        registers[model.SCISSOR_MAX_L] = rectangle(400, 400)
+        self.assertEqual([sent for sent, _ in self.outcome(triangle, registers)], [True, True])
+        registers[model.CONTROL] = 0x10 | model.SCISSOR_ENABLE_LEFT
+        self.assertEqual([sent for sent, _ in self.outcome(triangle, registers)], [False, True])
+
+    def test_release_rule_keeps_the_view(self):
+        triangle = pixel_box(100, 200, 140, 230)
+        registers = clipped(left=(150, 0, 400, 400))
+        self.assertEqual([culled for _, culled, _ in model.setup(*triangle, 0, registers, cull_empty=False)],
+                         [False, False])
+        self.assertEqual([culled for _, culled, _ in model.setup(*triangle, 0, registers)], [True, False])
+
+    def test_ids_skip_and_both_views_culled_send_nothing(self):
+        block = model.TsuModel()
+        for slot, vertex in enumerate(pixel_box(100, 200, 140, 230, offset=-10)):
+            block.vertex(slot, vertex)
+        for address, value in enumerate(clipped(left=(0, 0, 400, 400), right=(131, 0, 400, 400))):
+            block.ring_write(address, value)
+        block.commit()
+        records = []
+        for prim_id in (1, 2):
+            records += block.primitive(model.pack_primitive(0, 1, 2, prim_id, 0))
+        for address, value in enumerate(clipped(left=(0, 0, 400, 199), right=(0, 231, 400, 400))):
+            block.ring_write(address, value)
+        block.commit()
+        records += block.primitive(model.pack_primitive(0, 1, 2, 3, 0))
+        block.ring_write(model.VIEWPORT_MAX_L, rectangle(400, 400))
+        block.commit()
+        records += block.primitive(model.pack_primitive(0, 1, 2, 4, 0))
+        ids = [(model.unpack_record(r)["prim_id"], model.unpack_record(r)["view"]) for r in records]
+        self.assertEqual(ids, [(1, 0), (2, 0), (4, 0)])
+        self.assertEqual((block.views, block.empty_views), (8, 5))
+
+    def test_face_and_zero_area_culls_stay(self):
+        triangle = pixel_box(100, 200, 140, 230)
+        back = [triangle[0], triangle[2], triangle[1]]
+        flat = [model.pack_vertex(x * 256, 0, x * 128, HALF, ONE) for x in (100, 120, 140)]
+        registers = clipped(left=(150, 0, 400, 400), control=0x10 | model.CULL_BACK)
+        self.assertEqual([sent for sent, _ in self.outcome(back, registers)], [False, False])
+        self.assertEqual([sent for sent, _ in self.outcome(triangle, registers)], [False, True])
+        self.assertEqual([sent for sent, _ in self.outcome(flat, clipped(left=(150, 0, 400, 400)))], [False, False])
+        self.assertEqual([sent for sent, _ in self.outcome(flat, clipped())], [False, False])
 
 
 class BlockModelTest(unittest.TestCase):

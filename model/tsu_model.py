@@ -10,6 +10,9 @@
 #   (2^20 - 1)^2. cross() is exact for any 21-bit deltas.
 # * A culled view still gets a full record from the same formulas, so setup()
 #   returns it. The block never sends it, and a unit bench must not compare it.
+# * A view whose clipped box is empty on either axis is culled (release 1.3).
+#   setup() takes cull_empty=False for release 1.2's rule, which the vector
+#   generator needs to repeat 1.2's random choices.
 # * recip() never overflows: p is at most 43 and e at least 1, so the biased
 #   exponent is at most 253. No infinity case is needed for a normal input.
 # * fadd() gives a nonzero sum that flushes to zero the sign of the exact sum.
@@ -385,6 +388,12 @@ def unpack_record(record):
     return {name: field(record, low, width) for name, low, width in RECORD_FIELDS}
 
 
+def box_empty(record):
+    """The record's box holds no pixel: a minimum above its maximum, as signed 12-bit values."""
+    xmin, ymin, xmax, ymax = (signed(record >> low, 12) for low in (336, 348, 360, 372))
+    return xmin > xmax or ymin > ymax
+
+
 # Setup
 
 def cross(dx1, dy1, dx2, dy2):
@@ -444,7 +453,7 @@ def clip_rectangle(registers, view):
     return xmin, ymin, xmax, ymax
 
 
-def setup_view(shared, view, prim, registers):
+def setup_view(shared, view, prim, registers, cull_empty=True):
     """One view of a triangle: (culled, record, intermediate terms)."""
     control = registers[CONTROL]
     if view:
@@ -495,7 +504,10 @@ def setup_view(shared, view, prim, registers):
         "box_xmax": box_xmax,
         "box_ymax": box_ymax,
     })
-    terms = {"x": x, "D": d, "ny": ny, "r": r, "dzdx": dzdx, "dzdy": dzdy}
+    empty = box_empty(record)
+    if cull_empty:
+        culled = culled or empty
+    terms = {"x": x, "D": d, "ny": ny, "r": r, "dzdx": dzdx, "dzdy": dzdy, "empty": empty}
     return culled, record, terms
 
 
@@ -509,14 +521,14 @@ def normalize_config(cfg):
     return [value & register_mask(address) for address, value in enumerate(registers)]
 
 
-def setup(v0, v1, v2, prim_word, cfg):
+def setup(v0, v1, v2, prim_word, cfg, cull_empty=True):
     """[(view, culled, record)] for the left view, then the right view."""
     registers = normalize_config(cfg)
     prim = unpack_primitive(prim_word)
     shared = setup_shared([unpack_vertex(v) for v in (v0, v1, v2)])
     results = []
     for view in (0, 1):
-        culled, record, _ = setup_view(shared, view, prim, registers)
+        culled, record, _ = setup_view(shared, view, prim, registers, cull_empty)
         results.append((view, culled, record))
     return results
 
@@ -538,7 +550,8 @@ class TsuModel:
     idle and clears busy. finish_handshake() does both.
     """
 
-    def __init__(self):
+    def __init__(self, cull_empty=True):
+        self.cull_empty = cull_empty
         self.slots = [None] * 128
         self.shadow = list(DEFAULT_CONFIG)
         self.committed = list(DEFAULT_CONFIG)
@@ -547,6 +560,10 @@ class TsuModel:
         self.copied = []
         self.commit_done = False
         self.refused = 0
+
+        # Views set up and those among them with an empty box, for the generator's figures
+        self.views = 0
+        self.empty_views = 0
 
     # Vertex and primitive links
 
@@ -563,7 +580,9 @@ class TsuModel:
             if self.slots[slot] is None:
                 raise UndefinedSlot(f"slot {slot} not written since the last core reset")
             vertices.append(self.slots[slot])
-        results = setup(*vertices, word, self.active)
+        results = setup(*vertices, word, self.active, self.cull_empty)
+        self.views += len(results)
+        self.empty_views += sum(box_empty(record) for _, _, record in results)
         return [record for _, culled, record in results if not culled]
 
     def accept_edge(self, vertex=None, primitive=None):
