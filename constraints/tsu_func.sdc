@@ -1,7 +1,7 @@
 # Bamako-TSU functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -55,7 +55,7 @@ set_output_delay {*}$outside -min 0 $rast_out
 # Core scan chains
 # The chains carry no functional data, but their pins keep the budget of the vertex and
 # primitive links, so that every port is timed, hold included. The shift budget of 2000 ps
-# would not fit in the 1000 ps cycle.
+# would not fit in the 800 ps cycle.
 set_input_delay {*}$outside -max 450 $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max 450 $core_scan_out
@@ -78,7 +78,7 @@ set_output_delay {*}$outside -min 0 $ring_scan_out
 # Each reset only reaches the first stage of its own reset synchronizer. The bound keeps the
 # assertion edge from arriving more than one core cycle late, and hold has no meaning here.
 set resets [get_ports {rst_n ring_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay 800 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Configuration crossing
@@ -89,7 +89,7 @@ set_false_path -hold -from $resets
 # two clocks.
 set to_core [get_pins {configuration.request_sync.meta*/D configuration.cfg[*/D}]
 set to_ring [get_pins {ring.ack_sync.meta*/D ring.reload_sync.meta*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core
 set_false_path -hold -from [get_clocks ring_clk] -to $to_core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
 set_false_path -hold -from [get_clocks clk] -to $to_ring

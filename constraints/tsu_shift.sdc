@@ -74,14 +74,14 @@ set_output_delay {*}$outside -min 0 $ring_out
 # Each reset only reaches the first stage of its own reset synchronizer. The bound is the same
 # as in functional mode, and hold has no meaning here.
 set resets [get_ports {rst_n ring_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay 800 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Configuration crossing
 # The same bounds as in functional mode, since the two clocks are still unrelated here.
 set to_core [get_pins {configuration.request_sync.meta*/D configuration.cfg[*/D}]
 set to_ring [get_pins {ring.ack_sync.meta*/D ring.reload_sync.meta*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core
 set_false_path -hold -from [get_clocks ring_clk] -to $to_core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
 set_false_path -hold -from [get_clocks clk] -to $to_ring
