@@ -429,3 +429,14 @@ EMPTY_BOX_SLACK_PINS ?= _35194_/B _35194_/Y
 empty-box-slack:
 	@$(MAKE) --no-print-directory metal-eco-slack ECO_DIR=$(EMPTY_BOX_DIR) ECO_SIGNOFF_OUT=$(EMPTY_BOX_SIGNOFF_OUT) \
 	  ECO_SLACK_PINS='$(EMPTY_BOX_SLACK_PINS)'
+
+# Setup endpoints of a saved stage at SS, failing and near, sorted by stage
+# group and path class (ENDPOINT_STAGE, default the placed design)
+ENDPOINT_STAGE ?= 3_place
+ENDPOINT_SLACK_LIMIT ?= 150
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	STAGE=report FROM_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SLACK_LIMIT=$(ENDPOINT_SLACK_LIMIT) ENDPOINTS_OUT=$(BUILD_DIR)/reports/$(ENDPOINT_STAGE).endpoints \
+	  $(PNR_CMD) -log $(BUILD_DIR)/logs/endpoints_$(ENDPOINT_STAGE).log scripts/failing_endpoints.tcl > /dev/null
+	$(PYTHON) scripts/path_classes.py $(BUILD_DIR)/reports/$(ENDPOINT_STAGE).endpoints | tee $(BUILD_DIR)/reports/$(ENDPOINT_STAGE).classes.txt
