@@ -1,4 +1,4 @@
-# Bamako-TSU limits from the specification
+# Bamako-TSU limits from the specification, release 2.0 (1.25 GHz grade)
 kind = "block"
 kit = "asap7"
 cells = 100000
@@ -7,13 +7,13 @@ cells = 100000
 ir_drop_pct = 3
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.8
 
 # Clocks by mode
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -68,9 +68,10 @@ load_ff = 5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Each SRAM is an estimate for the drop analysis
+# Each SRAM is an estimate for the drop analysis: 3 mW at 1.0 GHz,
+# scaled with the access rate to 1.25 GHz
 [power]
-macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_128x64 = 3.75
 
 # Sustained workload with the rasterizer always ready
 [[goal]]
@@ -81,9 +82,9 @@ min = 1.0
 figure = "bench_latency_cycles"
 max = 22
 
-# Outline at 56% utilization and an aspect of 1.2, from the cell and SRAM
-# area of release 1.0 (core about 100.98 x 121.23 um, die about
-# 103.14 x 123.39 um); release 1.0 had 104.652 x 125.28 um at 54.3%
+# Die-area budget of the 1.25 GHz grade: at most 10% above the 1.0 GHz
+# outline (12,726 um2 at 56.68%); the outline frozen at RTL freeze of this
+# grade replaces it
 [[goal]]
 figure = "die_area_um2"
-max = 12730
+max = 14000
