@@ -279,9 +279,13 @@ both           each at its own      the core reloads the defaults once both
                minimum, any overlap have ended
 ============== ==================== ===========================================
 
-After a core reset the core waits 63 ``clk`` cycles before it takes the
-reload, so a ring reset that overlaps the core reset, or starts up to 40 ns
-after it ends, always delivers the defaults and never the old committed set.
+After a core reset the core waits 80 ``clk`` cycles (64 ns at 0.8 ns) before
+it takes the reload, so a ring reset that overlaps the core reset, or starts
+up to 40 ns after it ends, always delivers the defaults and never the old
+committed set. A ring reset drops the request at the core within 22.4 ns of
+its start (four ring cycles and three core cycles), so the wait must cover
+40 + 22.4 = 62.4 ns, or 79 cycles at 0.8 ns. A ring reset that starts later
+than 40 ns after the core reset ends may let the old committed set through.
 
 A reset pin is sampled on rising edges of its own clock. If it is first
 seen low on edge k and first seen high again on edge m, the logic behind it is

@@ -23,13 +23,15 @@ module cfg_cdc (
                                           MAX_DEFAULT, MIN_DEFAULT, MAX_DEFAULT, MIN_DEFAULT};
 
   // Reload hold-off
-  // After a core reset no copy is made for 63 cycles. A ring reset takes at most four
-  // ring cycles plus the request synchronizer (about 23 ns) to drop the request at the
-  // core, so a ring reset that overlaps a core reset, or starts up to about 40 ns after
-  // it ends, always cancels the request before the copy and the defaults are reloaded.
-  localparam logic [5:0] HOLD_CYCLES = 6'd63;
+  // After a core reset no copy is made for 80 cycles (64 ns at 0.8 ns). A ring reset
+  // takes at most four ring cycles (20 ns) plus three core cycles of the request
+  // synchronizer (2.4 ns) to drop the request at the core, so a ring reset that overlaps
+  // a core reset, or starts up to 40 ns after it ends, cancels the request by 62.4 ns,
+  // before the copy, and the defaults are reloaded. The count is a time: it must be
+  // derived again for any other core period.
+  localparam logic [6:0] HOLD_CYCLES = 7'd80;
 
-  logic [5:0] hold_count;
+  logic [6:0] hold_count;
   logic request_seen;
   logic pending;
   logic admit;
@@ -52,7 +54,7 @@ module cfg_cdc (
     if (rst) begin
       hold_count <= HOLD_CYCLES;
     end else if (hold_count != '0) begin
-      hold_count <= hold_count - 6'd1;
+      hold_count <= hold_count - 7'd1;
     end
   end
 
