@@ -307,85 +307,7 @@ metal-eco-faults:
 	$(PIN) $(KLAYOUT_PYTHON) tests/cases/metal_eco_faults.py --def $(ECO_BASE)/final/$(DESIGN_NAME).def \
 	  --gds $(ECO_BASE)/final/$(DESIGN_NAME).gds --scratch $(ECO_FAULTS_SCRATCH)
 
-# Release 1.3: the empty-box cull, a change of function made in metal alone
-# on release 1.2's layout. The frozen tree builds the base; eco/ holds the
-# RTL, model, bench and vector patches, applied to a copy in ECO_COPY whose
-# resynthesis is the reference of the change's equivalence and sign-off.
-ECO_COPY ?= build/eco
-ECO_COPY_NETLIST = $(ECO_COPY)/synth/$(DESIGN_NAME).v
-EMPTY_BOX_DIR ?= build/empty-box
-EMPTY_BOX_CHANGE ?= eco/empty_box.chg
-.PHONY: eco-copy eco-synth
-
-eco-copy:
-	$(PYTHON) scripts/eco_copy.py --out $(ECO_COPY)
-
-eco-synth: eco-copy
-	@mkdir -p $(ECO_COPY)/synth $(ECO_COPY)/logs
-	@files=$$($(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/design.json); \
-	sum=$$( (cat $(ECO_COPY)/design.json $$files tools/synth.tcl tools/tools.mk $(SDC_FILE); echo '$(OUT_QUEUE_DEPTH)') | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_COPY)/synth.stamp ] && [ "$$(cat $(ECO_COPY)/synth.stamp)" = "$$sum" ] && [ -f $(ECO_COPY_NETLIST) ]; then \
-	  echo "eco-synth: inputs unchanged"; \
-	else \
-	  rm -f $(ECO_COPY)/synth.stamp; \
-	  echo "eco-synth: running on $(ECO_COPY)/design.json"; \
-	  $(SYNTH_RUN) -design $(ECO_COPY)/design.json > $(ECO_COPY)/logs/synth.log 2>&1 && echo $$sum > $(ECO_COPY)/synth.stamp \
-	    || { tail -20 $(ECO_COPY)/logs/synth.log; exit 1; }; \
-	fi
-
-eco-synth: NETLIST = $(ECO_COPY_NETLIST)
-
-# The change on the base layout, and its checks against the base: the
-# instances, the GDS XOR, the ECO netlist against the copy's RTL and sign-off
-# with the release's limits and a frozen layout.
-EMPTY_BOX_SIGNOFF_OUT ?= build/signoff/empty-box
-.PHONY: empty-box empty-box-check empty-box-differs empty-box-slack
-
-empty-box: eco-synth
-	@$(MAKE) --no-print-directory metal-eco ECO_CHANGE=$(EMPTY_BOX_CHANGE) ECO_DIR=$(EMPTY_BOX_DIR)
-
-empty-box-check:
-	@$(MAKE) --no-print-directory metal-eco-check ECO_DIR=$(EMPTY_BOX_DIR) ECO_SIGNOFF_CONFIG=signoff/tsu_empty_box.toml \
-	  ECO_SIGNOFF_VARS='-D copy=$(ECO_COPY)' ECO_SIGNOFF_OUT=$(EMPTY_BOX_SIGNOFF_OUT) \
-	  ECO_EQ_SYNTH=$(ECO_COPY_NETLIST) ECO_EQ_DESIGN=$(ECO_COPY)/design.json ECO_EQ_WORK=build/eqcheck-empty-box
-
-# Release 1.2's final netlist against the ECO's, register by register: they
-# must differ, and only a NOT-EQUIVALENT verdict passes.
-empty-box-differs:
-	$(PIN) tools/eqcheck_pair.sh --golden $(EMPTY_BOX_DIR)/final/$(DESIGN_NAME).v --candidate $(BUILD_DIR)/final/$(DESIGN_NAME).v \
-	  --expect different --work build/eqcheck-base-differs --threads $(THREADS)
-
-# The copy's model self-tests and vectors: the committed vector patch equals
-# what the patched generator writes, and the vectors differ from release
-# 1.2's only by dropped empty-box records and added cases.
-ECO_MUTANT_DIR ?= build/eco-mutant
-.PHONY: eco-vectors eco-mutants
-
-eco-vectors:
-	$(PYTHON) scripts/eco_vectors.py --check
-	$(PYTHON) scripts/eco_copy.py --out $(ECO_COPY)
-	cd $(ECO_COPY)/src && $(PYTHON) -m unittest -q model.test_model
-	$(PYTHON) scripts/compare_vectors.py --old tests/cases --new $(ECO_COPY)/src/tests/cases
-	$(PYTHON) tests/cases/vector_faults.py
-
-# Mutants of the new logic, each on a copy of its own: the copy's bench must fail.
-eco-mutants:
-	@caught=0; missed=""; \
-	for patch in tests/cases/eco_mutant_*.patch; do \
-	  name=$$(basename $$patch .patch); \
-	  rm -rf $(ECO_MUTANT_DIR); \
-	  $(PYTHON) scripts/eco_copy.py --extra $$patch --out $(ECO_MUTANT_DIR) > /dev/null || { echo "$$name: does not apply"; exit 1; }; \
-	  signoff run signoff/tsu_empty_box.toml --only bench -D copy=$(ECO_MUTANT_DIR) --out $(ECO_MUTANT_DIR)-signoff \
-	    > $(ECO_MUTANT_DIR)-$$name.log 2>&1; \
-	  if grep -q '^FAIL  bench' $(ECO_MUTANT_DIR)-$$name.log; then \
-	    caught=$$((caught + 1)); echo "$$name: caught, $$(grep -c '^        fail run/' $(ECO_MUTANT_DIR)-$$name.log) runs fail"; \
-	  else \
-	    missed="$$missed $$name"; echo "$$name: NOT caught, see $(ECO_MUTANT_DIR)-$$name.log"; \
-	  fi; \
-	done; \
-	echo "eco-mutants: $$caught caught$${missed:+, missed:$$missed}"; [ -z "$$missed" ]
-
-# Digest of every layer of release 1.2's GDS, a rebuild from the frozen tree
+# Digest of every layer of release 1.2's GDS, a rebuild of that release
 # (runs/digests), against the layout in BUILD_DIR, and its bad inputs
 GDS_DIGEST ?= runs/digests/release-1.2.gds.sha256
 .PHONY: gds-digest gds-digest-faults spare-report-eco
@@ -407,28 +329,28 @@ spare-faults-eco:
 	  --insertion $(BUILD_DIR)/2_1_spares.def --out $(SPARE_SCRATCH) \
 	  --eco-def $(ECO_DIR)/final/$(DESIGN_NAME).def --change $(ECO_CHANGE)
 
-# The change file, derived from the new logic and the base's final layout
-# (eco/empty_box.cone): derived again and compared with the committed one,
-# and the derivation's refusals of a patch that needs a type the pool lacks
-# and of one that needs more spares than remain
+# The change file (ECO_CHANGE) of a cone description (ECO_CONE), derived from
+# the new logic and the base's final layout, or derived again and compared
+# with it. The faults are the derivation's refusals of a patch that needs a
+# type the pool lacks and of a cone that needs more spares than remain, and
+# with DERIVE_TAMPERED a moved connection in a copy of ECO_CHANGE.
+ECO_CONE ?=
 DERIVE_JOBS ?= 8
 .PHONY: eco-derive eco-derive-check eco-derive-faults
 
 eco-derive:
-	$(PIN) $(PYTHON) scripts/eco_derive.py eco/empty_box.cone --out $(EMPTY_BOX_CHANGE) --work build/eco-derive --jobs $(DERIVE_JOBS)
+	@[ -n "$(ECO_CONE)" ] || { echo "eco-derive: no cone description given (ECO_CONE)"; exit 1; }
+	@mkdir -p $(dir $(ECO_CHANGE))
+	$(PIN) $(PYTHON) scripts/eco_derive.py $(ECO_CONE) --out $(ECO_CHANGE) --work build/eco-derive --jobs $(DERIVE_JOBS)
 
 eco-derive-check:
-	$(PIN) $(PYTHON) scripts/eco_derive.py eco/empty_box.cone --out $(EMPTY_BOX_CHANGE) --check --work build/eco-derive --jobs $(DERIVE_JOBS)
+	@[ -n "$(ECO_CONE)" ] || { echo "eco-derive-check: no cone description given (ECO_CONE)"; exit 1; }
+	$(PIN) $(PYTHON) scripts/eco_derive.py $(ECO_CONE) --out $(ECO_CHANGE) --check --work build/eco-derive --jobs $(DERIVE_JOBS)
 
 eco-derive-faults:
-	$(PIN) $(PYTHON) tests/cases/eco_derive_faults.py $(if $(DERIVE_TAMPERED),--committed $(EMPTY_BOX_CHANGE))
-
-# Setup and hold through the change's attach pin and the first pins of its
-# cone, on the base and on the ECO, each with its own sign-off parasitics
-EMPTY_BOX_SLACK_PINS ?= _35194_/B _35194_/Y
-empty-box-slack:
-	@$(MAKE) --no-print-directory metal-eco-slack ECO_DIR=$(EMPTY_BOX_DIR) ECO_SIGNOFF_OUT=$(EMPTY_BOX_SIGNOFF_OUT) \
-	  ECO_SLACK_PINS='$(EMPTY_BOX_SLACK_PINS)'
+	@[ -z "$(DERIVE_TAMPERED)" ] || [ -n "$(ECO_CONE)" ] || { echo "eco-derive-faults: DERIVE_TAMPERED needs the cone of ECO_CHANGE (ECO_CONE)"; exit 1; }
+	$(PIN) $(PYTHON) tests/cases/eco_derive_faults.py --layout $(ECO_BASE)/final/$(DESIGN_NAME).def \
+	  $(if $(DERIVE_TAMPERED),--cone $(ECO_CONE) --committed $(ECO_CHANGE))
 
 # Setup endpoints of a saved stage at SS, failing and near, sorted by stage
 # group and path class (ENDPOINT_STAGE, default the placed design)

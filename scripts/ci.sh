@@ -47,11 +47,6 @@ step equivalence make equivalence
 step early signoff_step build/ci/early --early build/tsu/3_1_gplace.def
 step floorplan-self-test python3 scripts/check_floorplan.py --def build/tsu/3_1_gplace.def --stage gplace --self-test
 
-# Release 1.3: the patches on a copy of the frozen design
-step eco-vectors make eco-vectors
-step eco-function signoff_step --config signoff/tsu_empty_box.toml build/ci/eco-function --only design,bench,coverage,mutants
-step eco-mutants make eco-mutants
-
 echo
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"

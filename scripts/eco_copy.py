@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Copies the frozen design into a build folder and applies the ECO's patches there."""
+"""Copies the design into a build folder and applies patches there.
+
+The series file lists patches applied in its order. With no eco/series, or
+a series that lists none, only the patches given by --extra are applied, and
+a series named by --series must exist.
+"""
 
 import argparse
 import json
@@ -9,24 +14,25 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+SERIES = ROOT / "eco" / "series"
 COPIED = ["design.json", "rtl", "tb", "model", "tests", "sim"]
 
 
 def apply_patches(series, source, extra):
-    names = [line.split("#")[0].strip() for line in series.read_text().splitlines()]
-    patches = [series.parent / name for name in names if name]
-    if not patches:
-        sys.exit(f"eco_copy: {series} lists no patch")
+    patches = []
+    if series is not None:
+        names = [line.split("#")[0].strip() for line in series.read_text().splitlines()]
+        patches = [series.parent / name for name in names if name]
     for patch in patches + [ROOT / path if not path.is_absolute() else path for path in extra]:
         if not patch.is_file():
             sys.exit(f"eco_copy: no patch {patch}")
-        # Exact context only: a patch that needs fuzz no longer fits the frozen tree.
+        # Exact context only: a patch that needs fuzz no longer fits the tree.
         result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
                                  "-d", str(source), "-i", str(patch.resolve())],
                                 capture_output=True, text=True)
         if result.returncode != 0:
             sys.stdout.write(result.stdout + result.stderr)
-            sys.exit(f"eco_copy: {patch} no longer applies to the frozen design")
+            sys.exit(f"eco_copy: {patch} no longer applies to the design")
         print(f"eco_copy: applied {patch}")
 
 
@@ -48,7 +54,7 @@ def rewrite_design(source, design_out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--series", type=Path, default=ROOT / "eco" / "series")
+    parser.add_argument("--series", type=Path, help=f"patch list, by default {SERIES.relative_to(ROOT)} where it exists")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "eco")
     parser.add_argument("--extra", type=Path, action="append", default=[],
                         help="a patch applied after the series, such as a mutant of the new logic")
@@ -66,7 +72,12 @@ def main():
         else:
             shutil.copy2(path, source / name)
 
-    apply_patches(arguments.series, source, arguments.extra)
+    series = arguments.series
+    if series is None and SERIES.is_file():
+        series = SERIES
+    if series is not None and not series.is_file():
+        sys.exit(f"eco_copy: no series {series}")
+    apply_patches(series, source, arguments.extra)
     rewrite_design(source, out / "design.json")
 
 

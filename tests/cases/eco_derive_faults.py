@@ -9,8 +9,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 REFUSED = 3
 
+# Both cones read release 1.2's layout.
 CASES = [
-    ("latch", ["eco/empty_box.cone", "--extra", "tests/cases/empty_box_latch.patch"], REFUSED,
+    ("latch", ["tests/cases/empty_box.cone", "--extra", "tests/cases/empty_box_latch.patch"], REFUSED,
      "a type the spare pool lacks"),
     ("eightfold", ["tests/cases/empty_box_eightfold.cone"], REFUSED, "remain free"),
 ]
@@ -21,7 +22,7 @@ def tampered(scratch, committed):
     lines = Path(committed).read_text().splitlines(True)
     for index, line in enumerate(lines):
         words = line.split()
-        if len(words) == 4 and words[0] == "connect" and words[3].startswith("empty_box_n"):
+        if len(words) == 4 and words[0] == "connect":
             lines[index] = f"connect {words[1]} {words[2]} {words[3]}0\n"
             break
     else:
@@ -36,14 +37,17 @@ def main():
     parser.add_argument("--scratch", default="build/eco-derive-faults")
     parser.add_argument("--layout", default="build/tsu/final/tsu.def")
     parser.add_argument("--committed", help="also check that --check catches a tampered copy of this change file")
+    parser.add_argument("--cone", help="cone description of the --committed change file")
     args = parser.parse_args()
+    if args.committed and not args.cone:
+        parser.error("--committed needs --cone")
 
     scratch = ROOT / args.scratch
     cases = list(CASES)
     if args.committed:
         scratch.mkdir(parents=True, exist_ok=True)
         copy = tampered(scratch, ROOT / args.committed)
-        cases.append(("tampered", ["eco/empty_box.cone", "--out", args.committed, "--check", str(copy)], 1,
+        cases.append(("tampered", [args.cone, "--out", args.committed, "--check", str(copy)], 1,
                       "differs from what"))
 
     failures = 0
