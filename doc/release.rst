@@ -39,8 +39,9 @@ Evidence
 ================================================ ============================= =============================
 figure                                           release 1.2 (run release-1.2) release 1.3 (run release-1.3)
 ================================================ ============================= =============================
-sign-off                                         SIGNOFF PASS, 29 checks       SIGNOFF PASS, 29 checks (base
-                                                                               and ECO)
+sign-off                                         SIGNOFF PASS, 29 checks       SIGNOFF PASS, 29 checks for
+                                                                               the base, 30 for the ECO
+                                                                               (its frozen check included)
 setup at SS, func / shift                        +14.3 / +797.1 ps             +6.8 / +797.2 ps
 setup at SS of the change's path                 (+362.5 ps through the push)  +6.8 ps
 hold at FF, both modes                           +10.6 ps                      +10.6 ps (change's path +89.3)
