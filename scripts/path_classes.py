@@ -18,6 +18,8 @@ CLASSES = [
     ("determinant", lambda end, start: re.search(r"determinant_multiply|determinant_q|determinant\d", end) is not None),
     ("reciprocal", lambda end, start: re.search(r"area_reciprocal|reciprocal_q", end) is not None),
     ("gradients", lambda end, start: re.search(r"dzd[xy]", end) is not None),
+    ("output queue and register", lambda end, start: end.startswith("output_stage.")),
+    ("x and y deltas", lambda end, start: re.search(r"dx\d|dy\d|right_x|x1_q", end) is not None),
     ("box and record", lambda end, start: re.search(r"rec_data|rec_culled|rec_empty|box|clip", end) is not None),
     ("FP32 operators", lambda end, start: re.search(
         r"multiply|subtract|convert|area_q|area\d|fx\d|fy\d|shared_dz|shared_nx|ny\d*_q|ny_product|product\d", end) is not None),
