@@ -9,16 +9,17 @@ defines the ports, records, registers and resets.
 
 These notes describe release 1.3, which is release 1.2's layout with one
 change of function made in metal and vias alone (section Changes from
-release 1.2). ``rtl/`` holds release 1.2's RTL, the base of the layout, and
-``eco/`` carries the change as patches. Figures marked (release) come from
-the release run of release 1.2, ``make signoff`` from a clean checkout of
-commit a109929, whose last step is ``make handoff`` on its layout, unless
-they are marked (release 1.3), from the release run of release 1.3
-(runs/2026-12-23-release-1.3.rst). Release 1.2 keeps release 1.1's outline
-and adds spare cells, and the sections Changes from release 1.1 and Changes
-from release 1.0 list what integration must redo. The figures change
-with every new layout, and the hand-off views always carry the current ones.
-Figures marked (estimate) rest on the SRAMs' abstract, typical-only views.
+release 1.2). At release 1.3's commits, ``rtl/`` held release 1.2's RTL, the
+base of the layout, and ``eco/`` carried the change as patches. Figures
+marked (release) come from the release run of release 1.2, ``make signoff``
+from a clean checkout of commit a109929, whose last step is ``make handoff``
+on its layout, unless they are marked (release 1.3), from the release run of
+release 1.3 (runs/2026-12-23-release-1.3.rst). Release 1.2 keeps release
+1.1's outline and adds spare cells, and the sections Changes from release
+1.1 and Changes from release 1.0 list what integration must redo. The
+figures change with every new layout, and the hand-off views always carry
+the current ones. Figures marked (estimate) rest on the SRAMs' abstract,
+typical-only views.
 
 Outline and pins
 ----------------
@@ -437,16 +438,15 @@ c33     6    5     2    1     3
 
 The 573 free spares keep every kind within 34 um of every cell but AOI21
 (36.5 um) and OAI21 (80.7 um); the plan's section Empty-box cull says which
-later changes still fit where. ``eco/empty_box.chg`` lists every used
-spare's pins.
+later changes still fit where. The change file, kept as
+``tests/cases/empty_box.chg``, lists every used spare's pins.
 
-To rebuild release 1.3 from a clean checkout, ``make signoff`` builds
-release 1.2's layout from the tree, applies the patches to a copy
-(``make eco-copy``, ``make eco-synth``), checks that the committed change
-file is what ``make eco-derive`` derives from that layout, makes the change
-(``make empty-box``, into ``build/empty-box/final/``) and signs it off
-(``make empty-box-check``), then writes its hand-off views into
-``build/empty-box/handoff/``.
+To rebuild release 1.3, ``make signoff`` in a checkout of commit e4e3d04
+builds release 1.2's layout, applies the patches to a copy, checks that the
+committed change file is what the derivation gives from that layout, makes
+the change into ``build/empty-box/final/`` and signs it off, then writes
+its hand-off views into ``build/empty-box/handoff/``. The make targets of
+those steps exist at that commit only.
 
 Changes from release 1.1
 ------------------------

@@ -20,11 +20,12 @@ What changed
   (signed 12 bits) is culled like a view of zero area, with no enable bit.
   The rasterizer sees fewer records; every record it sees is one that
   release 1.2 sent too.
-- Design files: ``rtl/``, the benches and the vectors are release 1.2's.
-  ``eco/`` holds the patches (RTL: the emitter gates its push with a compare
-  of the output register's box bits; model and generator; bench; vectors)
-  and the derived change file, and ``signoff/tsu_empty_box.toml`` signs the
-  change off with the release's limits and a frozen table.
+- Design files: at commit 1041bae, ``rtl/``, the benches and the vectors
+  are release 1.2's. ``eco/`` holds the patches (RTL: the emitter gates its
+  push with a compare of the output register's box bits; model and
+  generator; bench; vectors) and the derived change file, and
+  ``signoff/tsu_empty_box.toml`` signs the change off with the release's
+  limits and a frozen table.
 - Layout: 99 spares (35 INV, 16 NAND2, 14 NOR2, 14 AOI21, 20 OAI21) in
   seven clusters, 99 new nets, masks M2 to M7 and V1 to V6. No cell is
   added, moved, resized or removed, and the LEF is unchanged.
