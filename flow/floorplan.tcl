@@ -124,9 +124,16 @@ foreach pin $link_pins {
 
 set die_width [expr {$core_width + 2 * $margin}]
 
-# The rasterizer pins are spread over the whole east edge, alternating
-# between M4 and M6 so that neighbours on one layer stand two steps apart.
-set rast_pins [lsort -dictionary [lmap port [get_ports {rast_*}] { get_full_name $port }]]
+# The rasterizer data pins are spread over the whole east edge in bit order,
+# alternating between M4 and M6 so that neighbours on one layer stand two
+# steps apart. rast_valid and rast_ready take the two places in the middle,
+# where they are nearest to every clock gate of the output register along
+# the edge. At the north end, the wire from rast_ready to the gate enables
+# took most of a path that has only 270 ps at 0.8 ns.
+set rast_data [lsort -dictionary [lmap port [get_ports {rast_data[*]}] { get_full_name $port }]]
+set rast_control [lmap port [get_ports {rast_valid rast_ready}] { get_full_name $port }]
+set middle [expr {[llength $rast_data] / 2}]
+set rast_pins [concat [lrange $rast_data 0 [expr {$middle - 1}]] [lsort $rast_control] [lrange $rast_data $middle end]]
 set rast_pitch [expr {$core_height / [llength $rast_pins]}]
 set rast_y [expr {$margin + $rast_pitch / 2}]
 set layer_index 0

@@ -13,6 +13,10 @@ from utilization import LayoutError, flow_settings, read_layout, utilization  # 
 SRAM_WIDTH = 8.36
 SRAM_HEIGHT = 33.6
 EPSILON = 0.002
+# rast_ready and rast_valid stand this close to the middle of the east edge (um)
+RAST_CONTROL_REACH = 2.0
+RAST_CONTROL = ("rast_ready", "rast_valid")
+RAST_DATA = re.compile(r"rast_data\[(\d+)\]")
 FLOP = re.compile(r"^(DFF|SDF)")
 SCAN_FLOP = re.compile(r"^SDFH")
 
@@ -270,6 +274,27 @@ def check(layout, lef, settings, stage):
                     fail(f"pin {name} at y {y} is not over copy A")
         if side == "east" and used_layers != layers:
             fail(f"rast pins use {sorted(used_layers)}, not both M4 and M6")
+
+    # rasterizer link order
+    middle = (die_y0 + die_y1) / 2
+    for name in RAST_CONTROL:
+        pin = layout.pins.get(name)
+        if pin is None or pin["y"] is None:
+            fail(f"pin {name} is missing or not placed")
+        elif abs(pin["y"] - middle) > RAST_CONTROL_REACH:
+            fail(f"pin {name} at y {pin['y']:.3f} is {abs(pin['y'] - middle):.2f} um from the east edge's "
+                 f"middle {middle:.3f}, more than {RAST_CONTROL_REACH} um")
+    data = sorted((int(match.group(1)), pin["y"]) for name, pin in layout.pins.items()
+                  if (match := RAST_DATA.fullmatch(name)) and pin["y"] is not None)
+    if len(data) != 384:
+        fail(f"{len(data)} placed rast_data pins, not 384")
+    elif data:
+        out_of_order = [bit for (bit, y), (_, below) in zip(data[1:], data) if y <= below]
+        if out_of_order:
+            fail(f"rast_data pins not in bit order from south to north, first at bit {out_of_order[0]}")
+        span = data[-1][1] - data[0][1]
+        if span < 0.95 * core_height:
+            fail(f"rast_data pins span {span:.2f} um of the {core_height:.2f} um core height")
     stray = [name for name, pin in layout.pins.items() if pin["use"] == "SIGNAL" and name not in placed]
     if stray:
         fail(f"pins without a side: {stray[:5]}")
@@ -385,9 +410,20 @@ def mutations(layout):
     def raise_signal_layer(bad):
         bad.pins["rast_valid"]["layer"] = "M8"
 
+    def ready_at_north_end(bad):
+        bad.pins["rast_ready"]["y"] = max(pin["y"] for name, pin in bad.pins.items() if name.startswith("rast_"))
+
+    def valid_off_middle(bad):
+        bad.pins["rast_valid"]["y"] += 2 * RAST_CONTROL_REACH
+
+    def data_swapped(bad):
+        low, high = bad.pins["rast_data[10]"], bad.pins["rast_data[11]"]
+        low["y"], high["y"] = high["y"], low["y"]
+
     return [("SRAM copy A turned", flip_sram), ("vtx pin on the east edge", move_vtx_pin),
             ("scan chain broken", break_chain), ("channel too narrow", shrink_channel),
-            ("signal pin on M8", raise_signal_layer)]
+            ("signal pin on M8", raise_signal_layer), ("rast_ready at the north end", ready_at_north_end),
+            ("rast_valid off the middle", valid_off_middle), ("rast_data out of order", data_swapped)]
 
 
 def main():
@@ -402,17 +438,19 @@ def main():
         layout, lef = read_layout(args.def_path, settings)
         failures = check(layout, lef, settings, args.stage)
         if args.self_test:
-            if failures:
-                print("check_floorplan: self-test needs a layout that passes")
-                return 1
+            # A layout that fails already still serves, as long as every
+            # bad input adds a failure of its own to those it has.
+            for failure in failures:
+                print(f"check_floorplan: self-test base fails already: {failure}")
             missed = []
             for label, mutate in mutations(layout):
                 bad = copy.deepcopy(layout)
                 mutate(bad)
-                if not check(bad, lef, settings, args.stage):
+                added = [failure for failure in check(bad, lef, settings, args.stage) if failure not in failures]
+                if not added:
                     missed.append(label)
                 else:
-                    print(f"check_floorplan: self-test caught: {label}")
+                    print(f"check_floorplan: self-test caught: {label}: {added[0]}")
             if missed:
                 print(f"check_floorplan: self-test FAIL, not caught: {missed}")
                 return 1
