@@ -8,8 +8,11 @@ written. The spare cells and the metal-only ECO stage of release 1.2 were
 reviewed the same way (S3 to S9), and S10 and S11 came from the hand-off
 check and from building the ECO stage. The empty-box cull of release 1.3,
 made as a metal-only ECO on release 1.2, was read against the requirements,
-the plan, the view pipe and emitter RTL and the ECO stage (E1 to E5). The last column names the testbench run (``+test=NAME`` of the
-top-level testbench) or the flow run that covers it.
+the plan, the view pipe and emitter RTL and the ECO stage (E1 to E5). The
+plan's section on release 2.0, the 1.25 GHz grade, was read against the
+requirements, the plan and release 1.3's records (G1 to G3). The last column
+names the testbench run (``+test=NAME`` of the top-level testbench) or the
+flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +270,47 @@ top-level testbench) or the flow run that covers it.
      - ``make gds-digest`` on the rebuilt base (every layer) and the
        ECO checks' digest below M1, with ``make gds-digest-faults``; the
        stage's wiring comparison
+   * - G1
+     - At 0.8 ns with the 500 ps budgets kept, ``rast_ready`` to the output
+       register's gate enable and the output register to ``rast_data`` each
+       lose 200 ps, from +61 and +138 ps on release 1.3's layout to -139 and
+       -62 ps. Skew cannot help, since both hang on the same gate: most of
+       their sum is the insertion under one ICGx1 that clocks about 390 flops
+       along the east edge, and the wire from ``rast_ready`` at the edge's
+       north end.
+     - serious
+     - The output register is split over nine leaf gates with one enable,
+       each beside its flops, and ``rast_ready`` and ``rast_valid`` move to
+       the middle of the east edge. The plan gives both paths term by term
+       at 0.8 ns (section Rasterizer link). The budgets stay at 500 ps.
+     - setup slack of ``rast_ready`` to every gate enable and of the output
+       register to every ``rast_*`` output at SS, at placement and in
+       sign-off, each term listed (run records of release 2.0); the CI
+       floorplan check of the two pins
+   * - G2
+     - A registered freeze that gains a second register, or a registered
+       push, makes two pushes certain when the freeze is decided. At depth 2
+       the threshold then reads 1 + 2 > 2, a full stream freezes on edges 1,
+       5, 9 and so on, and the workload measures 0.75 records per cycle.
+     - serious
+     - The freeze stays one register after its decision. Its flop is copied
+       beside each group of gates, every copy loaded from the same next
+       state (plan, section Freeze).
+     - ``workload`` at depths 2 and 5 (``tests/run_depths.sh``), 1.0 record
+       per cycle at both; the clock gating testbench, every freeze-group gate
+       closing on the same edge; the mutant of a freeze copy loaded from
+       another state
+   * - G3
+     - After a core reset the core waited 63 ``clk`` cycles before the
+       reload copy, 63 ns at 1.0 ns. At 0.8 ns that is 50.4 ns, and a ring
+       reset starting 35 ns after the core reset ends lets the core copy the
+       old committed set before the ring node clears it.
+     - minor
+     - Every count of core cycles that guards an asynchronous relation is
+       derived again in time. The hold-off is 80 cycles (64 ns), which
+       covers a ring reset starting up to 40 ns after the core reset plus
+       the 22.4 ns it takes to drop the request at the core. The reset
+       lengths, given in cycles of the clock they clear, need no change.
+     - ``reload_window_tb`` at 0.8 ns, with ring resets starting 0 to 40 ns
+       after the core reset ends, and its run on the 63-cycle copy, which
+       fails

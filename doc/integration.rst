@@ -7,6 +7,12 @@ ring (north). It is one flat hard block, ``tsu``, with four SRAMs inside. This
 note gives what chip integration needs beyond the Bamako-TSU interface, which
 defines the ports, records, registers and resets.
 
+Release 2.0, the 1.25 GHz grade, is at RTL freeze and has no hand-off yet.
+Its clock, reset and latency figures below are already its own (``clk`` at
+1.25 GHz, the 80-cycle reload wait, 17 cycles of latency). The outline, the
+pin map, the supply and the timing models that follow are still release
+1.3's, and release 2.0's hand-off replaces them.
+
 These notes describe release 1.3, which is release 1.2's layout with one
 change of function made in metal and vias alone (section Changes from
 release 1.2). At release 1.3's commits, ``rtl/`` held release 1.2's RTL, the
@@ -113,7 +119,7 @@ Clocks and resets
 ========== =================== ============== ===========================
 port       in functional mode  in scan shift  notes
 ========== =================== ============== ===========================
-clk        1.0 GHz             100 MHz        core clock of the cluster
+clk        1.25 GHz            100 MHz        core clock of the cluster
 ring_clk   200 MHz             100 MHz        clock of the register ring
 ========== =================== ============== ===========================
 
@@ -129,8 +135,10 @@ counts cycles of a running clock. After power-up:
 4. Release the resets in any order. Since they overlapped, the core reloads
    the default register set once both have ended.
 5. The block takes its first primitive once that reload is done, which
-   ``prim_ready`` shows. Configuration writes follow the software rule
-   below.
+   ``prim_ready`` shows. The core waits 80 ``clk`` cycles (64 ns) after its
+   reset before it takes the reload, so that a ring reset starting up to
+   40 ns after the core reset still delivers the defaults. Configuration
+   writes follow the software rule below.
 
 Either reset may later be applied alone, at any time and in any order with the
 other, as the interface specification describes.
@@ -166,6 +174,8 @@ Distributor credits
 The cluster's primitive distributor sizes its credits on the latency bound: at
 most 22 ``clk`` cycles from a primitive's accept to its left-view record at
 the port with the rasterizer ready, and the right-view record one cycle later.
+Release 2.0 takes 17 cycles (release 1.3 took 13), which the testbench
+measures, so the credits sized on 22 stay valid.
 
 Scan
 ----
@@ -232,7 +242,7 @@ derates               the constraints' derates (5% on cells and    clock-to-outp
                       and the minimum period
 clock uncertainty     in the minimum period                        port checks, which take the top's own
 case analysis         ``scan_en`` at 0, so it has no arcs          a shift-mode model
-reset exceptions      no hold checks on ``rst_n`` and              the 1,000 ps bound with clock latency
+reset exceptions      no hold checks on ``rst_n`` and              the 800 ps bound with clock latency
                       ``ring_rst_n``                               ignored: each reset gets an ordinary setup
                                                                    check against its own clock instead, so the
                                                                    top must bound the reset nets itself
