@@ -18,6 +18,12 @@ top = "tsu_gate_tb"
 files = ["tb/tsu_gate_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Reload window after a core reset
+[[extra_bench]]
+top = "reload_window_tb"
+files = ["tb/reload_window_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
