@@ -311,6 +311,10 @@ flow run that covers it.
        covers a ring reset starting up to 40 ns after the core reset plus
        the 22.4 ns it takes to drop the request at the core. The reset
        lengths, given in cycles of the clock they clear, need no change.
-     - ``reload_window_tb`` at 0.8 ns, with ring resets starting 0 to 40 ns
-       after the core reset ends, and its run on the 63-cycle copy, which
-       fails
+     - ``reload_window_tb`` at 0.8 ns, with ring resets starting -10 to
+       40 ns after the core reset ends (35 and 40 ns among them), each at
+       the worst ring phase and at a random one, all delivering the
+       defaults. On the 63-cycle copy the 39 and 40 ns cases fail on every
+       seed, while 35 ns still delivers the defaults: the simulated RTL drops
+       the request faster than the 22.4 ns bound, so that copy lets the old
+       set through only from about 37 ns, where the bound alone predicts 28

@@ -6,10 +6,10 @@ written so that a testbench can be built from it alone, together with the
 arithmetic in the plan (section Arithmetic). All numbers are bits unless a
 unit is given. Signed fields are two's complement.
 
-This document describes release 1.3. Its RTL is release 1.2's, which
-``rtl/`` holds unchanged as the base of the layout, with the patches in
-``eco/`` applied. The one difference seen at the ports is the empty-box
-cull (section Rasterizer link).
+This document describes release 2.0, the 1.25 GHz grade. Its function at
+the ports is release 1.3's, including the empty-box cull (section Rasterizer
+link). Only the core clock, the latency and the reload wait after a core
+reset changed.
 
 Clocks and resets
 -----------------
@@ -17,7 +17,7 @@ Clocks and resets
 ========== ===== ============================================================
 port       dir   description
 ========== ===== ============================================================
-clk        in    core clock, 1.0 GHz in functional mode, 100 MHz in shift
+clk        in    core clock, 1.25 GHz in functional mode, 100 MHz in shift
 rst_n      in    core reset, active low, asynchronous to every clock
 ring_clk   in    register ring clock, 200 MHz, asynchronous to ``clk``
 ring_rst_n in    ring reset, active low, asynchronous to every clock
@@ -120,7 +120,8 @@ IDs of the records it sees skip as they do for the other culls. A primitive
 whose two views are both culled sends nothing. With ``rast_ready``
 held at 1, the left record of a primitive accepted on edge 0 is offered
 (``rast_valid`` 1) from edge 22 at the latest and the right record one edge
-later. A stream of primitives, one every two cycles, then gives one record on
+later. Release 2.0 offers it from edge 17 (release 1.3 from edge 13), and
+only the bound of 22 is a promise. A stream of primitives, one every two cycles, then gives one record on
 every edge.
 
 View record
@@ -280,12 +281,14 @@ both           each at its own      the core reloads the defaults once both
 ============== ==================== ===========================================
 
 After a core reset the core waits 80 ``clk`` cycles (64 ns at 0.8 ns) before
-it takes the reload, so a ring reset that overlaps the core reset, or starts
-up to 40 ns after it ends, always delivers the defaults and never the old
-committed set. A ring reset drops the request at the core within 22.4 ns of
-its start (four ring cycles and three core cycles), so the wait must cover
-40 + 22.4 = 62.4 ns, or 79 cycles at 0.8 ns. A ring reset that starts later
-than 40 ns after the core reset ends may let the old committed set through.
+it takes the reload, counted from the first edge on which the logic is out
+of reset, so a ring reset that overlaps the core reset, or starts up to
+40 ns after it ends, always delivers the defaults and never the old
+committed set. A ring reset drops the request at the core within at most
+22.4 ns of its start (four ring cycles and three core cycles), so the wait
+must cover 40 + 22.4 = 62.4 ns, or 79 cycles at 0.8 ns. A ring reset that
+starts later than 40 ns after the core reset ends may let the old committed
+set through.
 
 A reset pin is sampled on rising edges of its own clock. If it is first
 seen low on edge k and first seen high again on edge m, the logic behind it is
