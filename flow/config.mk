@@ -45,6 +45,8 @@ export PLACED_UTIL_MARGIN = 0.12
 export MACRO_MASTER = fakeregfile_128x64
 export MACRO_CHANNEL = 15.12
 export MACRO_HALO = 0.54
+# width of the strip along the east edge that holds the output register (um)
+export OUTPUT_STRIP_WIDTH = 4
 export TAP_DISTANCE = 25
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
@@ -76,6 +78,11 @@ export PLACE_SEED = 1
 export CTS_BUFFER = BUFx12_ASAP7_75t_R
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 export CTS_CLOCK_LAYER = M5
+# Each clock gate of the rasterizer output register with at most
+# OUTPUT_GATE_FLOPS flops drives them with no tree beneath it. SLVT because
+# its setup and clock delay at SS are about 30 ps shorter each than RVT's.
+export OUTPUT_GATE_CELL = ICGx5_ASAP7_75t_SL
+export OUTPUT_GATE_FLOPS = 64
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 # SRAM clock branch (derived in the plan, section SRAM clock branch). The

@@ -50,6 +50,51 @@ set sram_gate_clock [$sram_gate findITerm CLK]
 set register_root [$sram_gate_clock getNet]
 $sram_gate_clock disconnect
 
+# output register gates
+# Each clock gate of the rasterizer output register drives its flops
+# directly from their midst, and the tree stops at its clock pin. Left to
+# the tree builder, every gate got two levels of buffers beneath it, about
+# 110 ps at SS, which the path from rast_ready to the gate enables loses
+# (0.8 ns leaves it 270 ps). The gates are those of the flops that drive
+# the rast_* ports; each one takes all the flops on its clock.
+set output_gates {}
+foreach pin [get_fanin -to [get_ports {rast_valid rast_data[*]}] -startpoints_only] {
+  if {![get_property $pin is_register_clock]} continue
+  set flop [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set gate ""
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "the clock of output flop [$flop getName] does not come straight from a clock gate"
+  }
+  dict set output_gates [$gate getName] $gate
+}
+set skipped {}
+dict for {name gate} $output_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+  if {[llength $sinks] > $::env(OUTPUT_GATE_FLOPS)} {
+    puts "output gate $name: [llength $sinks] flops, more than one gate drives, left to the tree builder"
+    continue
+  }
+  set xs [lsort -integer [lmap sink $sinks { lindex [$sink getLocation] 0 }]]
+  set ys [lsort -integer [lmap sink $sinks { lindex [$sink getLocation] 1 }]]
+  set middle [expr {[llength $sinks] / 2}]
+  $gate swapMaster [[ord::get_db] findMaster $::env(OUTPUT_GATE_CELL)]
+  $gate setLocation [lindex $xs $middle] [lindex $ys $middle]
+  $gate setPlacementStatus PLACED
+  $net setSigType CLOCK
+  lappend skipped [$net getName]
+  puts [format "output gate %s (%s): %d flops, placed at %.3f %.3f" $name $::env(OUTPUT_GATE_CELL) \
+    [llength $sinks] [expr {[lindex $xs $middle] / 1000.0}] [expr {[lindex $ys $middle] / 1000.0}]]
+}
+if {[llength $skipped]} {
+  set_cts_config -skip_nets $skipped
+}
+
 # clock trees
 # Clock wires are estimated on M5, where the trunks run.
 set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)

@@ -157,4 +157,54 @@ source [file join [file dirname [info script]] pdn.tcl]
 # scan flops
 scan_swap
 
+# output register along the east edge
+# The flops that drive the rasterizer data pins are held in a strip at the
+# east edge, one box for each of their clock gates, as high as the span of
+# the pins that the gate's flops drive, and the gate joins its box. Left
+# free, the timed placer drew some flops of a gate 60 um west, so that the
+# gate's clock had to reach 80 um. The boxes come after the scan swap,
+# which makes the flops anew.
+set gate_flops {}
+set gate_span {}
+foreach pin [get_fanin -to [get_ports {rast_data[*]}] -startpoints_only] {
+  if {![get_property $pin is_register_clock]} continue
+  set flop [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set gate ""
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "output flop [$flop getName] has no clock gate of its own"
+  }
+  dict lappend gate_flops [$gate getName] $flop
+  foreach port [get_fanout -from [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] -endpoints_only] {
+    if {![string match rast_data* [get_full_name $port]]} continue
+    lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found pin_x pin_y
+    if {![dict exists $gate_span [$gate getName]]} {
+      dict set gate_span [$gate getName] [list $pin_y $pin_y]
+    }
+    lassign [dict get $gate_span [$gate getName]] low high
+    dict set gate_span [$gate getName] [list [expr {min($low, $pin_y)}] [expr {max($high, $pin_y)}]]
+  }
+}
+set core_box [$block getCoreArea]
+set strip_west [expr {[$core_box xMax] - round($::env(OUTPUT_STRIP_WIDTH) * $dbu)}]
+set gate_index 0
+dict for {gate flops} $gate_flops {
+  lassign [dict get $gate_span $gate] low high
+  set region [odb::dbRegion_create $block output_strip_$gate_index]
+  odb::dbBox_create $region $strip_west [expr {max($low - round($rast_pitch * $dbu), [$core_box yMin])}] \
+    [$core_box xMax] [expr {min($high + round($rast_pitch * $dbu), [$core_box yMax])}]
+  set group [odb::dbGroup_create $region output_strip_$gate_index]
+  $group addInst [$block findInst $gate]
+  foreach flop $flops {
+    $group addInst $flop
+  }
+  puts [format "output strip %d: gate %s and %d flops, y %.3f to %.3f" $gate_index $gate [llength $flops] \
+    [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+  incr gate_index
+}
+
 save_stage 2_floorplan
