@@ -35,7 +35,12 @@ export SRAM_AREA = 1124
 export CELL_GROWTH = 0.238
 # Release 1.0 routed 5,731.4 um2 of standard cells beside 1,123.6 um2 of
 # SRAM. At 56% and an aspect of 1.2 that needs 12,241 um2 of core, taken as
-# 1,870 sites by 449 rows (plan, section Floorplan).
+# 1,870 sites by 449 rows (plan, section Floorplan). The outline of the
+# 1.25 GHz grade is fixed at RTL freeze from the routed DEF of its first
+# full pass, with the grade's die budget:
+#   scripts/outline.py --def build/tsu/final/tsu.def --max-die 14000
+# It prints CORE_WIDTH and CORE_HEIGHT on the site and row grid and fails
+# when the die passes the budget.
 export CORE_WIDTH ?= 100.98
 export CORE_HEIGHT ?= 121.23
 export DIE_MARGIN = 1.08
