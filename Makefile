@@ -362,3 +362,12 @@ path-classes:
 	STAGE=report FROM_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SLACK_LIMIT=$(ENDPOINT_SLACK_LIMIT) ENDPOINTS_OUT=$(BUILD_DIR)/reports/$(ENDPOINT_STAGE).endpoints \
 	  $(PNR_CMD) -log $(BUILD_DIR)/logs/endpoints_$(ENDPOINT_STAGE).log scripts/failing_endpoints.tcl > /dev/null
 	$(PYTHON) scripts/path_classes.py $(BUILD_DIR)/reports/$(ENDPOINT_STAGE).endpoints | tee $(BUILD_DIR)/reports/$(ENDPOINT_STAGE).classes.txt
+
+# Mutants of the freeze, view and empty-box control and the bad inputs of the
+# gate rules (tests/cases), each on its own copy of the design: the top-level
+# testbench through the sign-off command and the clock gating testbench in the
+# simulator. Fails if a mutant survives or a gate rule passes its bad input.
+OWN_MUTANTS_WORK ?= build/own-mutants
+.PHONY: own-mutants
+own-mutants:
+	$(PIN) $(PYTHON) scripts/own_mutants.py --jobs $(THREADS) --work $(OWN_MUTANTS_WORK)
