@@ -383,6 +383,10 @@ def se_reaches(netlist, net):
     return False
 
 
+def rule_of(failure):
+    return re.sub(r"-?\d+(\.\d+)?", "#", failure)
+
+
 def mutations(layout):
     """Bad inputs that the check must reject."""
     def flip_sram(bad):
@@ -439,14 +443,17 @@ def main():
         failures = check(layout, lef, settings, args.stage)
         if args.self_test:
             # A layout that fails already still serves, as long as every
-            # bad input adds a failure of its own to those it has.
+            # bad input adds a failure of its own to those it has. Failures
+            # are compared without their figures, so that a rule that fails
+            # already cannot count again with other numbers.
             for failure in failures:
                 print(f"check_floorplan: self-test base fails already: {failure}")
+            known = {rule_of(failure) for failure in failures}
             missed = []
             for label, mutate in mutations(layout):
                 bad = copy.deepcopy(layout)
                 mutate(bad)
-                added = [failure for failure in check(bad, lef, settings, args.stage) if failure not in failures]
+                added = [failure for failure in check(bad, lef, settings, args.stage) if rule_of(failure) not in known]
                 if not added:
                     missed.append(label)
                 else:
