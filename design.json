@@ -15,6 +15,7 @@
     "rtl/fp_recip_table.sv",
     "rtl/fp_recip.sv",
     "rtl/det_mul.sv",
+    "rtl/det_to_fp.sv",
     "rtl/setup_shared.sv",
     "rtl/view_pipe.sv",
     "rtl/box_empty.sv",

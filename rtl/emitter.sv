@@ -1,10 +1,10 @@
 // Output stage of the setup pipeline: view record queue, rasterizer register and freeze.
 // Every edge with freeze_q low takes the record in the pipe's last register and drops
-// it if culled or if its clipped box is empty. Other records are written at the queue
-// tail and go straight on into the output register when the queue is empty, so the
-// queue and the output register act as one FIFO of OUT_QUEUE_DEPTH + 1 records. The
-// freeze holds the pipe while that FIFO could not take the record that still enters
-// after the decision plus one more.
+// it if culled (a view whose clipped box is empty is culled too). Other records are
+// written at the queue tail and go straight on into the output register when the
+// queue is empty, so the queue and the output register act as one FIFO of
+// OUT_QUEUE_DEPTH + 1 records. The freeze holds the pipe while that FIFO could not
+// take the record that still enters after the decision plus one more.
 module emitter #(
   parameter int OUT_QUEUE_DEPTH = 4
 ) (
@@ -39,21 +39,9 @@ module emitter #(
   logic                   output_clock;
   logic                   output_enable;
   logic                   output_load;
-  logic                   box_is_empty;
-
-  // A record whose box covers no pixel is dropped like a culled one. The box
-  // is compared here on the output register rather than ahead of it, because
-  // the box logic of stage 8 has only some 20 ps to spare at the slow corner.
-  box_empty empty_test (
-    .xmin  (rec_data[347:336]),
-    .ymin  (rec_data[359:348]),
-    .xmax  (rec_data[371:360]),
-    .ymax  (rec_data[383:372]),
-    .empty (box_is_empty)
-  );
 
   // Record taken from the pipe
-  assign push = rec_valid & ~rec_culled & ~box_is_empty & ~freeze_q;
+  assign push = rec_valid & ~rec_culled & ~freeze_q;
 
   // Occupancy
   assign queue_empty = (write_index == read_index) & (write_wrap == read_wrap);
@@ -111,8 +99,18 @@ module emitter #(
   end
 
   // Output register and read side
-  // rast_ready only reaches the enable of this clock gate.
+  // rast_ready only reaches the enables of these clock gates. The register is
+  // split over one gate for the read side and one for each group of data bits,
+  // so that each gate sits beside its flops along the east edge and the clock
+  // insertion under it stays short at both ends of the rasterizer link.
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = 384 / GROUPS;
+
+  logic [383:0] output_next;
+
   assign output_enable = rast_ready | ~rast_valid | rst;
+  assign output_load = ~queue_empty | push;
+  assign output_next = queue_empty ? rec_data : entries[read_index];
 
   clock_gate output_gate (
     .clk     (clk),
@@ -120,8 +118,6 @@ module emitter #(
     .test_en (scan_en),
     .gclk    (output_clock)
   );
-
-  assign output_load = ~queue_empty | push;
 
   always_ff @(posedge output_clock) begin
     if (rst) begin
@@ -141,12 +137,22 @@ module emitter #(
     end
   end
 
-  always_ff @(posedge output_clock) begin
-    if (queue_empty) begin
-      rast_data <= rec_data;
-    end else begin
-      rast_data <= entries[read_index];
+  for (genvar group = 0; group < GROUPS; group++) begin : g_output
+    logic                  group_clock;
+    logic [GROUP_BITS-1:0] data;
+
+    clock_gate data_gate (
+      .clk     (clk),
+      .en      (output_enable),
+      .test_en (scan_en),
+      .gclk    (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      data <= output_next[group * GROUP_BITS +: GROUP_BITS];
     end
+
+    assign rast_data[group * GROUP_BITS +: GROUP_BITS] = data;
   end
 
 endmodule

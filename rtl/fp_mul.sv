@@ -1,10 +1,78 @@
-// FP32 multiply, two stages: significand product, then round and pack
+// FP32 multiply in three stages. The first forms the 13 radix-4 Booth rows of
+// the significand product and reduces them with four levels of carry-save
+// adders to three words. The second adds the words and keeps the top 26 bits
+// of the 48-bit product with a sticky bit, and the output rounds and packs.
 module fp_mul (
-  input  logic        clk,
+  input  logic        partial_clk,
+  input  logic        sum_clk,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] product
 );
+
+  // Rows of the 24 x 24 product, modulo 2^48
+  // Each row is the multiplicand times a digit from -2 to 2. A negative row is
+  // the complement, and its plus one sits in the gap at the bottom of the next
+  // row. The sign extensions are folded into the top bits of each row.
+  function automatic logic [12:0][47:0] booth_rows(logic [23:0] multiplicand, logic [23:0] multiplier);
+    logic [26:0] padded;
+    logic [2:0]  triple;
+    logic        negative;
+    logic        carry_in;
+    logic [25:0] pattern;
+
+    padded = {2'b00, multiplier, 1'b0};
+    carry_in = 1'b0;
+    for (int digit = 0; digit < 13; digit++) begin
+      triple = padded[2*digit +: 3];
+      negative = triple[2] & ~(triple[1] & triple[0]);
+      case (triple)
+        3'b001, 3'b010: pattern = {2'b00, multiplicand};
+        3'b011: pattern = {1'b0, multiplicand, 1'b0};
+        3'b100: pattern = ~{1'b0, multiplicand, 1'b0};
+        3'b101, 3'b110: pattern = ~{2'b00, multiplicand};
+        default: pattern = 26'd0;
+      endcase
+      if (digit == 0) begin
+        booth_rows[digit] = 48'({~pattern[25], pattern[25], pattern});
+      end else begin
+        booth_rows[digit] = (48'({1'b1, ~pattern[25], pattern[24:0]}) << (2 * digit)) | (48'(carry_in) << (2 * digit - 2));
+      end
+      carry_in = negative;
+    end
+  endfunction
+
+  // Three words to two, sum and carry
+  function automatic logic [1:0][47:0] add3(logic [47:0] first, logic [47:0] second, logic [47:0] third);
+    add3[0] = first ^ second ^ third;
+    add3[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // Thirteen rows to three words, in four levels
+  function automatic logic [2:0][47:0] reduce(logic [12:0][47:0] rows);
+    logic [1:0][47:0] level1a;
+    logic [1:0][47:0] level1b;
+    logic [1:0][47:0] level1c;
+    logic [1:0][47:0] level1d;
+    logic [1:0][47:0] level2a;
+    logic [1:0][47:0] level2b;
+    logic [1:0][47:0] level2c;
+    logic [1:0][47:0] level3a;
+    logic [1:0][47:0] level3b;
+    logic [1:0][47:0] level4;
+
+    level1a = add3(rows[0], rows[1], rows[2]);
+    level1b = add3(rows[3], rows[4], rows[5]);
+    level1c = add3(rows[6], rows[7], rows[8]);
+    level1d = add3(rows[9], rows[10], rows[11]);
+    level2a = add3(level1a[0], level1a[1], level1b[0]);
+    level2b = add3(level1b[1], level1c[0], level1c[1]);
+    level2c = add3(level1d[0], level1d[1], rows[12]);
+    level3a = add3(level2a[0], level2a[1], level2b[0]);
+    level3b = add3(level2b[1], level2c[0], level2c[1]);
+    level4 = add3(level3a[0], level3a[1], level3b[0]);
+    reduce = {level3b[1], level4[1], level4[0]};
+  endfunction
 
   // Operand classes
   logic a_zero;
@@ -33,30 +101,73 @@ module fp_mul (
   assign inf_in = a_inf | b_inf;
   assign zero_in = a_zero | b_zero;
 
-  // Significand product
-  logic [47:0] full_product;
-  logic [8:0]  exponent_sum;
+  // Exponent sum
+  // A zero operand forces the sum to 0 and an infinity to 511, so the
+  // underflow and overflow checks of the pack give the signed zero and
+  // infinity.
+  logic [8:0] exponent_sum;
 
-  assign full_product = {1'b1, a[22:0]} * {1'b1, b[22:0]};
-  assign exponent_sum = {1'b0, a[30:23]} + {1'b0, b[30:23]};
+  always_comb begin
+    if (inf_in) begin
+      exponent_sum = 9'h1FF;
+    end else if (zero_in) begin
+      exponent_sum = 9'd0;
+    end else begin
+      exponent_sum = {1'b0, a[30:23]} + {1'b0, b[30:23]};
+    end
+  end
 
-  // Stage register
+  // Product in carry-save form
+  logic [2:0][47:0] words;
+  logic [12:0]      bottom;
+
+  assign words = reduce(booth_rows({1'b1, a[22:0]}, {1'b1, b[22:0]}));
+  assign bottom = {1'b0, words[0][11:0]} + {1'b0, words[1][11:0]};
+
+  // Partial register
+  // Word bits that are always zero are left out (carry word bits 47 to 44,
+  // last word bits 18 and 16 to 0). Product bits 11 to 0 reach only the
+  // sticky bit and one carry.
+  logic         sign_p;
+  logic         nan_p;
+  logic [8:0]   exponent_p;
+  logic [47:12] sum_p;
+  logic [43:12] carry_p;
+  logic [29:0]  last_p;
+  logic         bottom_carry_p;
+  logic         bottom_sticky_p;
+
+  always_ff @(posedge partial_clk) begin
+    sign_p <= a[31] ^ b[31];
+    nan_p <= nan_in;
+    exponent_p <= exponent_sum;
+    sum_p <= words[0][47:12];
+    carry_p <= words[1][43:12];
+    last_p <= {words[2][47:19], words[2][17]};
+    bottom_carry_p <= bottom[12];
+    bottom_sticky_p <= bottom[11:0] != 12'd0;
+  end
+
+  // Product bits 47 to 12
+  logic [47:12] last_word;
+  logic [47:12] summed;
+
+  assign last_word = {last_p[29:1], 1'b0, last_p[0], 5'd0};
+  assign summed = sum_p + {4'd0, carry_p} + last_word + {35'd0, bottom_carry_p};
+
+  // Sum register
   logic        sign_q;
   logic        nan_q;
-  logic        inf_q;
-  logic        zero_q;
   logic [8:0]  exponent_q;
   logic [25:0] top_q;
   logic        sticky_q;
 
-  always_ff @(posedge clk) begin
-    sign_q <= a[31] ^ b[31];
-    nan_q <= nan_in;
-    inf_q <= inf_in;
-    zero_q <= zero_in;
-    exponent_q <= exponent_sum;
-    top_q <= full_product[47:22];
-    sticky_q <= full_product[21:0] != 22'd0;
+  always_ff @(posedge sum_clk) begin
+    sign_q <= sign_p;
+    nan_q <= nan_p;
+    exponent_q <= exponent_p;
+    top_q <= summed[47:22];
+    sticky_q <= bottom_sticky_p | (summed[21:12] != 10'd0);
   end
 
   // Normalize by one place
@@ -92,9 +203,7 @@ module fp_mul (
   always_comb begin
     if (nan_q) begin
       product = 32'h7FC00000;
-    end else if (inf_q) begin
-      product = {sign_q, 8'hFF, 23'd0};
-    end else if (zero_q | underflow) begin
+    end else if (underflow) begin
       product = {sign_q, 31'd0};
     end else if (overflow) begin
       product = {sign_q, 8'hFF, 23'd0};

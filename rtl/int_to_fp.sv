@@ -1,4 +1,4 @@
-// Signed integer to FP32, value * 2^-SCALE, round to nearest even
+// Signed integer of up to 24 bits to FP32, value * 2^-SCALE, exact
 module int_to_fp #(
   parameter int WIDTH = 21,
   parameter int SCALE = 8
@@ -42,30 +42,14 @@ module int_to_fp #(
   logic [8:0]  exponent;
   logic [22:0] fraction;
 
-  // A magnitude of up to 24 bits converts exactly. A wider one is rounded.
+  // Up to 24 bits of magnitude fit the significand, so no rounding is built.
   // Neither the flush below 2^-126 nor the overflow can be reached for the
-  // widths and scales used here, so no limit checks are built.
+  // widths and scales used here, so no limit checks are built either.
   if (WIDTH <= 24) begin : exact
     assign fraction = {stage[0][WIDTH-2:0], {(24 - WIDTH){1'b0}}};
     assign exponent = 9'(TOP_EXPONENT) - {{(9 - LEVELS){1'b0}}, leading};
-  end else begin : rounding
-    logic [23:0] kept;
-    logic        guard;
-    logic        sticky;
-    logic        round_up;
-    logic [24:0] rounded;
-
-    assign kept = stage[0][WIDTH-1 -: 24];
-    assign guard = stage[0][WIDTH-25];
-    if (WIDTH > 25) begin : tail
-      assign sticky = stage[0][WIDTH-26:0] != '0;
-    end else begin : no_tail
-      assign sticky = 1'b0;
-    end
-    assign round_up = guard & (sticky | kept[0]);
-    assign rounded = {1'b0, kept} + {24'd0, round_up};
-    assign fraction = rounded[24] ? 23'd0 : rounded[22:0];
-    assign exponent = 9'(TOP_EXPONENT) - {{(9 - LEVELS){1'b0}}, leading} + {8'd0, rounded[24]};
+  end else begin : too_wide
+    $error("int_to_fp: WIDTH %0d is wider than the 24 bits that convert exactly", WIDTH);
   end
 
   assign result = (magnitude == '0) ? 32'd0 : {negative, exponent[7:0], fraction};

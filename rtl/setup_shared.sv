@@ -1,9 +1,10 @@
 // Per-triangle setup terms, shared by the left and right views.
 // A vertex set arrives at most every second cycle, so each result register
-// holds its value for both view slots, and the one FP multiplier forms
-// dz1*fy2 in the first cycle and dz2*fy1 in the second. The record fields
-// that pass through unchanged wait in a five-entry queue until the right
-// view of their triangle is loaded into the output register.
+// holds its value for both view slots, and the one FP multiplier takes
+// dz1*fy2 in one cycle and dz2*fy1 in the next. Each result is loaded on the
+// edge before the view pipe's left view first needs it. The record fields
+// that pass through unchanged wait in a seven-entry queue, read through two
+// pointers: one for the box stage and one for the output register P.
 module setup_shared (
   input  logic                clk,
   input  logic                rst,
@@ -15,6 +16,7 @@ module setup_shared (
   input  logic [127:0]        set_v2,
   input  logic [15:0]         set_prim_id,
   input  logic [2:0]          set_flags,
+  input  logic                shared_box_release,
   input  logic                shared_release,
   output logic signed [20:0]  shared_dy1,
   output logic signed [20:0]  shared_dy2,
@@ -23,13 +25,14 @@ module setup_shared (
   output logic [31:0]         shared_nx,
   output logic [15:0]         shared_prim_id,
   output logic [2:0]          shared_flags,
+  output logic [35:0]         shared_box_y,
   output logic [59:0]         shared_y,
   output logic [31:0]         shared_z0,
   output logic [95:0]         shared_w,
   output logic                shared_busy
 );
 
-  localparam int ENTRIES = 5;
+  localparam int ENTRIES = 7;
 
   // Vertex fields
   logic signed [19:0] y0;
@@ -41,7 +44,7 @@ module setup_shared (
   assign y2 = set_v2[59:40];
 
   // Stage valid bits
-  logic [6:1] valid;
+  logic [9:1] valid;
   logic       control_clk;
 
   clock_gate control_gate (
@@ -55,14 +58,21 @@ module setup_shared (
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[5:1], set_valid};
+      valid <= {valid[8:1], set_valid};
     end
   end
 
   assign shared_busy = valid != '0;
 
-  // Stage 1: y deltas and the first half of the z deltas
+  // One data clock per stage, running only when a triangle moves into it
   logic stage1_clk;
+  logic z_add_clk;
+  logic delta_clk;
+  logic product1_clk;
+  logic product2_clk;
+  logic nx_align_clk;
+  logic nx_add_clk;
+  logic nx_clk;
 
   clock_gate stage1_gate (
     .clk     (clk),
@@ -71,41 +81,87 @@ module setup_shared (
     .gclk    (stage1_clk)
   );
 
+  clock_gate z_add_gate (
+    .clk     (clk),
+    .en      ((~freeze_q & valid[1]) | rst),
+    .test_en (scan_en),
+    .gclk    (z_add_clk)
+  );
+
+  clock_gate delta_gate (
+    .clk     (clk),
+    .en      ((~freeze_q & valid[2]) | rst),
+    .test_en (scan_en),
+    .gclk    (delta_clk)
+  );
+
+  clock_gate product1_gate (
+    .clk     (clk),
+    .en      ((~freeze_q & valid[5]) | rst),
+    .test_en (scan_en),
+    .gclk    (product1_clk)
+  );
+
+  clock_gate product2_gate (
+    .clk     (clk),
+    .en      ((~freeze_q & valid[6]) | rst),
+    .test_en (scan_en),
+    .gclk    (product2_clk)
+  );
+
+  clock_gate nx_align_gate (
+    .clk     (clk),
+    .en      ((~freeze_q & valid[7]) | rst),
+    .test_en (scan_en),
+    .gclk    (nx_align_clk)
+  );
+
+  clock_gate nx_add_gate (
+    .clk     (clk),
+    .en      ((~freeze_q & valid[8]) | rst),
+    .test_en (scan_en),
+    .gclk    (nx_add_clk)
+  );
+
+  clock_gate nx_gate (
+    .clk     (clk),
+    .en      ((~freeze_q & valid[9]) | rst),
+    .test_en (scan_en),
+    .gclk    (nx_clk)
+  );
+
+  // Stage 1: y deltas, z deltas aligned
+  logic [31:0] z_difference1;
+  logic [31:0] z_difference2;
+
   always_ff @(posedge stage1_clk) begin
     shared_dy1 <= y1 - y0;
     shared_dy2 <= y2 - y0;
   end
 
-  logic [31:0] z_difference1;
-  logic [31:0] z_difference2;
-
   fp_add z_subtract1 (
-    .clk (stage1_clk),
-    .a   (set_v1[91:60]),
-    .b   ({~set_v0[91], set_v0[90:60]}),
-    .sum (z_difference1)
+    .align_clk (stage1_clk),
+    .add_clk   (z_add_clk),
+    .a         (set_v1[91:60]),
+    .b         ({~set_v0[91], set_v0[90:60]}),
+    .sum       (z_difference1)
   );
 
   fp_add z_subtract2 (
-    .clk (stage1_clk),
-    .a   (set_v2[91:60]),
-    .b   ({~set_v0[91], set_v0[90:60]}),
-    .sum (z_difference2)
+    .align_clk (stage1_clk),
+    .add_clk   (z_add_clk),
+    .a         (set_v2[91:60]),
+    .b         ({~set_v0[91], set_v0[90:60]}),
+    .sum       (z_difference2)
   );
 
-  // Stage 2: z deltas and the y deltas as FP32
-  logic        stage2_clk;
+  // Stage 3: z deltas, and the y deltas as FP32
+  // The y deltas are still held on this edge, because the next vertex set
+  // loads them on the same edge at the earliest.
   logic [31:0] y_delta1;
   logic [31:0] y_delta2;
   logic [31:0] fy1;
   logic [31:0] fy2;
-
-  clock_gate stage2_gate (
-    .clk     (clk),
-    .en      ((~freeze_q & valid[1]) | rst),
-    .test_en (scan_en),
-    .gclk    (stage2_clk)
-  );
 
   int_to_fp #(.WIDTH(21), .SCALE(8)) y_convert1 (
     .value  (shared_dy1),
@@ -117,81 +173,59 @@ module setup_shared (
     .result (y_delta2)
   );
 
-  always_ff @(posedge stage2_clk) begin
+  always_ff @(posedge delta_clk) begin
     shared_dz1 <= z_difference1;
     shared_dz2 <= z_difference2;
     fy1 <= y_delta1;
     fy2 <= y_delta2;
   end
 
-  // Stages 3 to 5: dz1*fy2 then dz2*fy1 through one multiplier
-  logic        multiply_clk;
-  logic        first_clk;
-  logic        second_clk;
+  // Stages 4 to 7: dz1*fy2 then dz2*fy1 through one multiplier
+  logic        partial_clk;
+  logic        sum_clk;
   logic [31:0] product;
   logic [31:0] product1;
   logic [31:0] product2;
 
-  clock_gate multiply_gate (
+  clock_gate partial_gate (
     .clk     (clk),
-    .en      ((~freeze_q & (valid[2] | valid[3])) | rst),
+    .en      ((~freeze_q & (valid[3] | valid[4])) | rst),
     .test_en (scan_en),
-    .gclk    (multiply_clk)
+    .gclk    (partial_clk)
   );
 
-  clock_gate first_gate (
+  clock_gate sum_gate (
     .clk     (clk),
-    .en      ((~freeze_q & valid[3]) | rst),
+    .en      ((~freeze_q & (valid[4] | valid[5])) | rst),
     .test_en (scan_en),
-    .gclk    (first_clk)
-  );
-
-  clock_gate second_gate (
-    .clk     (clk),
-    .en      ((~freeze_q & valid[4]) | rst),
-    .test_en (scan_en),
-    .gclk    (second_clk)
+    .gclk    (sum_clk)
   );
 
   fp_mul shared_multiply (
-    .clk     (multiply_clk),
-    .a       (valid[2] ? shared_dz1 : shared_dz2),
-    .b       (valid[2] ? fy2 : fy1),
-    .product (product)
+    .partial_clk (partial_clk),
+    .sum_clk     (sum_clk),
+    .a           (valid[3] ? shared_dz1 : shared_dz2),
+    .b           (valid[3] ? fy2 : fy1),
+    .product     (product)
   );
 
-  always_ff @(posedge first_clk) begin
+  always_ff @(posedge product1_clk) begin
     product1 <= product;
   end
 
-  always_ff @(posedge second_clk) begin
+  always_ff @(posedge product2_clk) begin
     product2 <= product;
   end
 
-  // Stages 6 and 7: nx
-  logic        difference_clk;
-  logic        nx_clk;
+  // Stages 8 to 10: nx
   logic [31:0] difference;
 
-  clock_gate difference_gate (
-    .clk     (clk),
-    .en      ((~freeze_q & valid[5]) | rst),
-    .test_en (scan_en),
-    .gclk    (difference_clk)
-  );
-
-  clock_gate nx_gate (
-    .clk     (clk),
-    .en      ((~freeze_q & valid[6]) | rst),
-    .test_en (scan_en),
-    .gclk    (nx_clk)
-  );
-
   fp_add nx_subtract (
-    .clk (difference_clk),
-    .a   (product1),
-    .b   ({~product2[31], product2[30:0]}),
-    .sum (difference)
+    .align_clk (nx_align_clk),
+    .add_clk   (nx_add_clk),
+    .a         (product1),
+    .b         ({~product2[31], product2[30:0]}),
+    .sum       (difference)
   );
 
   always_ff @(posedge nx_clk) begin
@@ -199,19 +233,27 @@ module setup_shared (
   end
 
   // Pass-through fields, queued per triangle
+  // A triangle's entry is read from the left view's box stage to the right
+  // view's load into P, four cycles after the next triangle's box stage may
+  // start, so the box stage reads through its own pointer, one entry ahead.
   logic [2:0] write_pointer;
+  logic [2:0] box_pointer;
   logic [2:0] read_pointer;
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
       write_pointer <= '0;
+      box_pointer <= '0;
       read_pointer <= '0;
     end else begin
       if (set_valid) begin
-        write_pointer <= (write_pointer == 3'(ENTRIES - 1)) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= next_entry(write_pointer);
+      end
+      if (shared_box_release) begin
+        box_pointer <= next_entry(box_pointer);
       end
       if (shared_release) begin
-        read_pointer <= (read_pointer == 3'(ENTRIES - 1)) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= next_entry(read_pointer);
       end
     end
   end
@@ -220,6 +262,7 @@ module setup_shared (
   logic [206:0] entry [ENTRIES];
   logic [206:0] incoming;
   logic [206:0] head;
+  logic [206:0] box_head;
 
   assign incoming = {flush(set_v2[123:92]), flush(set_v1[123:92]), flush(set_v0[123:92]), flush(set_v0[91:60]),
                      set_v2[59:40], set_v1[59:40], set_v0[59:40], set_flags, set_prim_id};
@@ -242,21 +285,27 @@ module setup_shared (
     assign entry[index] = stored;
   end
 
-  // The pointers never pass the last entry, so pointer values 5 to 7 select
+  // The pointers never pass the last entry, so pointer value 7 selects
   // entry 0 rather than reading past the end.
   always_comb begin
     head = entry[0];
+    box_head = entry[0];
     for (int index = 1; index < ENTRIES; index++) begin
       if (read_pointer == 3'(index)) begin
         head = entry[index];
       end
+      if (box_pointer == 3'(index)) begin
+        box_head = entry[index];
+      end
     end
   end
+
   assign shared_prim_id = head[15:0];
   assign shared_flags = head[18:16];
   assign shared_y = head[78:19];
   assign shared_z0 = head[110:79];
   assign shared_w = head[206:111];
+  assign shared_box_y = {box_head[78:67], box_head[58:47], box_head[38:27]};
 
   // Gate rules
   // A stage register is clocked only on an advance that brings it a triangle,
@@ -266,29 +315,46 @@ module setup_shared (
     @(posedge stage1_clk) ~(rst | scan_en) |-> ~freeze_q & set_valid
   ) else $error("shared stage 1 clocked without a new vertex set");
 
-  stage2_loads_set: assert property (
-    @(posedge stage2_clk) ~(rst | scan_en) |-> ~freeze_q & valid[1]
-  ) else $error("shared stage 2 clocked while stage 1 is empty");
+  z_add_loads_set: assert property (
+    @(posedge z_add_clk) ~(rst | scan_en) |-> ~freeze_q & valid[1]
+  ) else $error("shared z add stage clocked while stage 1 is empty");
 
-  multiply_loads_set: assert property (
-    @(posedge multiply_clk) ~(rst | scan_en) |-> ~freeze_q & (valid[2] | valid[3])
-  ) else $error("shared multiplier clocked while stages 2 and 3 are empty");
+  delta_loads_set: assert property (
+    @(posedge delta_clk) ~(rst | scan_en) |-> ~freeze_q & valid[2]
+  ) else $error("shared delta register clocked while stage 2 is empty");
 
-  first_product_loads_set: assert property (
-    @(posedge first_clk) ~(rst | scan_en) |-> ~freeze_q & valid[3]
-  ) else $error("first product register clocked while stage 3 is empty");
+  product1_loads_set: assert property (
+    @(posedge product1_clk) ~(rst | scan_en) |-> ~freeze_q & valid[5]
+  ) else $error("first product register clocked while stage 5 is empty");
 
-  second_product_loads_set: assert property (
-    @(posedge second_clk) ~(rst | scan_en) |-> ~freeze_q & valid[4]
-  ) else $error("second product register clocked while stage 4 is empty");
+  product2_loads_set: assert property (
+    @(posedge product2_clk) ~(rst | scan_en) |-> ~freeze_q & valid[6]
+  ) else $error("second product register clocked while stage 6 is empty");
 
-  difference_loads_set: assert property (
-    @(posedge difference_clk) ~(rst | scan_en) |-> ~freeze_q & valid[5]
-  ) else $error("nx difference clocked while stage 5 is empty");
+  nx_align_loads_set: assert property (
+    @(posedge nx_align_clk) ~(rst | scan_en) |-> ~freeze_q & valid[7]
+  ) else $error("nx align stage clocked while stage 7 is empty");
+
+  nx_add_loads_set: assert property (
+    @(posedge nx_add_clk) ~(rst | scan_en) |-> ~freeze_q & valid[8]
+  ) else $error("nx add stage clocked while stage 8 is empty");
 
   nx_loads_set: assert property (
-    @(posedge nx_clk) ~(rst | scan_en) |-> ~freeze_q & valid[6]
-  ) else $error("nx register clocked while stage 6 is empty");
+    @(posedge nx_clk) ~(rst | scan_en) |-> ~freeze_q & valid[9]
+  ) else $error("nx register clocked while stage 9 is empty");
+
+  partial_loads_set: assert property (
+    @(posedge partial_clk) ~(rst | scan_en) |-> ~freeze_q & (valid[3] | valid[4])
+  ) else $error("shared multiplier partial products clocked while stages 3 and 4 are empty");
+
+  sum_loads_set: assert property (
+    @(posedge sum_clk) ~(rst | scan_en) |-> ~freeze_q & (valid[4] | valid[5])
+  ) else $error("shared multiplier sum clocked while stages 4 and 5 are empty");
+
+  // Next queue entry
+  function automatic logic [2:0] next_entry(logic [2:0] pointer);
+    return (pointer == 3'(ENTRIES - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
 
   // Denormal to zero of the same sign
   function automatic logic [31:0] flush(logic [31:0] value);

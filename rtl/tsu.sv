@@ -65,6 +65,13 @@ module tsu #(
   // Freeze and configuration
   logic         freeze_q;
   logic         freeze_next;
+  logic         freeze_vertex_q;
+  logic         freeze_primitive_q;
+  logic         freeze_buffer_q;
+  logic         freeze_select_q;
+  logic         freeze_shared_q;
+  logic         freeze_view_early_q;
+  logic         freeze_view_late_q;
   logic         admit_next;
   logic [196:0] cfg;
   logic [196:0] committed;
@@ -72,6 +79,21 @@ module tsu #(
   logic         cfg_ack;
   logic         reload_req;
   logic         drained;
+
+  // Freeze copies
+  // Each unit's clock gates take a copy of the freeze flop of their own, every
+  // copy loaded from the emitter's one next state, so that the long wire from
+  // the east edge ends in a flop beside each group of gates and not in dozens
+  // of gate enables. The copies reset through freeze_next.
+  always_ff @(posedge clk) begin
+    freeze_vertex_q <= freeze_next;
+    freeze_primitive_q <= freeze_next;
+    freeze_buffer_q <= freeze_next;
+    freeze_select_q <= freeze_next;
+    freeze_shared_q <= freeze_next;
+    freeze_view_early_q <= freeze_next;
+    freeze_view_late_q <= freeze_next;
+  end
 
   // Vertex port
   logic         stage2_valid;
@@ -86,7 +108,7 @@ module tsu #(
     .rst          (rst),
     .rst_next     (rst_next),
     .scan_en      (scan_en),
-    .freeze_q     (freeze_q),
+    .freeze_q     (freeze_vertex_q),
     .freeze_next  (freeze_next),
     .vtx_valid    (vtx_valid),
     .vtx_ready    (vtx_ready),
@@ -119,7 +141,7 @@ module tsu #(
     .rst            (rst),
     .rst_next       (rst_next),
     .scan_en        (scan_en),
-    .freeze_q       (freeze_q),
+    .freeze_q       (freeze_primitive_q),
     .freeze_next    (freeze_next),
     .admit_next     (admit_next),
     .prim_valid     (prim_valid),
@@ -147,7 +169,7 @@ module tsu #(
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .freeze_q    (freeze_q),
+    .freeze_q    (freeze_buffer_q),
     .write_en    (stage3_valid),
     .write_addr  (stage3_slot),
     .write_data  (stage3_data),
@@ -172,7 +194,7 @@ module tsu #(
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .freeze_q       (freeze_q),
+    .freeze_q       (freeze_select_q),
     .first_valid    (first_valid),
     .first_slot0    (first_slot0),
     .first_slot1    (first_slot1),
@@ -199,6 +221,7 @@ module tsu #(
   );
 
   // Shared setup terms
+  logic               shared_box_release;
   logic               shared_release;
   logic signed [20:0] shared_dy1;
   logic signed [20:0] shared_dy2;
@@ -207,6 +230,7 @@ module tsu #(
   logic [31:0]        shared_nx;
   logic [15:0]        shared_prim_id;
   logic [2:0]         shared_flags;
+  logic [35:0]        shared_box_y;
   logic [59:0]        shared_y;
   logic [31:0]        shared_z0;
   logic [95:0]        shared_w;
@@ -216,13 +240,14 @@ module tsu #(
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .freeze_q       (freeze_q),
+    .freeze_q       (freeze_shared_q),
     .set_valid      (set_valid),
     .set_v0         (set_v0),
     .set_v1         (set_v1),
     .set_v2         (set_v2),
     .set_prim_id    (set_prim_id),
     .set_flags      (set_flags),
+    .shared_box_release (shared_box_release),
     .shared_release (shared_release),
     .shared_dy1     (shared_dy1),
     .shared_dy2     (shared_dy2),
@@ -231,6 +256,7 @@ module tsu #(
     .shared_nx      (shared_nx),
     .shared_prim_id (shared_prim_id),
     .shared_flags   (shared_flags),
+    .shared_box_y   (shared_box_y),
     .shared_y       (shared_y),
     .shared_z0      (shared_z0),
     .shared_w       (shared_w),
@@ -247,7 +273,8 @@ module tsu #(
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .freeze_q       (freeze_q),
+    .freeze_early_q (freeze_view_early_q),
+    .freeze_late_q  (freeze_view_late_q),
     .cfg            (cfg),
     .set_valid      (set_valid),
     .set_v0         (set_v0),
@@ -260,10 +287,12 @@ module tsu #(
     .shared_nx      (shared_nx),
     .shared_prim_id (shared_prim_id),
     .shared_flags   (shared_flags),
+    .shared_box_y   (shared_box_y),
     .shared_y       (shared_y),
     .shared_z0      (shared_z0),
     .shared_w       (shared_w),
     .shared_busy    (shared_busy),
+    .shared_box_release (shared_box_release),
     .shared_release (shared_release),
     .rec_valid      (rec_valid),
     .rec_culled     (rec_culled),

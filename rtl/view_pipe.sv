@@ -1,14 +1,16 @@
 // Per-view setup pipe: the left view of a vertex set enters one cycle and
-// the right view the next, and both run through the same stages to the
-// output register P. The determinant feeds the cull decision and the
+// the right view the next, and both run through the same thirteen stages to
+// the output register P. The determinant feeds the cull decision and the
 // reciprocal, the x deltas feed ny, and P gets the depth gradients, the
-// clipped bounding box and the queued triangle fields. The left record of a
-// vertex set registered on edge n is in P after edge n + 9.
+// clipped bounding box and the queued triangle fields. A view whose clipped
+// box is empty is culled in P. The left record of a vertex set registered on
+// edge n is in P after edge n + 13.
 module view_pipe (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
-  input  logic               freeze_q,
+  input  logic               freeze_early_q,
+  input  logic               freeze_late_q,
   input  logic [196:0]       cfg,
   input  logic               set_valid,
   input  logic [127:0]       set_v0,
@@ -21,10 +23,12 @@ module view_pipe (
   input  logic [31:0]        shared_nx,
   input  logic [15:0]        shared_prim_id,
   input  logic [2:0]         shared_flags,
+  input  logic [35:0]        shared_box_y,
   input  logic [59:0]        shared_y,
   input  logic [31:0]        shared_z0,
   input  logic [95:0]        shared_w,
   input  logic               shared_busy,
+  output logic               shared_box_release,
   output logic               shared_release,
   output logic               rec_valid,
   output logic               rec_culled,
@@ -32,14 +36,20 @@ module view_pipe (
   output logic               pipe_busy
 );
 
-  // Stage valid bits, 1 to 8, and the right view waiting to enter
-  logic       control_clk;
-  logic       right_pending;
-  logic [8:1] valid;
+  // Stage valid bits, 1 to 12, and the right view waiting to enter
+  // Stages 1 to 6 and their gates take the early freeze copy, stages 7 to 13
+  // the late one, so that each copy sits beside its own group of gates.
+  logic        control_clk;
+  logic        right_pending;
+  logic [12:1] valid;
+  logic [13:1] stage_freeze;
+
+  assign stage_freeze[6:1] = {6{freeze_early_q}};
+  assign stage_freeze[13:7] = {7{freeze_late_q}};
 
   clock_gate control_gate (
     .clk     (clk),
-    .en      (~freeze_q | rst),
+    .en      (~freeze_early_q | rst),
     .test_en (scan_en),
     .gclk    (control_clk)
   );
@@ -51,35 +61,35 @@ module view_pipe (
       rec_valid <= 1'b0;
     end else begin
       right_pending <= set_valid;
-      valid <= {valid[7:1], set_valid | right_pending};
-      rec_valid <= valid[8];
+      valid <= {valid[11:1], set_valid | right_pending};
+      rec_valid <= valid[12];
     end
   end
 
   assign pipe_busy = right_pending | (valid != '0) | rec_valid | shared_busy;
 
   // One data clock per stage, running only when a view moves into it
-  logic [9:1] stage_clk;
-  logic       hold_clk;
+  logic [13:1] stage_clk;
+  logic        hold_clk;
 
   clock_gate hold_gate (
     .clk     (clk),
-    .en      ((~freeze_q & set_valid) | rst),
+    .en      ((~freeze_early_q & set_valid) | rst),
     .test_en (scan_en),
     .gclk    (hold_clk)
   );
 
   clock_gate stage1_gate (
     .clk     (clk),
-    .en      ((~freeze_q & (set_valid | right_pending)) | rst),
+    .en      ((~stage_freeze[1] & (set_valid | right_pending)) | rst),
     .test_en (scan_en),
     .gclk    (stage_clk[1])
   );
 
-  for (genvar stage = 2; stage <= 9; stage++) begin : data_gates
+  for (genvar stage = 2; stage <= 13; stage++) begin : data_gates
     clock_gate stage_gate (
       .clk     (clk),
-      .en      ((~freeze_q & valid[stage - 1]) | rst),
+      .en      ((~stage_freeze[stage] & valid[stage - 1]) | rst),
       .test_en (scan_en),
       .gclk    (stage_clk[stage])
     );
@@ -88,20 +98,25 @@ module view_pipe (
   // Gate rules
   // A data register is clocked only on an advance that moves a view into it,
   // or in reset, which opens every gate. Scan shift forces the gates open
-  // through test_en, so the rules are not checked while scan_en is high.
+  // through test_en, so the rules are not checked while scan_en is high. The
+  // two freeze copies must agree on every edge, or the stages would slip.
   hold_loads_new_set: assert property (
-    @(posedge hold_clk) ~(rst | scan_en) |-> ~freeze_q & set_valid
+    @(posedge hold_clk) ~(rst | scan_en) |-> ~freeze_early_q & set_valid
   ) else $error("right view x hold register clocked without a new vertex set");
 
   stage1_loads_view: assert property (
-    @(posedge stage_clk[1]) ~(rst | scan_en) |-> ~freeze_q & (set_valid | right_pending)
+    @(posedge stage_clk[1]) ~(rst | scan_en) |-> ~freeze_early_q & (set_valid | right_pending)
   ) else $error("view pipe stage 1 clocked without a view entering");
 
-  for (genvar stage = 2; stage <= 9; stage++) begin : gate_rules
+  for (genvar stage = 2; stage <= 13; stage++) begin : gate_rules
     stage_loads_view: assert property (
-      @(posedge stage_clk[stage]) ~(rst | scan_en) |-> ~freeze_q & valid[stage - 1]
+      @(posedge stage_clk[stage]) ~(rst | scan_en) |-> ~stage_freeze[stage] & valid[stage - 1]
     ) else $error("view pipe stage %0d clocked while stage %0d is empty", stage, stage - 1);
   end
+
+  freeze_copies_agree: assert property (
+    @(posedge clk) ~(rst | scan_en) |-> freeze_early_q == freeze_late_q
+  ) else $error("view pipe freeze copies differ");
 
   // Right view x, held for the cycle after the vertex set
   logic [59:0] right_x;
@@ -126,90 +141,99 @@ module view_pipe (
     dx2_q <= delta(entry_x[59:40], entry_x[19:0]);
   end
 
-  // Stage 2: determinant products, x deltas as FP32
+  // Stage 2: determinant partial products
   logic [59:0]        x2_q;
   logic               view2_q;
-  logic [31:0]        fx1;
-  logic [31:0]        fx2;
-  logic [31:0]        fx1_q;
-  logic [31:0]        fx2_q;
-  logic signed [41:0] determinant;
+  logic signed [20:0] dx1_2_q;
+  logic signed [20:0] dx2_2_q;
+  logic               determinant_sign;
+  logic [41:0]        determinant_magnitude;
 
   det_mul determinant_multiply (
-    .clk         (stage_clk[2]),
-    .dx1         (dx1_q),
-    .dx2         (dx2_q),
-    .dy1         (shared_dy1),
-    .dy2         (shared_dy2),
-    .determinant (determinant)
-  );
-
-  int_to_fp #(.WIDTH(21), .SCALE(8)) x_convert1 (
-    .value  (dx1_q),
-    .result (fx1)
-  );
-
-  int_to_fp #(.WIDTH(21), .SCALE(8)) x_convert2 (
-    .value  (dx2_q),
-    .result (fx2)
+    .clk       (stage_clk[2]),
+    .dx1       (dx1_q),
+    .dx2       (dx2_q),
+    .dy1       (shared_dy1),
+    .dy2       (shared_dy2),
+    .sign      (determinant_sign),
+    .magnitude (determinant_magnitude)
   );
 
   always_ff @(posedge stage_clk[2]) begin
     x2_q <= x1_q;
     view2_q <= view1_q;
-    fx1_q <= fx1;
-    fx2_q <= fx2;
+    dx1_2_q <= dx1_q;
+    dx2_2_q <= dx2_q;
   end
 
-  // Stage 3: determinant, first half of the ny products
-  logic [59:0]        x3_q;
-  logic               view3_q;
-  logic signed [41:0] determinant_q;
-  logic [31:0]        ny_product1;
-  logic [31:0]        ny_product2;
+  // Stage 3: determinant as sign and magnitude, x deltas as FP32
+  logic [59:0] x3_q;
+  logic        view3_q;
+  logic        sign3_q;
+  logic [41:0] magnitude3_q;
+  logic [31:0] fx1;
+  logic [31:0] fx2;
+  logic [31:0] fx1_q;
+  logic [31:0] fx2_q;
 
-  fp_mul ny_multiply1 (
-    .clk     (stage_clk[3]),
-    .a       (shared_dz2),
-    .b       (fx1_q),
-    .product (ny_product1)
+  int_to_fp #(.WIDTH(21), .SCALE(8)) x_convert1 (
+    .value  (dx1_2_q),
+    .result (fx1)
   );
 
-  fp_mul ny_multiply2 (
-    .clk     (stage_clk[3]),
-    .a       (shared_dz1),
-    .b       (fx2_q),
-    .product (ny_product2)
+  int_to_fp #(.WIDTH(21), .SCALE(8)) x_convert2 (
+    .value  (dx2_2_q),
+    .result (fx2)
   );
 
   always_ff @(posedge stage_clk[3]) begin
     x3_q <= x2_q;
     view3_q <= view2_q;
-    determinant_q <= determinant;
+    sign3_q <= determinant_sign;
+    magnitude3_q <= determinant_magnitude;
+    fx1_q <= fx1;
+    fx2_q <= fx2;
   end
 
-  // Stage 4: determinant as FP32, facing and culls
+  // Stage 4: facing and culls, area normalized, ny partial products
   logic        zero_area;
   logic        positive;
   logic        front;
   logic        culled;
-  logic [31:0] area;
   logic [59:0] x4_q;
   logic        view4_q;
   logic        front4_q;
   logic        culled4_q;
-  logic [31:0] area_q;
-  logic [31:0] ny_product1_q;
-  logic [31:0] ny_product2_q;
+  logic [31:0] area;
+  logic [31:0] ny_product1;
+  logic [31:0] ny_product2;
 
-  assign zero_area = determinant_q == '0;
-  assign positive = ~zero_area & ~determinant_q[41];
+  assign zero_area = magnitude3_q == '0;
+  assign positive = ~zero_area & ~sign3_q;
   assign front = ~zero_area & (positive == cfg[196]);
   assign culled = zero_area | (~front & cfg[194]) | (front & cfg[195]);
 
-  int_to_fp #(.WIDTH(42), .SCALE(16)) area_convert (
-    .value  (determinant_q),
-    .result (area)
+  det_to_fp area_convert (
+    .clk       (stage_clk[4]),
+    .sign      (sign3_q),
+    .magnitude (magnitude3_q),
+    .result    (area)
+  );
+
+  fp_mul ny_multiply1 (
+    .partial_clk (stage_clk[4]),
+    .sum_clk     (stage_clk[5]),
+    .a           (shared_dz2),
+    .b           (fx1_q),
+    .product     (ny_product1)
+  );
+
+  fp_mul ny_multiply2 (
+    .partial_clk (stage_clk[4]),
+    .sum_clk     (stage_clk[5]),
+    .a           (shared_dz1),
+    .b           (fx2_q),
+    .product     (ny_product2)
   );
 
   always_ff @(posedge stage_clk[4]) begin
@@ -217,57 +241,76 @@ module view_pipe (
     view4_q <= view3_q;
     front4_q <= front;
     culled4_q <= culled;
-    area_q <= area;
-    ny_product1_q <= ny_product1;
-    ny_product2_q <= ny_product2;
   end
 
-  // Stages 5 to 7: reciprocal, ny
-  logic [31:0] reciprocal;
-  logic [31:0] ny;
+  // Stage 5: area as FP32, ny products summed
   logic [59:0] x5_q;
-  logic [59:0] x6_q;
-  logic [59:0] x7_q;
   logic        view5_q;
-  logic        view6_q;
-  logic        view7_q;
   logic        front5_q;
-  logic        front6_q;
-  logic        front7_q;
   logic        culled5_q;
-  logic        culled6_q;
-  logic        culled7_q;
-  logic [31:0] ny6_q;
-  logic [31:0] ny7_q;
-  logic [31:0] reciprocal_q;
-
-  fp_recip area_reciprocal (
-    .estimate_clk (stage_clk[5]),
-    .refine_clk   (stage_clk[6]),
-    .a            (area_q),
-    .result       (reciprocal)
-  );
-
-  fp_add ny_subtract (
-    .clk (stage_clk[5]),
-    .a   (ny_product1_q),
-    .b   ({~ny_product2_q[31], ny_product2_q[30:0]}),
-    .sum (ny)
-  );
+  logic [31:0] area_q;
 
   always_ff @(posedge stage_clk[5]) begin
     x5_q <= x4_q;
     view5_q <= view4_q;
     front5_q <= front4_q;
     culled5_q <= culled4_q;
+    area_q <= area;
   end
+
+  // Stages 6 to 10: reciprocal and ny
+  logic [31:0] reciprocal;
+  logic [31:0] ny;
+  logic [59:0] x6_q;
+  logic [59:0] x7_q;
+  logic [59:0] x8_q;
+  logic [59:0] x9_q;
+  logic [59:0] x10_q;
+  logic        view6_q;
+  logic        view7_q;
+  logic        view8_q;
+  logic        view9_q;
+  logic        view10_q;
+  logic        front6_q;
+  logic        front7_q;
+  logic        front8_q;
+  logic        front9_q;
+  logic        front10_q;
+  logic        culled6_q;
+  logic        culled7_q;
+  logic        culled8_q;
+  logic        culled9_q;
+  logic        culled10_q;
+  logic [31:0] ny_product1_q;
+  logic [31:0] ny_product2_q;
+  logic [31:0] ny9_q;
+  logic [31:0] ny10_q;
+  logic [31:0] reciprocal_q;
+
+  fp_recip area_reciprocal (
+    .estimate_clk   (stage_clk[6]),
+    .correction_clk (stage_clk[7]),
+    .newton_clk     (stage_clk[8]),
+    .refine_clk     (stage_clk[9]),
+    .a              (area_q),
+    .result         (reciprocal)
+  );
+
+  fp_add ny_subtract (
+    .align_clk (stage_clk[7]),
+    .add_clk   (stage_clk[8]),
+    .a         (ny_product1_q),
+    .b         ({~ny_product2_q[31], ny_product2_q[30:0]}),
+    .sum       (ny)
+  );
 
   always_ff @(posedge stage_clk[6]) begin
     x6_q <= x5_q;
     view6_q <= view5_q;
     front6_q <= front5_q;
     culled6_q <= culled5_q;
-    ny6_q <= ny;
+    ny_product1_q <= ny_product1;
+    ny_product2_q <= ny_product2;
   end
 
   always_ff @(posedge stage_clk[7]) begin
@@ -275,31 +318,7 @@ module view_pipe (
     view7_q <= view6_q;
     front7_q <= front6_q;
     culled7_q <= culled6_q;
-    ny7_q <= ny6_q;
-    reciprocal_q <= reciprocal;
   end
-
-  // Stage 8: first half of the depth gradients
-  logic [59:0] x8_q;
-  logic        view8_q;
-  logic        front8_q;
-  logic        culled8_q;
-  logic [31:0] dzdx;
-  logic [31:0] dzdy;
-
-  fp_mul dzdx_multiply (
-    .clk     (stage_clk[8]),
-    .a       (shared_nx),
-    .b       (reciprocal_q),
-    .product (dzdx)
-  );
-
-  fp_mul dzdy_multiply (
-    .clk     (stage_clk[8]),
-    .a       (ny7_q),
-    .b       (reciprocal_q),
-    .product (dzdy)
-  );
 
   always_ff @(posedge stage_clk[8]) begin
     x8_q <= x7_q;
@@ -308,40 +327,126 @@ module view_pipe (
     culled8_q <= culled7_q;
   end
 
-  assign shared_release = valid[8] & view8_q;
+  always_ff @(posedge stage_clk[9]) begin
+    x9_q <= x8_q;
+    view9_q <= view8_q;
+    front9_q <= front8_q;
+    culled9_q <= culled8_q;
+    ny9_q <= ny;
+  end
+
+  always_ff @(posedge stage_clk[10]) begin
+    x10_q <= x9_q;
+    view10_q <= view9_q;
+    front10_q <= front9_q;
+    culled10_q <= culled9_q;
+    ny10_q <= ny9_q;
+    reciprocal_q <= reciprocal;
+  end
+
+  // Stages 11 and 12: depth gradients, vertex extents and clip rectangle
+  logic [59:0] x11_q;
+  logic [59:0] x12_q;
+  logic        view11_q;
+  logic        view12_q;
+  logic        front11_q;
+  logic        front12_q;
+  logic        culled11_q;
+  logic        culled12_q;
+  logic [31:0] dzdx;
+  logic [31:0] dzdy;
+
+  fp_mul dzdx_multiply (
+    .partial_clk (stage_clk[11]),
+    .sum_clk     (stage_clk[12]),
+    .a           (shared_nx),
+    .b           (reciprocal_q),
+    .product     (dzdx)
+  );
+
+  fp_mul dzdy_multiply (
+    .partial_clk (stage_clk[11]),
+    .sum_clk     (stage_clk[12]),
+    .a           (ny10_q),
+    .b           (reciprocal_q),
+    .product     (dzdy)
+  );
+
+  always_ff @(posedge stage_clk[11]) begin
+    x11_q <= x10_q;
+    view11_q <= view10_q;
+    front11_q <= front10_q;
+    culled11_q <= culled10_q;
+  end
+
+  assign shared_box_release = valid[11] & view11_q;
+  assign shared_release = valid[12] & view12_q;
 
   // Clip rectangle of this view: viewport, and scissor when enabled
+  logic [95:0] view_cfg;
+  logic        scissor;
   logic [11:0] clip_xmin;
   logic [11:0] clip_ymin;
   logic [11:0] clip_xmax;
   logic [11:0] clip_ymax;
-  logic [95:0] view_cfg;
-  logic        scissor;
 
-  assign view_cfg = view8_q ? cfg[191:96] : cfg[95:0];
-  assign scissor = view8_q ? cfg[193] : cfg[192];
+  assign view_cfg = view11_q ? cfg[191:96] : cfg[95:0];
+  assign scissor = view11_q ? cfg[193] : cfg[192];
   assign clip_xmin = scissor ? larger(view_cfg[11:0], view_cfg[59:48]) : view_cfg[11:0];
   assign clip_ymin = scissor ? larger(view_cfg[23:12], view_cfg[71:60]) : view_cfg[23:12];
   assign clip_xmax = scissor ? smaller(view_cfg[35:24], view_cfg[83:72]) : view_cfg[35:24];
   assign clip_ymax = scissor ? smaller(view_cfg[47:36], view_cfg[95:84]) : view_cfg[47:36];
 
-  // Bounding box in whole pixels
+  // Vertex extents in whole pixels
+  logic [11:0] vertex_xmin_q;
+  logic [11:0] vertex_ymin_q;
+  logic [11:0] vertex_xmax_q;
+  logic [11:0] vertex_ymax_q;
+  logic [11:0] clip_xmin_q;
+  logic [11:0] clip_ymin_q;
+  logic [11:0] clip_xmax_q;
+  logic [11:0] clip_ymax_q;
+
+  always_ff @(posedge stage_clk[12]) begin
+    x12_q <= x11_q;
+    view12_q <= view11_q;
+    front12_q <= front11_q;
+    culled12_q <= culled11_q;
+    vertex_xmin_q <= smaller(smaller(x11_q[19:8], x11_q[39:28]), x11_q[59:48]);
+    vertex_xmax_q <= larger(larger(x11_q[19:8], x11_q[39:28]), x11_q[59:48]);
+    vertex_ymin_q <= smaller(smaller(shared_box_y[11:0], shared_box_y[23:12]), shared_box_y[35:24]);
+    vertex_ymax_q <= larger(larger(shared_box_y[11:0], shared_box_y[23:12]), shared_box_y[35:24]);
+    clip_xmin_q <= clip_xmin;
+    clip_ymin_q <= clip_ymin;
+    clip_xmax_q <= clip_xmax;
+    clip_ymax_q <= clip_ymax;
+  end
+
+  // Stage 13: clipped box, empty test and record in P
   logic [11:0] box_xmin;
   logic [11:0] box_ymin;
   logic [11:0] box_xmax;
   logic [11:0] box_ymax;
+  logic        box_is_empty;
 
-  assign box_xmin = larger(smaller(smaller(x8_q[19:8], x8_q[39:28]), x8_q[59:48]), clip_xmin);
-  assign box_xmax = smaller(larger(larger(x8_q[19:8], x8_q[39:28]), x8_q[59:48]), clip_xmax);
-  assign box_ymin = larger(smaller(smaller(shared_y[19:8], shared_y[39:28]), shared_y[59:48]), clip_ymin);
-  assign box_ymax = smaller(larger(larger(shared_y[19:8], shared_y[39:28]), shared_y[59:48]), clip_ymax);
+  assign box_xmin = larger(vertex_xmin_q, clip_xmin_q);
+  assign box_xmax = smaller(vertex_xmax_q, clip_xmax_q);
+  assign box_ymin = larger(vertex_ymin_q, clip_ymin_q);
+  assign box_ymax = smaller(vertex_ymax_q, clip_ymax_q);
 
-  // Output register P
-  always_ff @(posedge stage_clk[9]) begin
-    rec_culled <= culled8_q;
+  box_empty empty_test (
+    .xmin  (box_xmin),
+    .ymin  (box_ymin),
+    .xmax  (box_xmax),
+    .ymax  (box_ymax),
+    .empty (box_is_empty)
+  );
+
+  always_ff @(posedge stage_clk[13]) begin
+    rec_culled <= culled12_q | box_is_empty;
     rec_data <= {box_ymax, box_xmax, box_ymin, box_xmin, shared_w, dzdy, dzdx, shared_z0,
-                 shared_y[59:40], x8_q[59:40], shared_y[39:20], x8_q[39:20], shared_y[19:0], x8_q[19:0],
-                 3'b000, front8_q, shared_flags, view8_q, shared_prim_id};
+                 shared_y[59:40], x12_q[59:40], shared_y[39:20], x12_q[39:20], shared_y[19:0], x12_q[19:0],
+                 3'b000, front12_q, shared_flags, view12_q, shared_prim_id};
   end
 
   // Right view x: x + x_offset, clamped to 20 bits

@@ -37,23 +37,27 @@ UNITS = [
         (r"(fy\d|shared_dy\d)\b", "y deltas and their FP32 conversion"),
         (r"(shared_multiply|product\d)\b", "nx products, one FP32 multiplier"),
         (r"(nx_subtract|shared_nx)\b", "nx difference, one FP32 adder"),
-        (r"(queue|read_pointer|write_pointer)\b", "queue of five 207-bit triangle entries"),
+        (r"(queue|read_pointer|write_pointer|box_pointer)\b", "queue of seven 207-bit triangle entries"),
         (r"", "valids and clock gates"),
     ]),
     ("view_stage", "view pipe", "determinant, reciprocal, FP32 operators", [
-        (r"(x\d_q|right_x|dx\d_q)\b", "x of both views, deltas, 60-bit x delay line"),
-        (r"(determinant_multiply|determinant_q)\b", "determinant, two 21 x 21 products"),
-        (r"(fx\d_q|area_q)\b", "x deltas and determinant to FP32"),
+        (r"(x\d+_q|right_x|dx\d_q|dx\d_2_q)\b", "x of both views, deltas, 60-bit x delay line"),
+        (r"(determinant_multiply|sign3_q|magnitude3_q)\b", "determinant, two 21 x 21 products"),
+        (r"(fx\d_q|area_q|area_convert)\b", "x deltas and determinant to FP32"),
         (r"(area_reciprocal|reciprocal_q)\b", "reciprocal, seed table and two products"),
-        (r"(ny_multiply\d|ny_product\d_q|ny_subtract|ny\d_q)\b", "ny, two FP32 multipliers and an adder"),
+        (r"(ny_multiply\d|ny_product\d_q|ny_subtract|ny\d+_q)\b", "ny, two FP32 multipliers and an adder"),
         (r"(dzdx_multiply|dzdy_multiply)\b", "depth gradients, two FP32 multipliers"),
-        (r"(rec_data|rec_valid|rec_culled)\b", "register P, gradient rounding, clipped box"),
+        (r"(vertex_[xy]m(in|ax)_q|clip_[xy]m(in|ax)_q)\b", "vertex extents and clip rectangle"),
+        (r"(rec_data|rec_valid|rec_culled)\b", "register P, gradient rounding, clipped box, empty test"),
         (r"", "valids, facing, culls, clock gates"),
     ]),
     ("output_stage", "emitter", "output queue, rasterizer register", [
         (r"g_entry\b", "output queue, five 384-bit entries"),
-        (r"(rast_data|rast_valid|read_index|read_wrap|output_gate)\b", "rasterizer register and read select"),
+        (r"(g_output|rast_valid|read_index|read_wrap|output_gate)\b", "rasterizer register, nine leaf gates, read select"),
         (r"", "write pointer and freeze"),
+    ]),
+    ("freeze", "freeze copies", "one freeze flop per group of gates", [
+        (r"", ""),
     ]),
     ("ring", "ring node", "shadow and committed sets", [
         (r"", ""),
@@ -415,6 +419,9 @@ def build_parts():
 
 
 def named_part(name, parts, units):
+    # The freeze copies stand at the top level beside the units they serve.
+    if re.match(r"freeze_\w+_q\b", name):
+        return units["freeze"][0]
     unit, _, rest = name.partition(".")
     if not rest or unit not in units:
         return None
