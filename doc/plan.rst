@@ -153,30 +153,67 @@ Pipeline
 
 The block is one clock domain for the data path (``clk``) and a small ring
 domain (``ring_clk``) for the configuration registers. Edge 0 is the edge on
-which a primitive is accepted.
+which a primitive is accepted. Release 2.0 runs ``clk`` at 0.8 ns, and every
+arithmetic step of release 1.3 got a stage of its own where the 0.8 ns cycle
+could not hold it (run measure-0.8). The table gives the left view and the
+shared stage.
 
-======== =====================================================================
-edge     work
-======== =====================================================================
+======== ============================================== ===========================================
+edge     view pipe, left view                           shared stage
+======== ============================================== ===========================================
 0        primitive registered at the pins
 1        read v0 from copy A and v1 from copy B
 2        v0 and v1 registered, read v2 from copy A
-3        vertex set registered, forwarded records in place
-4        x of the view and its deltas; shared y and z deltas start
-5        determinant products, x deltas to FP32
-6        determinant, first half of the ny products
-7        determinant to FP32, facing and culls
-8 to 10  reciprocal (seed and E, Newton product, normalize) and ny
-11       first half of the depth gradients
-12       gradients, clipped box and record in the pipe's output register
-13       left record in the output register at the port (bypass)
-======== =====================================================================
+3        vertex set registered, forwarded records in
+         place, triangle fields written to the queue
+4        x of the view and its deltas (V1)              y deltas, z deltas aligned (S1)
+5        determinant partial products (V2)              z deltas added
+6        determinant sign and magnitude, x deltas to    z deltas rounded, y deltas to FP32
+         FP32 (V3)
+7        facing and culls, area normalized, ny          dz1 * fy2 partial products
+         partial products (V4)
+8        area rounded to FP32, ny products summed (V5)  dz2 * fy1 partial products, first sum
+9        seed and partial products of E, ny products    second sum, first product rounded
+         rounded (V6)
+10       E summed and complemented, ny difference       second product rounded
+         aligned (V7)
+11       Newton partial products, ny difference added   nx aligned
+         (V8)
+12       Newton sum, ny rounded (V9)                    nx added
+13       reciprocal packed (V10)                        nx rounded
+14       gradient partial products (V11)
+15       gradient sums, vertex extents from the box
+         pointer's queue entry, clip rectangle (V12)
+16       gradients rounded, box clipped, empty test,
+         record in the pipe's output register P (V13)
+17       left record in the output register at the
+         port (bypass)
+======== ============================================== ===========================================
 
 The right view follows one edge behind through the same stages, and its
-record reaches the port on edge 14. The shared stage has two cycles for each
-triangle, so one FP32 multiplier forms both products of the x-gradient
-numerator. The latency is 13 edges against the bound of 22, which leaves 9
-cycles in reserve, and the testbench measures it.
+record reaches the port on edge 18. The latency is 17 edges against the
+bound of 22, which leaves 5 cycles in reserve, and the testbench measures
+it (release 1.3 had 13).
+
+Each shared result is loaded on the edge before the left view first reads
+it and holds for two edges, so the right view reads the same value and the
+next triangle, two edges later at the earliest, cannot overwrite it first.
+That ties the shared chain to the view pipe: the y deltas load on edge 4
+for V2, the z deltas on edge 6 for V4 and nx on edge 13 for V11. The y
+deltas are still held on edge 6, where they are converted, and the z deltas
+and the converted y deltas are held for both passes through the one
+multiplier (edges 7 and 8). nx takes ten stages (three for the z deltas,
+three for each product plus one for the second pass, three for the
+difference), and that places the gradient products at V11. The view pipe
+needs only nine stages to the reciprocal, so the reciprocal's pack gets a
+stage of its own (V10).
+
+The triangle fields wait in a queue from edge 3 to the right view's load
+into P on edge 17. At one triangle every second cycle that is seven entries.
+The box stage V12 reads the queue one cycle before P, and in that cycle the
+previous triangle's right view still reads its own entry for P, so the box
+stage has its own read pointer, one entry ahead of P's. It reads only the
+three y values in whole pixels (36 bits).
 
 Vertex buffer and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,12 +247,26 @@ because every stage and both SRAM ports skip the same edges. Both ready flops
 load 0 from the freeze's next state, so no transfer is accepted on a frozen
 edge. Only the queue's write and read sides keep running.
 
+The freeze stays one register after its decision, because a second register
+would let one more record in, and at depth 2 the threshold below would then
+freeze one edge in four (design review G2). Its wires are long, from the
+emitter on the east edge to gates all over the block, so the flop is copied
+beside each group of gates: one copy each for the vertex port, the primitive
+port, the vertex buffer, the select and the shared stage, and two for the
+view pipe (stages 1 to 6 and 7 to 13). Every copy is loaded from the
+emitter's one next state, so all of them close their gates on the same edge,
+and the emitter keeps its own copy for the push. An assertion in the view
+pipe checks that its two copies agree on every edge.
+
 The queue of D records (``OUT_QUEUE_DEPTH``) and the output register act as one
 queue of D + 1 places. A record leaving the pipe is always written at the
 queue's tail, and when the queue is empty and the output register loads on
 the same edge, it goes straight through (the bypass). The output register and
-the read pointer run on a clock gate whose enable is ``rast_ready`` or an
-empty output register, so ``rast_ready`` passes through one gate only.
+the read pointer run on clock gates whose enable is ``rast_ready`` or an
+empty output register, so ``rast_ready`` passes through one gate only. The
+register is split over nine gates with that one enable: one for
+``rast_valid`` and the read pointer, and one for each 48 bits of
+``rast_data``, each placed beside its flops (section Rasterizer link).
 
 The freeze threshold follows from the freeze delay. Let S be the records held
 (queue and output register) and P the push on the next edge, which is already
@@ -293,6 +344,14 @@ the bound at FF would be 156 ps. The write setup at SS binds nowhere near,
 since the write data leave their registers about 140 ps after the SRAM edge
 and have the rest of the cycle. The branch delay grows by 1.87 from FF to SS,
 so the window is 161 to 224 ps at SS, or 86 to 120 ps at FF.
+
+At 0.8 ns only the read setup bound moves. The 200 ps of the shorter cycle
+take the read path's slack to about 444 ps, which bounds L at SS at about
+196 + (444 - 87) / 1.05 = 536 ps, still far above the window. The three
+hold bounds do not depend on the period, so the window stays 161 to 224 ps
+at SS. The read data still pass one AND-OR level of the select into a
+register, and no read stage was added, so the forwarding window of the
+select is as above.
 
 The branch is built inside it. Before the tree is built, the clock tree
 script takes the SRAM clock pins and their gate off the register tree. Once
