@@ -60,11 +60,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # spare cells (plan, section Spare cells)
 # A cluster holds a quarter of the sizing case, tie cells aside. Synthesis
-# builds compares from AOI21 and OAI21 and no XOR2 or XNOR2 (release 1.3's
-# change took 20 OAI21 and 14 AOI21), so four clusters hold 20 OAI21 and 16
-# AOI21, and the AOI22 and OAI22 make up the equal terms that 16 XOR2 and
-# XNOR2 leave.
-export SPARE_CLUSTER = INVx1_ASAP7_75t_L:7 NAND2x1_ASAP7_75t_L:6 NOR2x1_ASAP7_75t_L:6 \
+# builds compares from inverters, AOI21 and OAI21 and took no XOR2 or XNOR2
+# for release 1.3's change (35 INV, 16 NAND2, 14 NOR2, 14 AOI21 and 20
+# OAI21), so four clusters now hold that change. The AOI22 and OAI22, each
+# with an inverter, make up the equal terms that 16 XOR2 and XNOR2 leave.
+export SPARE_CLUSTER = INVx1_ASAP7_75t_L:9 NAND2x1_ASAP7_75t_L:6 NOR2x1_ASAP7_75t_L:6 \
   XOR2x2_ASAP7_75t_L:2 XNOR2x2_ASAP7_75t_L:2 AOI21x1_ASAP7_75t_L:4 OAI21x1_ASAP7_75t_L:5 \
   AOI22x1_ASAP7_75t_L:1 OAI22x1_ASAP7_75t_L:1 BUFx4_ASAP7_75t_L:2 SDFHx1_ASAP7_75t_L:2
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
