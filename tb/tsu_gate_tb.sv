@@ -527,6 +527,9 @@ module tsu_gate_tb;
       end else begin
         clear_history();
       end
+      if (capturing && rast_valid === 1'b1 && rast_ready === 1'b1) begin
+        captured[{rast_data[15:0], rast_data[16]}] = rast_data;
+      end
       foreach (gate_count::passed[gate]) begin
         gate_count::passed[gate] = 1'b0;
       end
@@ -880,6 +883,87 @@ module tsu_gate_tb;
     drain();
   endtask
 
+  // Gradient symmetry
+  // A triangle and the same triangle with v1 and v2 swapped must give the
+  // same depth gradients bit for bit, because the area, its reciprocal and nx
+  // and ny all change sign and every step is sign-symmetric. With z0 = z1 the
+  // first product of nx is zero, and z2 and y1 are chosen so that the second
+  // lies just above the smallest normal (exponent 1) and the area is 1. Then
+  // one triangle forms nx as zero minus that product and the other as the
+  // product minus zero, and dzdx carries nx at the bottom of the normal range,
+  // which the random traffic never reaches. The gates are not judged here.
+  localparam int PAIRS = 24;
+  localparam logic [31:0] Z_TINY = 32'h0380_0000;
+
+  bit           capturing = 1'b0;
+  logic [383:0] captured [logic [16:0]];
+
+  function automatic logic [127:0] vertex_at(logic [19:0] x, logic [19:0] y, logic [31:0] z);
+    return {4'd0, 32'h3F80_0000, z, y, 20'd0, x};
+  endfunction
+
+  task automatic put_vertex(int slot, logic [127:0] vertex);
+    vtx_valid = 1'b1;
+    vtx_slot = 7'(slot);
+    vtx_data = vertex;
+    do begin
+      next_cycle();
+    end while (!vertex_taken && !finished);
+    vtx_valid = 1'b0;
+  endtask
+
+  task automatic put_primitive(int slot0, int slot1, int slot2, int tag);
+    prim_valid = 1'b1;
+    prim_data = {3'd0, 16'(tag), 7'(slot2), 7'(slot1), 7'(slot0)};
+    do begin
+      next_cycle();
+    end while (!primitive_taken && !finished);
+    prim_valid = 1'b0;
+  endtask
+
+  task automatic gradient_pairs();
+    int          rise;
+    int          step;
+    int          lowest;
+    logic [16:0] key;
+    logic [16:0] mirror;
+    capturing = 1'b1;
+    captured.delete();
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      // dz2 = step * 2^-143 and fy1 = rise / 256, their product in [2^-126, 2^-125)
+      rise = rnd_range(40, 63);
+      step = rnd_range((2 ** 25) / rise + 1, 2 ** 20 - 1);
+      put_vertex(0, vertex_at(20'd0, 20'd0, Z_TINY));
+      put_vertex(1, vertex_at(20'd256, 20'(rise), Z_TINY));
+      put_vertex(2, vertex_at(20'd0, 20'd256, Z_TINY + 32'(step)));
+      put_primitive(0, 1, 2, 16'h7000 + 2 * pair);
+      put_primitive(0, 2, 1, 16'h7000 + 2 * pair + 1);
+    end
+    drain();
+    capturing = 1'b0;
+
+    lowest = 0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      for (int view = 0; view < 2; view++) begin
+        key = {16'h7000 + 16'(2 * pair), 1'(view)};
+        mirror = {16'h7000 + 16'(2 * pair + 1), 1'(view)};
+        if (!captured.exists(key) || !captured.exists(mirror)) begin
+          fail($sformatf("gradient pair %0d view %0d: a record is missing", pair, view));
+        end else if (captured[key][239:176] != captured[mirror][239:176]) begin
+          fail($sformatf("gradient pair %0d view %0d: dzdx %h and dzdy %h, with v1 and v2 swapped %h and %h", pair,
+                         view, captured[key][207:176], captured[key][239:208], captured[mirror][207:176],
+                         captured[mirror][239:208]));
+        end else if (captured[key][206:199] == 8'd1) begin
+          lowest++;
+        end
+      end
+    end
+    $display("gradient pairs: %0d of %0d views with dzdx at exponent 1, each equal to its mirror's", lowest, 2 * PAIRS);
+    if (lowest < PAIRS) begin
+      fail("gradient pairs: too few views reached exponent 1");
+    end
+  endtask
+
   // Watchdog
   initial begin
     #200000;
@@ -949,6 +1033,9 @@ module tsu_gate_tb;
     counting = 1'b1;
     window_traffic();
     check_window("B");
+
+    counting = 1'b0;
+    gradient_pairs();
 
     finish_run();
   end
