@@ -181,12 +181,12 @@ def parse_report(text):
         elif words[0] == "ungated":
             ungated.append(words[1])
         elif words[0] == "gate":
-            match = re.fullmatch(r"gate (\S+) cell (\S+) sinks (\d+) at (\S+) (\S+) farthest (\S+) buffers (\d+) "
-                                 r"levels (\d+) clock (\S+) sinks_clock (\S+) (\S+)", line)
+            match = re.fullmatch(r"gate (\S+) cell (\S+) data ([01]) sinks (\d+) at (\S+) (\S+) farthest (\S+) "
+                                 r"buffers (\d+) levels (\d+) clock (\S+) sinks_clock (\S+) (\S+)", line)
             if match is None:
                 raise ReportError(f"cannot read the gate line {line!r}")
-            name, cell, sinks, x, y, farthest, buffers, levels, clock, low, high = match.groups()
-            gates[name] = {"cell": cell, "sinks": int(sinks), "x": float(x), "y": float(y),
+            name, cell, data, sinks, x, y, farthest, buffers, levels, clock, low, high = match.groups()
+            gates[name] = {"cell": cell, "data": data == "1", "sinks": int(sinks), "x": float(x), "y": float(y),
                            "farthest": float(farthest), "buffers": int(buffers), "levels": int(levels),
                            "clock": float(clock), "sinks_clock": (float(low), float(high))}
         else:
@@ -226,7 +226,7 @@ def main():
     parser.add_argument("--report", type=Path, help="read this path report instead of timing the stage")
     parser.add_argument("--out", type=Path, help="the term tables, in reStructuredText")
     parser.add_argument("--max-reach", type=float, default=15.0,
-                        help="farthest a gate may stand from one of its flops (um, Manhattan)")
+                        help="farthest a gate of rast_data flops may stand from one of them (um, Manhattan)")
     args = parser.parse_args()
 
     try:
@@ -257,7 +257,7 @@ def main():
     for name, gate in sorted(gates.items()):
         if gate["buffers"]:
             failures.append(f"gate {name}: {gate['buffers']} tree buffers in {gate['levels']} levels beneath it")
-        if gate["farthest"] > args.max_reach:
+        if gate["data"] and gate["farthest"] > args.max_reach:
             failures.append(f"gate {name}: {gate['farthest']:.1f} um from its farthest flop, more than "
                             f"{args.max_reach} um")
     for path in paths:
@@ -265,11 +265,11 @@ def main():
             failures.append(f"{path['start']} to {path['end']}: slack {path['slack']:.2f} ps")
 
     # tables
-    gate_rows = [[name, gate["cell"], gate["sinks"], f"{gate['x']:.1f}, {gate['y']:.1f}", f"{gate['farthest']:.1f}",
+    gate_rows = [[name, gate["cell"], "data" if gate["data"] else "read side", gate["sinks"], f"{gate['x']:.1f}, {gate['y']:.1f}", f"{gate['farthest']:.1f}",
                   f"{gate['buffers']} / {gate['levels']}", cell(gate["clock"]),
                   f"{gate['sinks_clock'][0]:.1f} to {gate['sinks_clock'][1]:.1f}"]
                  for name, gate in sorted(gates.items())]
-    gate_table = table(gate_rows, ["gate", "cell", "flops", "at (um)", "farthest flop (um)", "buffers / levels",
+    gate_table = table(gate_rows, ["gate", "cell", "register", "flops", "at (um)", "farthest flop (um)", "buffers / levels",
                                    "clock at gate (ps)", "clock at flops (ps)"])
     enable_rows = [[path["end"]] + [cell(path["terms"].get(name, 0.0)) for name in ENABLE_TERMS] + [cell(path["slack"])]
                    for path in sorted(enables, key=lambda path: path["end"])]

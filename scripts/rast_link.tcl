@@ -35,7 +35,14 @@ proc centre {inst} {
 # gates of the output register
 # The clock of each flop that drives a rast_* port is followed back through
 # the tree's buffers to its gate.
+set data_flops {}
+foreach pin [get_fanin -to [get_ports {rast_data[*]}] -startpoints_only] {
+  if {[get_property $pin is_register_clock]} {
+    dict set data_flops [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
 set gates {}
+set data_gates {}
 foreach pin [get_fanin -to [get_ports {rast_valid rast_data[*]}] -startpoints_only] {
   if {![get_property $pin is_register_clock]} continue
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -46,6 +53,9 @@ foreach pin [get_fanin -to [get_ports {rast_valid rast_data[*]}] -startpoints_on
   }
   if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
     dict set gates [$driver getName] $driver
+    if {[dict exists $data_flops [get_full_name [get_cells -of_objects $pin]]]} {
+      dict set data_gates [$driver getName] 1
+    }
   } else {
     puts $out "ungated [$inst getName]"
   }
@@ -90,8 +100,9 @@ dict for {name gate} $gates {
     set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
     lappend clocks [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
   }
-  puts $out [format "gate %s cell %s sinks %d at %.2f %.2f farthest %.2f buffers %d levels %d clock %.2f sinks_clock %.2f %.2f" \
-    [get_full_name [get_cells [$gate getName]]] [[$gate getMaster] getName] [llength $sinks] $gate_x $gate_y \
+  puts $out [format "gate %s cell %s data %d sinks %d at %.2f %.2f farthest %.2f buffers %d levels %d clock %.2f sinks_clock %.2f %.2f" \
+    [get_full_name [get_cells [$gate getName]]] [[$gate getMaster] getName] [dict exists $data_gates $name] \
+    [llength $sinks] $gate_x $gate_y \
     $farthest $buffers $levels [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] \
     [tcl::mathfunc::min {*}$clocks] [tcl::mathfunc::max {*}$clocks]]
 }
