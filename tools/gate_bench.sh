@@ -61,7 +61,9 @@ for seed in $seeds; do
   timeout "$timeout" poppy sim -f "$work/files.f" --top tsu_gate_tb --seed "$seed" --timescale 1ns/1ps --x-initial 0 \
     --threads "$threads" "+seed=$seed" "+period_ns=$period" > "$log" 2>&1
   status=$?
-  last=$(grep -v '^\s*$' "$log" | tail -n 1)
+  # The simulator may close with a summary of its warnings, so its own lines
+  # do not count as the run's last line.
+  last=$(grep -v '^\s*$' "$log" | grep -v '^poppy: ' | tail -n 1)
   echo "gate_bench.sh: seed $seed at $period ns, $((SECONDS - start)) s: $last"
   if [ $status -eq 124 ]; then
     echo "gate_bench.sh: seed $seed did not end within $timeout s"
