@@ -185,6 +185,7 @@ module tsu_gate_tb;
   } rule_t;
 
   rule_t rules [string];
+  string freeze_names [$];
 
   function automatic logic [31:0] advances_of(int first, int last);
     logic [31:0] mask;
@@ -318,6 +319,10 @@ module tsu_gate_tb;
   bit vertex_taken = 1'b0;
   bit primitive_taken = 1'b0;
 
+  // Records kept by tag and view for the gradient pairs
+  bit           capturing = 1'b0;
+  logic [383:0] captured [logic [16:0]];
+
   // Items taken on the last advances, newest first: 1 for a vertex, and the
   // primitive's number since the reset or -1
   bit vertex_history [HISTORY];
@@ -370,7 +375,6 @@ module tsu_gate_tb;
   // is the emitter's, loaded from the same next state. The late copy of the
   // view pipe has no control gate, so it shows only through the chain rules
   // of stages 7 to 13.
-  string freeze_names [$];
 
   function automatic logic [15:0] freeze_state(bit ready);
     logic [15:0] holding;
@@ -894,9 +898,6 @@ module tsu_gate_tb;
   // which the random traffic never reaches. The gates are not judged here.
   localparam int PAIRS = 24;
   localparam logic [31:0] Z_TINY = 32'h0380_0000;
-
-  bit           capturing = 1'b0;
-  logic [383:0] captured [logic [16:0]];
 
   function automatic logic [127:0] vertex_at(logic [19:0] x, logic [19:0] y, logic [31:0] z);
     return {4'd0, 32'h3F80_0000, z, y, 20'd0, x};
