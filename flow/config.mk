@@ -33,16 +33,16 @@ export SRAM_AREA = 1124
 # hold buffers on the SRAM inputs, timing repair), as the first full pass
 # measured it: 4,585 um2 synthesized, 5,674 um2 routed.
 export CELL_GROWTH = 0.238
-# Release 1.0 routed 5,731.4 um2 of standard cells beside 1,123.6 um2 of
-# SRAM. At 56% and an aspect of 1.2 that needs 12,241 um2 of core, taken as
-# 1,870 sites by 449 rows (plan, section Floorplan). The outline of the
-# 1.25 GHz grade is fixed at RTL freeze from the routed DEF of its first
-# full pass, with the grade's die budget:
+# The outline of the 1.25 GHz grade is fixed at RTL freeze from the routed
+# DEF of its first full pass (plan, section Floorplan), with the grade's die
+# budget:
 #   scripts/outline.py --def build/tsu/final/tsu.def --max-die 14000
 # It prints CORE_WIDTH and CORE_HEIGHT on the site and row grid and fails
-# when the die passes the budget.
-export CORE_WIDTH ?= 100.98
-export CORE_HEIGHT ?= 121.23
+# when the die passes the budget. Run pass2 routed 6,837.5 um2 of cells and
+# 55.8% in 2,018 sites by 485 rows; the die of 14,793 um2 is over the budget
+# of 14,000 um2 (plan, section Size).
+export CORE_WIDTH ?= 108.972
+export CORE_HEIGHT ?= 130.95
 export DIE_MARGIN = 1.08
 # The placed design may stand this far below the target, before the clock
 # tree and the hold buffers are added.
