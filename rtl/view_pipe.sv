@@ -423,10 +423,15 @@ module view_pipe (
   end
 
   // Stage 13: clipped box, empty test and record in P
+  // The clipped box is empty when the larger minimum passes the smaller
+  // maximum on either axis, which is exactly when one of the four pairs of
+  // registered bounds below is empty. Taken so, the test runs beside the
+  // clip instead of after it, and P's culled flag gets one compare level.
   logic [11:0] box_xmin;
   logic [11:0] box_ymin;
   logic [11:0] box_xmax;
   logic [11:0] box_ymax;
+  logic [3:0]  pair_empty;
   logic        box_is_empty;
 
   assign box_xmin = larger(vertex_xmin_q, clip_xmin_q);
@@ -434,13 +439,39 @@ module view_pipe (
   assign box_ymin = larger(vertex_ymin_q, clip_ymin_q);
   assign box_ymax = smaller(vertex_ymax_q, clip_ymax_q);
 
-  box_empty empty_test (
-    .xmin  (box_xmin),
-    .ymin  (box_ymin),
-    .xmax  (box_xmax),
-    .ymax  (box_ymax),
-    .empty (box_is_empty)
+  box_empty vertex_test (
+    .xmin  (vertex_xmin_q),
+    .ymin  (vertex_ymin_q),
+    .xmax  (vertex_xmax_q),
+    .ymax  (vertex_ymax_q),
+    .empty (pair_empty[0])
   );
+
+  box_empty clip_test (
+    .xmin  (clip_xmin_q),
+    .ymin  (clip_ymin_q),
+    .xmax  (clip_xmax_q),
+    .ymax  (clip_ymax_q),
+    .empty (pair_empty[1])
+  );
+
+  box_empty vertex_clip_test (
+    .xmin  (vertex_xmin_q),
+    .ymin  (vertex_ymin_q),
+    .xmax  (clip_xmax_q),
+    .ymax  (clip_ymax_q),
+    .empty (pair_empty[2])
+  );
+
+  box_empty clip_vertex_test (
+    .xmin  (clip_xmin_q),
+    .ymin  (clip_ymin_q),
+    .xmax  (vertex_xmax_q),
+    .ymax  (vertex_ymax_q),
+    .empty (pair_empty[3])
+  );
+
+  assign box_is_empty = pair_empty != '0;
 
   always_ff @(posedge stage_clk[13]) begin
     rec_culled <= culled12_q | box_is_empty;
