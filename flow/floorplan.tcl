@@ -189,14 +189,25 @@ foreach pin [get_fanin -to [get_ports {rast_data[*]}] -startpoints_only] {
     dict set gate_span [$gate getName] [list [expr {min($low, $pin_y)}] [expr {max($high, $pin_y)}]]
   }
 }
+# Each box reaches half a pin pitch beyond its outer pins and ends on a row
+# boundary, so that neighbouring boxes meet on one row edge. With a whole
+# pitch they overlapped by a row, and a flop legalized into the overlap was
+# outside its own group's box in sign-off's placement check.
 set core_box [$block getCoreArea]
+set site_step [expr {round($site_width * $dbu)}]
 set strip_west [expr {[$core_box xMax] - round($::env(OUTPUT_STRIP_WIDTH) * $dbu)}]
+set strip_west [expr {[$core_box xMin] + (($strip_west - [$core_box xMin]) / $site_step) * $site_step}]
+set row_step [expr {round($row_height * $dbu)}]
+proc row_edge {y} {
+  set bottom [$::core_box yMin]
+  return [expr {$bottom + round(($y - $bottom) / double($::row_step)) * $::row_step}]
+}
 set gate_index 0
 dict for {gate flops} $gate_flops {
   lassign [dict get $gate_span $gate] low high
   set region [odb::dbRegion_create $block output_strip_$gate_index]
-  odb::dbBox_create $region $strip_west [expr {max($low - round($rast_pitch * $dbu), [$core_box yMin])}] \
-    [$core_box xMax] [expr {min($high + round($rast_pitch * $dbu), [$core_box yMax])}]
+  odb::dbBox_create $region $strip_west [row_edge [expr {max($low - $rast_pitch * $dbu / 2, [$core_box yMin])}]] \
+    [$core_box xMax] [row_edge [expr {min($high + $rast_pitch * $dbu / 2, [$core_box yMax])}]]
   set group [odb::dbGroup_create $region output_strip_$gate_index]
   $group addInst [$block findInst $gate]
   foreach flop $flops {
