@@ -42,6 +42,7 @@ step model python3 -m unittest -q model.test_model
 step seed-table python3 model/gen_recip_table.py --check
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 step reset-x-check make xcheck
+step own-mutants make own-mutants
 step flow make ci-flow
 step equivalence make equivalence
 step early signoff_step build/ci/early --early build/tsu/3_1_gplace.def

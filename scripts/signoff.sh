@@ -34,6 +34,8 @@ step layout make finish
 step equivalence make equivalence-final
 step signoff signoff_full
 step port-clocks make port-clocks
+step rast-link-tree python3 scripts/rast_link.py --stage 4_cts --out build/tsu/reports/rast_link_4_cts.rst
+step rast-link-final python3 scripts/rast_link.py --stage 6_final --out build/tsu/reports/rast_link_6_final.rst
 step sram-clocks make sram-clocks
 step scan-shift make scan-shift
 step reset-x-check make xcheck
