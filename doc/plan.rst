@@ -278,6 +278,63 @@ which is within D for every depth from 2 to 5, and one record leaves on every
 edge. A depth of 1 would freeze every second cycle. The testbench runs at
 depths 2 and 5 as well as at 5 in sign-off.
 
+Rasterizer link
+~~~~~~~~~~~~~~~
+
+``rast_ready`` must load or hold the output register on the edge that
+samples it, and the register stands at the pins, so neither path can take
+a stage (design review G1). At 0.8 ns the 500 ps budgets and 30 ps of
+uncertainty leave 270 ps to each of them, counted from the mean clock
+arrival at the registers. In release 1.3 one ICGx1 clocked about 390 flops
+along the whole east edge, and the wire from ``rast_ready`` at the edge's
+north end and the insertion under that gate took 409 and 332 ps.
+
+The register is now split over nine gates with one enable (section Freeze).
+The floorplan puts each data gate and its 48 flops in a box of a 4 um strip
+at the east edge, as tall as the pins those flops drive, and the clock tree
+script makes each gate an SLVT ICGx5 at the middle of its flops that drives
+them with no buffer beneath it. ``rast_ready`` and ``rast_valid`` sit at the
+middle of the east edge, so the enable wire reaches every gate within half
+the edge. ``scripts/rast_link.py`` times both paths of a saved layout stage
+term by term, and fails on a negative slack, a buffer under a data gate or
+a gate more than 15 um from one of its flops. The worst of each path at SS
+in run pass5 (ps), after the clock tree and on the final layout, both with
+the router's estimated wires:
+
+===================== ============ ============
+enable path           clock tree   final layout
+===================== ============ ============
+input delay           500.0        500.0
+port and pin buffer   24.8         33.5
+OR3 and its buffer    59.3         85.8
+wire to the gate      14.6         5.7
+uncertainty           30.0         30.0
+gate setup            40.7         37.0
+clock at the gate     -274.7       -271.3
+mean clock arrival    374.1        375.7
+slack                 +31.3        +3.6
+===================== ============ ============
+
+===================== ============ ============
+output path           clock tree   final layout
+===================== ============ ============
+clock at the flop     366.1        376.6
+clock to output       128.7        144.3
+logic and wire        20.2         26.6
+output buffer         38.4         48.3
+uncertainty           30.0         30.0
+output delay          500.0        500.0
+mean clock arrival    -319.4       -320.8
+path pessimism        -15.5        -15.1
+slack                 +51.4        +10.1
+===================== ============ ============
+
+The slack of each path is the period less the sum of its column, the
+negative rows being credits. Leakage recovery takes most of both margins on
+the final layout, where the OR3 and the output flops have gone to slower Vt.
+Sign-off on run pass5 meets both (its worst setup slack at SS is +11.9 ps,
+on another path).
+
 Clocks and resets
 -----------------
 
@@ -397,6 +454,14 @@ site (0.054 um) and row (0.27 um) grid that is 1,870 sites by 449 rows,
 direction, since one more row would make the die 12,754 um2 and one more
 site column 12,733 um2, both over the 12,730 um2 goal.
 
+Release 2.0 fixes its outline from run pass2, the first full pass of the
+re-pipelined RTL: 6,837.5 um2 of routed standard cells and 1,123.6 um2 of
+SRAM need 14,226 um2 of core at 56%. The outline is 2,018 sites by 485
+rows, 108.972 x 130.95 um (aspect 1.202), and the die 111.132 x 133.11 um,
+14,793 um2, 793 um2 over the grade's budget of 14,000 um2 (section Size).
+``scripts/outline.py`` derives it from a routed DEF and fails when the die
+passes a budget. The frozen RTL routed at 56.01% in it (run pass5).
+
 Data flows west to east. The four SRAMs stand in two columns at the west edge,
 vertically centred. Copy A is flush with the west core edge with its pins
 facing east, and copy B stands east of it with its pins facing west, so that
@@ -405,8 +470,10 @@ that holds the vertex and primitive input registers, the write drivers and the
 read-data registers. The vertex and primitive pins sit on the west edge over
 copy A and reach that channel in a straight line. The shared stage and the
 view pipe fill the middle, and the emitter, the output queue and the
-rasterizer registers a strip along the east edge, where the 386 rasterizer
-pins are spread over the full height in bit order. The ring node sits at the
+rasterizer registers a strip along the east edge, where the 384 data pins
+are spread over the full height in bit order, even bits on M4 and odd bits
+on M6, with ``rast_ready`` and ``rast_valid`` in the middle between bits 191
+and 192 (section Rasterizer link). The ring node sits at the
 north edge under the ring pins, and ``clk``, ``rst_n`` and the scan ports
 enter at the south edge centre. Rows are cut 0.54 um around each SRAM, and
 the taps stand every 25 um along the rows.
@@ -497,6 +564,64 @@ of a channel rail, 2.4 um beyond its last stack.
 
 Size
 ----
+
+Release 2.0
+~~~~~~~~~~~
+
+The re-pipelined netlist of the RTL freeze (commit 8270aa0, depth 5, run
+pass5) against release 1.3's (commit 36d076f, as in the tables further
+below), both from ``scripts/unit_size.py`` on the synthesized netlist. Areas
+are the slow-corner Liberty areas.
+
+========================== ====== ===== ======= ====== ===== =======
+unit                       1.3                  2.0
+-------------------------- -------------------- --------------------
+\                          cells  flops um2     cells  flops um2
+========================== ====== ===== ======= ====== ===== =======
+vertex port                   954   533   175.3    950   533   174.9
+primitive port                129    69    23.6    129    69    23.6
+vertex buffer                  32     0     3.8     33     0     3.9
+vertex select               1,503   665   272.8  1,503   665   272.8
+shared stage                7,282 1,479 1,033.4  7,574 2,206 1,209.9
+view pipe                  15,823 1,670 2,118.1 19,392 2,972 2,722.6
+emitter                     4,323 2,314   874.6  4,336 2,314   877.3
+freeze copies                  \-    \-      \-     11     7     2.5
+ring node                   1,215   469   211.3  1,206   469   211.2
+configuration crossing        436   208    81.1    442   209    81.7
+reset synchronizers, top       19     6     2.7     19     6     2.7
+standard cells             31,716 7,413 4,796.6 35,595 9,450 5,583.2
+========================== ====== ===== ======= ====== ===== =======
+
+The new stages add 2,037 flops, all in the view pipe (1,302) and the shared
+stage (727). In the view pipe they are the x delay line, four stages longer
+(282), the reciprocal (286), the ny products and difference (284), the
+gradient products (218), the determinant (88), the area conversion (32), the
+box stage ahead of P (96) and the valids (16). In the shared stage they are
+the queue's two more entries (417), the z deltas (132), the nx products
+(109) and difference (66). The operators carry most of them because a
+product cut into two stages is cheapest in time where its partial products
+are registered as carry-save words. Splitting a 24 x 24 product into two
+half products instead would save 39 flops per FP32 multiply, but the first
+stage keeps 93% of the old one's depth, and the cut gains nothing at 0.8 ns.
+The freeze adds seven copies and the reload wait one counter bit.
+
+Routed, the design carries 6,868.9 um2 of standard cells (run pass5),
+against release 1.3's 5,815, and at 56% with the 1,124 um2 of SRAM that
+needs the outline of section Floorplan, a die of 14,793 um2. That is 793 um2
+(5.7%) over the grade's budget of 14,000 um2. The budget admits about
+6,439 um2 of routed cells, 624 um2 more than release 1.3, while the new
+design needs 1,054 um2 more. Almost all of the growth is
+the new flops: 2,037 scan flops of 0.3645 um2 each are 742 um2 before their
+clock tree and hold buffers. The view pipe accounts for two thirds of it and
+the shared stage's queue and operators for the rest. Synthesis at its high
+effort gave 96 um2 less at synthesis and the same area after the clock tree
+and repair (7,883 against 7,877 um2 with the SRAMs, in release 1.3's
+outline), so it was not kept. The queue depth of the output queue, the one
+size the architecture lets move, is fixed at 5 for this grade. The miss
+stands in the sign-off's pending list with these figures.
+
+Release 1.3
+~~~~~~~~~~~
 
 The size is planned from the synthesized netlist at the largest allowed
 output queue (``OUT_QUEUE_DEPTH`` = 5). The design is neither padded nor cut
@@ -615,9 +740,11 @@ shared stage's gates once, except for its multiplier, which is used twice.
 Assertions in the view pipe and the shared stage state these rules for
 every gated register outside reset and scan shift. The sign-off mutant runs
 leave assertions out, so a separate clock gating testbench (``tsu_gate_tb``)
-also counts the edges of every clock gate in the freeze group against the
-vertices, triangles and views that passed it, on traffic with gaps and
-rasterizer stalls. That bench reaches into the design's clock gate cells,
+checks every clock gate of the design on every edge against the vertices,
+triangles, views and records that reach its stage, on traffic with gaps and
+rasterizer stalls, and fails a gate that has no rule. It also checks that no
+freeze-group gate passes an edge on which a freeze copy holds, so that all
+copies close their gates on the same edge. That bench reaches into the design's clock gate cells,
 which the top-level testbench never does, and it counts as an extra bench
 of the mutant check.
 
@@ -773,19 +900,24 @@ Cluster
 ~~~~~~~
 
 The spares stand in clusters, and a cluster holds a quarter of the sizing
-case, so that four clusters serve it.
+case, so that four clusters serve it. Release 2.0 revises the mix by what
+release 1.3's change used: synthesis built its compares from 35 inverters,
+16 NAND2, 14 NOR2, 14 AOI21 and 20 OAI21 and took no XOR2 or XNOR2, and it
+emptied four clusters of AOI21 and OAI21 near the emitter, which held three
+of each. Four clusters of the new mix hold that change whole.
 
 =========== ===== ===== ===========================================================
 cell        count Vt    serves
 =========== ===== ===== ===========================================================
-INVx1       7     LVT   the case's 26 inverters (4 x 7 = 28), polarity changes,
-                        the inverter pair of a hold fix
+INVx1       9     LVT   the case's 26 inverters and the 8 that go with its
+                        AOI22 and OAI22 (4 x 9 = 36), polarity changes, the
+                        inverter pair of a hold fix
 NAND2x1     6     LVT   the case's 48 NAND2 or NOR2 (4 x 12 = 48)
 NOR2x1      6     LVT
-XOR2x2      3     LVT   the case's 24 XOR2 or XNOR2 (4 x 6 = 24)
-XNOR2x2     3     LVT
-AOI21x1     3     LVT   the case's 22 AOI21 or OAI21 (4 x 6 = 24)
-OAI21x1     3     LVT
+XOR2x2      2     LVT   16 of the case's 24 XOR2 or XNOR2 (4 x 4 = 16); the other
+XNOR2x2     2     LVT   8 equal terms come from the AOI22 and OAI22
+AOI21x1     4     LVT   the case's 22 AOI21 or OAI21, and the compares that
+OAI21x1     5     LVT   synthesis builds from them (4 x 9 = 36)
 AOI22x1     1     LVT   a 2:1 select or an and-or term in one cell
 OAI22x1     1     LVT
 BUFx4       2     LVT   setup fixes
@@ -951,8 +1083,12 @@ release-1.2.
 Budget
 ~~~~~~
 
-The 16 clusters hold 672 cells (560 gates and buffers, 32 flops and 80
-ties) of 71.4 um2, 0.58% of the core. From release 1.1's 55.99% that gives
+In release 2.0 the 16 clusters hold 720 cells (608 gates and buffers, 32
+flops and 80 ties) of 73.3 um2, 0.51% of the grade's core, and every unit
+has a spare of every kind within 29.3 um (the spare report on the flow runs
+of the re-pipelined RTL, bar 34 um). Release 1.2's pool, whose figures
+follow, held 672 cells (560 gates and buffers, 32 flops and 80 ties) of
+71.4 um2, 0.58% of its core. From release 1.1's 55.99% that gives
 56.57% before the clock tree and hold buffers react, against the band of
 55 to 57%. The outline does not change, so the die stays at 12,726 um2
 against the goal of 12,730 um2. Measured on the layout (run cand3), the
