@@ -212,8 +212,10 @@ flow run that covers it.
        sets apart, the vector comparison fails a case that lost its power
        unless its repeat has it, and the bench fails a fork whose two
        alternatives expect the same records.
-     - ``make eco-vectors`` (vector comparison, 146 cases, and its bad
-       input that no longer tells the sets apart); the copy's bench
+     - ``make eco-vectors`` at release 1.3's commit (vector comparison, 146
+       cases, and its bad input that no longer tells the sets apart); the
+       copy's bench. Since release 2.0 the cases are in the tree's locked
+       vectors, and the bench's fork check still applies
    * - E2
      - The box is formed in logic in stage 8 and registered only in the
        output register P. A compare on P's box registers can act only on the
@@ -238,9 +240,10 @@ flow run that covers it.
        model, bench and vector changes are patches in ``eco/``, applied to
        a copy whose resynthesis is the equivalence reference, and the ECO
        has its own sign-off configuration (``signoff/tsu_empty_box.toml``).
-     - CI applies the patches and runs the copy's model self-tests, bench,
-       coverage and mutants; ``make signoff`` builds the base from the tree
-       and the ECO on it
+     - at release 1.3's commit, CI applied the patches and ran the copy's
+       model self-tests, bench, coverage and mutants, and ``make signoff``
+       built the base from the tree and the ECO on it. Release 2.0 is an
+       all-layer revision with the change in ``rtl/``, and ``eco/`` is gone
    * - E4
      - The spare report fails any spare off its ties, and its 34 um reach
        bar is a figure for the unused pool. The change uses 99 spares, and

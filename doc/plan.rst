@@ -1108,7 +1108,9 @@ Empty-box cull (release 1.3)
 ----------------------------
 
 Release 1.3 culls a view whose clipped box is empty (section Bounding box).
-Its base layers are release 1.2's, taken as already on masks, so the change
+This section is release 1.3's record: release 2.0 has the cull in ``rtl/``,
+compared in P's stage (section Pipeline), and the ``eco/`` folder and its
+targets below exist only at release 1.3's commit. Its base layers are release 1.2's, taken as already on masks, so the change
 is made in metal and vias alone on release 1.2's layout, with spare cells.
 ``rtl/``, the benches and the vectors stay as in release 1.2, so that
 ``make`` still builds that base. The change is carried as patches in
@@ -1161,7 +1163,8 @@ Cells and placement
 ~~~~~~~~~~~~~~~~~~~
 
 The change file is derived by ``scripts/eco_derive.py`` from the patch's
-new module (``box_empty``), the attach points in ``eco/empty_box.cone`` and
+new module (``box_empty``), the attach points in ``eco/empty_box.cone`` (now
+``tests/cases/empty_box.cone``) and
 release 1.2's final layout, and is not edited by hand. P's flops give only
 QN, so the cone takes the inverted box bits and the inverted
 ``rec_culled``, and its output ``keep = ~rec_culled & ~empty`` replaces

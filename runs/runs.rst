@@ -302,3 +302,63 @@ abstract, typical-only views and are estimates.
      - 0
      - 5,756
      - `release-1.3 <2026-12-23-release-1.3.rst>`_
+   * - measure-0.8, release 1.3's function at 0.8 ns
+     - 845c81a
+     - clock tree (placement figures)
+     - -67.5 placed, -61.9 tree
+     - -10,844 placed
+     - +2.3
+     - \-
+     - \-
+     - 5,946 synthesized with SRAMs
+     - `measure-0.8 <2026-12-23-measure-0.8.rst>`_
+   * - pass1, re-pipelined RTL before its commit
+     - working tree
+     - sign-off
+     - +12.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,674.6 (54.58%)
+     - `first-full-pass-2.0 <2026-12-24-first-full-pass-2.0.rst>`_
+   * - pass2, outline 108.972 x 130.95 um
+     - 7d26081
+     - sign-off
+     - +10.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6,769.4 (55.79%)
+     - `first-full-pass-2.0 <2026-12-24-first-full-pass-2.0.rst>`_
+   * - pass3, determinant in thirds
+     - d6f928d
+     - make signoff
+     - +7.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 6,717.0 (55.42%)
+     - `first-full-pass-2.0 <2026-12-24-first-full-pass-2.0.rst>`_
+   * - pass4, empty test in four pairs
+     - 87d21e8
+     - make signoff
+     - +11.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 6,754.7 (55.69%)
+     - `first-full-pass-2.0 <2026-12-24-first-full-pass-2.0.rst>`_
+   * - pass5, RTL freeze of release 2.0
+     - 8270aa0
+     - make signoff
+     - +11.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,800.9 (56.01%)
+     - `first-full-pass-2.0 <2026-12-24-first-full-pass-2.0.rst>`_
