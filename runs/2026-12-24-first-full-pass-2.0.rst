@@ -63,9 +63,28 @@ edge (commit 8270aa0).
 
 pass4 (the new empty test) placed at -37.0 ps, worst in the shared
 multiplier's first stage behind its operand select, and passed placement by
-chance. pass5 has both fixes and is the freeze pass: placed at -39.4 ps
-(the shared multiplier's first stage again; placement moves this figure by
-about 20 ps from netlist to netlist), 56.01% routed.
+chance. pass5 has both fixes and is the freeze pass: placed at -39.4 ps, in the
+reciprocal's Newton sum (placement moves the worst figure and its place by
+about 20 ps from netlist to netlist), 56.01% routed. Its placed endpoints by
+class (``make path-classes``, 3_place of pass5):
+
+============== ======= ========== ==============
+path class     failing worst (ps) under 150 ps
+============== ======= ========== ==============
+reciprocal     2       -39.4      232
+FP32 operators 10      -26.1      810
+determinant    6       -15.2      119
+gradients      5       -8.7       193
+other          1       -1.7       86
+x and y deltas 1       -0.7       64
+port rast_*    0       +30.9      394
+box and record 0       +52.7      159
+push to ready  0       +125.2     1
+============== ======= ========== ==============
+
+Every other class keeps more than 47 ps. By unit, the view pipe has 21
+failing endpoints and the shared stage 4. After the clock tree and its
+repair no endpoint fails (+14.2 ps).
 
 pass5 in detail
 ---------------
