@@ -255,7 +255,11 @@ beside each group of gates: one copy each for the vertex port, the primitive
 port, the vertex buffer, the select and the shared stage, and two for the
 view pipe (stages 1 to 6 and 7 to 13). Every copy is loaded from the
 emitter's one next state, so all of them close their gates on the same edge,
-and the emitter keeps its own copy for the push. An assertion in the view
+and the emitter keeps its own copy for the push. The push itself reads only
+registered flags, since the empty-box test is in ``rec_culled``, so its path
+from P through the freeze decision into both ready flops at the west edge
+keeps 125.2 ps after placement in run pass5 (41.4 ps with the compare on
+the push in run measure-0.8). An assertion in the view
 pipe checks that its two copies agree on every edge.
 
 The queue of D records (``OUT_QUEUE_DEPTH``) and the output register act as one
