@@ -1,6 +1,27 @@
 Bamako-TSU releases
 ===================
 
+Release 2.0 (RTL freeze, not released)
+--------------------------------------
+
+Release 2.0 is the 1.25 GHz grade of release 1.3's function, an all-layer
+revision. Its RTL is frozen at commit 8270aa0 (runs/rtl-freeze.rst) and
+not yet closed, recovered for release or handed off. What changed against
+release 1.3:
+
+- ``clk`` at 0.8 ns in the functional mode, and every crossing and reset
+  bound at 0.8 ns in both modes. The port budgets stay in absolute time.
+- The empty-box cull is in ``rtl/`` and compared in P's stage on registered
+  bounds, and ``eco/`` is gone.
+- Every arithmetic step got a stage where the 0.8 ns cycle could not hold
+  it. The left record reaches the port on edge 17 (was 13).
+- The output register is split over nine leaf clock gates, and
+  ``rast_ready`` and ``rast_valid`` sit at the middle of the east edge.
+- The freeze flop is copied beside each group of gates.
+- The reload wait after a core reset is 80 cycles (64 ns).
+- The outline is 108.972 x 130.95 um (die 14,793 um2, over the grade's
+  budget of 14,000 um2), and the spare mix holds more AOI21 and OAI21.
+
 Release 1.3
 -----------
 
