@@ -82,9 +82,9 @@ min = 1.0
 figure = "bench_latency_cycles"
 max = 22
 
-# Die-area budget of the 1.25 GHz grade: at most 10% above the 1.0 GHz
-# outline (12,726 um2 at 56.68%); the outline frozen at RTL freeze of this
-# grade replaces it
+# Die of the 1.25 GHz grade: the outline frozen at its RTL freeze,
+# 111.132 x 133.11 um (core 108.972 x 130.95 um at 56% utilization, aspect
+# 1.2). The planning budget of 14,000 um2 was missed by 793 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 14000
+max = 14795
