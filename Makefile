@@ -159,6 +159,22 @@ spare-power:
 utilization:
 	$(PYTHON) scripts/utilization.py --def $(BUILD_DIR)/final/$(DESIGN_NAME).def
 
+# Workload power by group and unit, the clock gates' hold share and the
+# energy per view record, from a sign-off run and the layout it judged
+POWER_RUN_DIR ?= build/signoff/full
+POWER_LAYOUT_DIR ?= $(BUILD_DIR)/final
+POWER_LABEL ?=
+.PHONY: power-groups power-groups-faults
+
+power-groups:
+	@mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) scripts/power_groups.py --run $(POWER_RUN_DIR) --layout $(POWER_LAYOUT_DIR) --design $(DESIGN_NAME) \
+	  $(if $(POWER_LABEL),--label $(POWER_LABEL)) | tee $(BUILD_DIR)/reports/power_groups.rst
+
+power-groups-faults:
+	$(PYTHON) tests/cases/power_groups_faults.py --run $(POWER_RUN_DIR) --layout $(POWER_LAYOUT_DIR) \
+	  --design $(DESIGN_NAME) --scratch build/power-groups-faults
+
 # Spare cells of the final layout against their insertion, with the reach
 # that the plan commits to (section Spare cells), and the report's own bad
 # inputs
