@@ -164,12 +164,13 @@ utilization:
 POWER_RUN_DIR ?= build/signoff/full
 POWER_LAYOUT_DIR ?= $(BUILD_DIR)/final
 POWER_LABEL ?=
+POWER_DETAIL ?=
 .PHONY: power-groups power-groups-faults
 
 power-groups:
 	@mkdir -p $(BUILD_DIR)/reports
 	$(PYTHON) scripts/power_groups.py --run $(POWER_RUN_DIR) --layout $(POWER_LAYOUT_DIR) --design $(DESIGN_NAME) \
-	  $(if $(POWER_LABEL),--label $(POWER_LABEL)) | tee $(BUILD_DIR)/reports/power_groups.rst
+	  $(if $(POWER_LABEL),--label $(POWER_LABEL)) $(foreach unit,$(POWER_DETAIL),--detail $(unit)) | tee $(BUILD_DIR)/reports/power_groups.rst
 
 power-groups-faults:
 	$(PYTHON) tests/cases/power_groups_faults.py --run $(POWER_RUN_DIR) --layout $(POWER_LAYOUT_DIR) \

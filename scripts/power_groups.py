@@ -418,6 +418,8 @@ def main():
     parser.add_argument("--layout", required=True, help="folder of the final layout that run judged (DESIGN.v, DESIGN.def)")
     parser.add_argument("--design", default="tsu")
     parser.add_argument("--label", default="", help="name of the run in the headings")
+    parser.add_argument("--detail", action="append", default=[], metavar="UNIT",
+                        help="also list the registers of a unit by their next level of name")
     args = parser.parse_args()
     try:
         print("\n".join(report(args)))
@@ -649,6 +651,31 @@ def report(args):
               table(rows, ["held", "register bits", "registers mW", "uW a bit"]), ""]
     if unclocked:
         lines += [f"Registers reached by no clock port: {len(unclocked)} (e.g. {unclocked[0]}).", ""]
+
+    # registers of a unit by their next level of name
+    for unit in args.detail:
+        parts = collections.defaultdict(lambda: [0, 0.0, []])
+        for inst, group in groups.items():
+            if group != "registers" or unit_of(inst) != unit:
+                continue
+            part = re.sub(r"\d+", "*", re.sub(r"\[\d+\]", "", inst.split(".", 2)[1].split("$", 1)[0]))
+            parts[part][0] += 1
+            parts[part][1] += power[inst][4]
+            clock_pins = [pin for pin, _ in design.inputs[inst] if pin in cells[design.master[inst]]["clocks"]]
+            if sink_domain.get(inst, ("",))[0] == "clk":
+                parts[part][2].append(1.0 - rates[f"{inst}.{clock_pins[0]}"] / clock_rate)
+        if not parts:
+            raise Fault(f"unit {unit} has no register")
+        ranked = sorted(parts.items(), key=lambda item: -item[1][1])
+        if len(ranked) > 16:
+            rest = [0, 0.0, []]
+            for _, (bits, total, shares) in ranked[15:]:
+                rest = [rest[0] + bits, rest[1] + total, rest[2] + shares]
+            ranked = ranked[:15] + [(f"{len(ranked) - 15} others", rest)]
+        rows = [[part, bits, mw(total), f"{sum(shares) / len(shares):.3f}" if shares else "-"]
+                for part, (bits, total, shares) in ranked]
+        lines += [f"Registers of {unit}, numbered copies as *:", "",
+                  table(rows, ["register", "bits", "mW", "held (clk)"]), ""]
 
     # energy per record
     period = figures["period_clk_ns"]
