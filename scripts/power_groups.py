@@ -12,7 +12,7 @@ import sys
 
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns",
-           "workload_energy_nj", "period_clk_ns")
+           "workload_energy_nj")
 
 # Name prefixes of the buffers that the layout flow inserts (repair, hold, ports, scan)
 FLOW_BUFFERS = ("rebuffer", "hold", "input", "output", "remap", "load_slew", "split",
@@ -237,6 +237,7 @@ def read_activity(run):
 
 
 def read_records(run):
+    """Records and cycles of the workload, and the clk period it ran at."""
     pattern = re.compile(r"^workload: (\d+) records checked, (\d+) cycles$", re.M)
     found = {}
     for name in ("activity/run.log", "bench/run.test=workload.log"):
@@ -251,7 +252,11 @@ def read_records(run):
         raise Fault(f"{run}/activity/run.log: no workload run")
     if len(set(found.values())) != 1:
         raise Fault(f"the workload's record counts differ: {found}")
-    return found["activity/run.log"]
+    path = os.path.join(run, "activity/run.log")
+    periods = re.findall(r"^SIGNOFF clock clk (\S+) \d+$", open(path).read(), re.M)
+    if len(periods) != 1:
+        raise Fault(f"{path}: {len(periods)} lines 'SIGNOFF clock clk PERIOD EDGES'")
+    return found["activity/run.log"] + (float(periods[0]),)
 
 
 def read_signoff_groups(run):
@@ -437,7 +442,9 @@ def report(args):
     components, ports, nets, digest = read_def(os.path.join(args.layout, f"{args.design}.def"))
     netlist = read_netlist(os.path.join(args.layout, f"{args.design}.v"))
     rates = read_activity(args.run)
-    records, cycles = read_records(args.run)
+    records, cycles, period = read_records(args.run)
+    if abs(figures.get("period_clk_ns", period) - period) > 1e-6:
+        raise Fault(f"the workload ran clk at {period} ns, the run signs it off at {figures['period_clk_ns']} ns")
     listed = read_signoff_groups(args.run)
 
     # layout against the run
@@ -678,7 +685,6 @@ def report(args):
                   table(rows, ["register", "bits", "mW", "held (clk)"]), ""]
 
     # energy per record
-    period = figures["period_clk_ns"]
     lines += ["Energy per view record", "----------------------", "",
               table([["workload energy / records (estimate)",
                       f"{figures['workload_energy_nj'] * 1e3 / records:.2f}",
