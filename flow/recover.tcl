@@ -163,13 +163,102 @@ proc twin {master flavour} {
   return $found
 }
 
+# rasterizer link
+# The rasterizer's flops are placed farther away than the block's, so the
+# link keeps the cells that timing repair sized for it: the cone from
+# rast_ready to the output register's clock gate enables, and the output
+# flops with the logic and buffers that drive the rast_* ports.
+proc cone_back {iterms} {
+  set found [dict create]
+  while {[llength $iterms]} {
+    set net [[lindex $iterms 0] getNet]
+    set iterms [lrange $iterms 1 end]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || [dict exists $found [$inst getName]]} continue
+      dict set found [$inst getName] $inst
+      if {[[$inst getMaster] isSequential]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend iterms $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc cone_forward {net} {
+  set found [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [dict exists $found [$inst getName]]} continue
+      dict set found [$inst getName] $inst
+      if {[[$inst getMaster] isSequential]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set outputs [dict create]
+foreach port [$block getBTerms] {
+  if {![string match rast_* [$port getName]] || [$port getIoType] ne "OUTPUT"} continue
+  foreach driver [[$port getNet] getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    dict set outputs [$inst getName] $inst
+    if {![[$inst getMaster] isSequential]} {
+      set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      set outputs [dict merge $outputs [cone_back $inputs]]
+    }
+  }
+}
+
+# The output flops hang straight on their clock gates (flow/cts.tcl).
+set gates [dict create]
+dict for {name inst} $outputs {
+  if {![[$inst getMaster] isSequential]} continue
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict set gates [[$iterm getInst] getName] [[$iterm getInst] findITerm ENA]
+    }
+  }
+}
+set ready_port [$block findBTerm rast_ready]
+if {[dict size $gates] == 0 || $ready_port eq "NULL"} {
+  error "5_3_recover: found [dict size $gates] output register gates and rast_ready [expr {$ready_port eq "NULL" ? "missing" : "present"}]"
+}
+set ready_cone [cone_forward [$ready_port getNet]]
+set link [dict create]
+dict for {name inst} [cone_back [dict values $gates]] {
+  if {[dict exists $ready_cone $name] && ![[$inst getMaster] isSequential]} {
+    dict set link $name $inst
+  }
+}
+set enable_cells [dict size $link]
+set link [dict merge $link $outputs]
+if {$enable_cells == 0 || [dict size $link] == $enable_cells} {
+  error "5_3_recover: the rasterizer link has $enable_cells enable cells and [dict size $outputs] output cells"
+}
+puts "5_3_recover: rasterizer link of [dict size $gates] clock gates, $enable_cells enable cells and [dict size $outputs] output cells kept"
+
 # candidates
-# Physical-only cells, clock gates, dont_touch cells and every cell that
-# drives a clock net stay as they are: the tree's skew and slew were built
-# for them.
+# Physical-only cells, clock gates, dont_touch cells, the rasterizer link
+# and every cell that drives a clock net stay as they are: the tree's skew
+# and slew were built for them.
 set candidates {}
 set inst_of [dict create]
-set skipped [dict create clock 0 gate 0 dont_touch 0]
+set skipped [dict create clock 0 gate 0 dont_touch 0 link 0]
 foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL || ref_name =~ *_ASAP7_75t_L"] {
   set inst [$block findInst [get_full_name $cell]]
   if {$inst eq "NULL"} {
@@ -183,6 +272,10 @@ foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL || ref_name =~ *_ASA
   }
   if {[$inst isDoNotTouch]} {
     dict incr skipped dont_touch
+    continue
+  }
+  if {[dict exists $link [$inst getName]]} {
+    dict incr skipped link
     continue
   }
   set clock_driver 0
@@ -200,7 +293,7 @@ foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL || ref_name =~ *_ASA
   dict set inst_of [get_full_name $cell] $inst
 }
 puts "5_3_recover: [llength $candidates] candidate cells; left alone: [dict get $skipped clock] clock-net drivers,\
-  [dict get $skipped gate] clock gates, [dict get $skipped dont_touch] dont_touch"
+  [dict get $skipped gate] clock gates, [dict get $skipped dont_touch] dont_touch, [dict get $skipped link] rasterizer link"
 
 proc cell_slack {cell} {
   set worst 1e30
@@ -528,6 +621,9 @@ foreach {tag groups} [list before $near_before after $near_after] {
 }
 dict for {group count} $limits {
   puts $report "taken back $group\t$count"
+}
+dict for {name inst} $link {
+  puts $report "link cell $name\t[[$inst getMaster] getName]"
 }
 close $report
 

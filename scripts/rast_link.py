@@ -14,7 +14,7 @@ PERIOD = 800.0
 TOLERANCE = 0.1
 STAGE_RULE = """rast-link:
 \t@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
-\tSTAGE=report FROM_STAGE=$(RAST_STAGE) RAST_LINK_OUT=$(RAST_REPORT) \\
+\tSTAGE=report FROM_STAGE=$(RAST_STAGE) RAST_LINK_OUT=$(RAST_REPORT) RAST_LINK_SPEF=$(RAST_SPEF) \\
 \t  $(PNR_CMD) -log $(BUILD_DIR)/logs/rast_link_$(RAST_STAGE).log scripts/rast_link.tcl > /dev/null
 """
 
@@ -211,9 +211,9 @@ def cell(value):
     return f"{value:.1f}"
 
 
-def run_stage(build, stage, report):
+def run_stage(build, stage, report, spef):
     command = ["make", "-s", "--no-print-directory", "-f", "Makefile", "-f", "-", "rast-link",
-               f"BUILD_DIR={build}", f"RAST_STAGE={stage}", f"RAST_REPORT={report}"]
+               f"BUILD_DIR={build}", f"RAST_STAGE={stage}", f"RAST_REPORT={report}", f"RAST_SPEF={spef or ''}"]
     result = subprocess.run(command, cwd=ROOT, input=STAGE_RULE, text=True, capture_output=True)
     if result.returncode != 0:
         raise ReportError(f"the timing run failed: {(result.stdout + result.stderr).strip()[-800:]}")
@@ -225,6 +225,8 @@ def main():
     parser.add_argument("--stage", default="4_cts", help="the saved stage to time")
     parser.add_argument("--report", type=Path, help="read this path report instead of timing the stage")
     parser.add_argument("--out", type=Path, help="the term tables, in reStructuredText")
+    parser.add_argument("--spef", type=Path, help="extracted parasitics of the stage, in place of the router's estimate")
+    parser.add_argument("--min-slack", type=float, default=0.0, help="least slack that each link path must keep (ps)")
     parser.add_argument("--max-reach", type=float, default=15.0,
                         help="farthest a gate of rast_data flops may stand from one of them (um, Manhattan)")
     args = parser.parse_args()
@@ -233,7 +235,9 @@ def main():
         report = args.report
         if report is None:
             report = Path(args.build) / "reports" / f"rast_link_{args.stage}.rpt"
-            run_stage(args.build, args.stage, report)
+            if args.spef is not None and not args.spef.is_file():
+                raise ReportError(f"no parasitics file {args.spef}")
+            run_stage(args.build, args.stage, report, args.spef)
         gates, reached, ungated, paths = parse_report(Path(report).read_text())
     except (ReportError, OSError, ValueError) as error:
         print(f"rast_link: cannot check: {error}")
@@ -261,8 +265,8 @@ def main():
             failures.append(f"gate {name}: {gate['farthest']:.1f} um from its farthest flop, more than "
                             f"{args.max_reach} um")
     for path in paths:
-        if path["slack"] < 0:
-            failures.append(f"{path['start']} to {path['end']}: slack {path['slack']:.2f} ps")
+        if path["slack"] < args.min_slack:
+            failures.append(f"{path['start']} to {path['end']}: slack {path['slack']:.2f} ps, under {args.min_slack:g} ps")
 
     # tables
     gate_rows = [[name, gate["cell"], "data" if gate["data"] else "read side", gate["sinks"], f"{gate['x']:.1f}, {gate['y']:.1f}", f"{gate['farthest']:.1f}",
@@ -286,7 +290,9 @@ def main():
     if worst_output:
         lines.append(f"rast_link: worst output {worst_output['end']} {worst_output['slack']:.2f} ps")
     if args.out:
-        args.out.write_text("\n\n".join(["Rasterizer link at SS, from " + str(report), gate_table, enable_table,
+        args.out.write_text("\n\n".join(["Rasterizer link at SS, from " + str(report) + ", with " +
+                                         (f"the parasitics of {args.spef}" if args.spef else "the router's parasitic estimate"),
+                                         gate_table, enable_table,
                                          output_table]) + "\n")
     print("\n".join(lines))
     print(gate_table)

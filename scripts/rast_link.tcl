@@ -6,7 +6,9 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-if {[regexp {^[56]_} $::env(FROM_STAGE)]} {
+if {[info exists ::env(RAST_LINK_SPEF)] && $::env(RAST_LINK_SPEF) ne ""} {
+  read_spef $::env(RAST_LINK_SPEF)
+} elseif {[regexp {^[56]_} $::env(FROM_STAGE)]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -35,7 +35,7 @@ step equivalence make equivalence-final
 step signoff signoff_full
 step port-clocks make port-clocks
 step rast-link-tree python3 scripts/rast_link.py --stage 4_cts --out build/tsu/reports/rast_link_4_cts.rst
-step rast-link-final python3 scripts/rast_link.py --stage 6_final --out build/tsu/reports/rast_link_6_final.rst
+step rast-link-final python3 scripts/rast_link.py --stage 6_final --spef build/signoff/full/parasitics/SS.spef --min-slack 20 --out build/tsu/reports/rast_link_6_final.rst
 step sram-clocks make sram-clocks
 step scan-shift make scan-shift
 step reset-x-check make xcheck

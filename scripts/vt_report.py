@@ -21,7 +21,8 @@ RECOVERY_REPORT = "5_3_recover.rpt"
 RECOVERY_KEYS = re.compile(
     r"(netlist|def) (before|after)|margin (setup|hold)|cells (before|after) (R|L|SL)|leakage SS (before|after)"
     r"|swapped (SL_L|SL_R|L_R)|worst (setup|hold) \S+ after|worst (setup|hold) before"
-    r"|histogram (before|after) -?\d+|near (before|after) .+|taken back .+")
+    r"|histogram (before|after) -?\d+|near (before|after) .+|taken back .+|link cell \S+")
+LINK_LEAKAGE_LINE = re.compile(r"TT leakage of the rasterizer link: (\d+) cells ([\d.]+) uW")
 
 
 class ReportError(Exception):
@@ -51,12 +52,18 @@ def vt_mix(def_path):
     return int(total), rows, limits.group(1), verdict.group(1), status, split
 
 
-def leakage(netlist, log):
-    status, text = run([sys.executable, "scripts/leakage.py", "--netlist", netlist, "--log", log])
+def leakage(netlist, log, link=None):
+    command = [sys.executable, "scripts/leakage.py", "--netlist", netlist, "--log", log]
+    if link:
+        command += ["--link", link]
+    status, text = run(command)
     found = LEAKAGE_LINE.search(text)
     apart = SPARE_LEAKAGE_LINE.search(text)
-    if status != 0 or not found or not apart:
+    linked = LINK_LEAKAGE_LINE.search(text)
+    if status != 0 or not found or not apart or (link and not linked):
         raise ReportError(f"leakage.py failed (exit {status}): {text.strip()}")
+    if link:
+        leakage.link = (int(linked.group(1)), float(linked.group(2)))
     groups = parse_power(Path(log).read_text())
     return [float(value) for value in found.groups()], groups, (float(apart.group(1)), int(apart.group(2)),
                                                                 float(apart.group(3)))
@@ -134,6 +141,18 @@ def recovery_lines(path, values, mix_before, power_before, mix_after, power_afte
         "",
     ]
     lines += table(("figure", "before", "after"), rows)
+    link = {key[len("link cell "):]: value for key, value in values.items() if key.startswith("link cell ")}
+    if link:
+        flavours = {tag: sum(1 for master in link.values() if master.endswith(f"_ASAP7_75t_{suffix}"))
+                    for tag, suffix in (("RVT", "R"), ("LVT", "L"), ("SLVT", "SL"))}
+        count, link_leakage = getattr(leakage, "link", (0, 0.0))
+        if count != len(link):
+            raise ReportError(f"{len(link)} link cells in {path}, but leakage.py measured {count}")
+        lines += ["", f"The rasterizer link's {len(link)} cells (the cone from ``rast_ready`` to the output",
+                  "register's clock gate enables, the output flops and the logic and buffers to",
+                  "the ``rast_*`` ports) stay out of recovery with the flavour that timing",
+                  f"repair gave them: RVT {flavours['RVT']}, LVT {flavours['LVT']}, SLVT {flavours['SLVT']}. "
+                  f"They leak {link_leakage:.3f} uW at TT."]
     lines += ["", "Cells swapped, by flavour:", ""]
     lines += table(("from", "to", "cells"), [("SLVT", "LVT", values["swapped SL_L"]), ("SLVT", "RVT", values["swapped SL_R"]),
                                            ("LVT", "RVT", values["swapped L_R"])])
@@ -246,7 +265,8 @@ def main():
         recovery_path = str(default) if default.is_file() else None
     try:
         mix = vt_mix(args.def_path)
-        power = leakage(args.netlist, args.log)
+        link = recovery_path if recovery_path and "link cell " in Path(recovery_path).read_text() else None
+        power = leakage(args.netlist, args.log, link)
         recovered = None
         if recovery_path:
             recovered = (recovery_path, *recovery(recovery_path, mix, Path(args.log).parent))
