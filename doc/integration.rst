@@ -186,9 +186,9 @@ stage. At 0.8 ns the 500 ps budgets and the uncertainty leave 270 ps inside
 the block for each of them, from the pin to the enables of the register's
 nine leaf clock gates and from the clock to the pins. In the sign-off timer on
 the hand-off parasitics, ``rast_ready`` keeps 13.7 ps of setup slack at SS and
-the outputs keep 49.1 ps (run pass5). The router's own estimate on that
-layout was +3.6 and +10.1 ps, since leakage recovery had moved the enable's
-OR3 and the output flops to slower Vt. The release layout keeps the link's
+the outputs keep 49.1 ps (run pass5). ``scripts/rast_link.py`` read +3.6 and
++10.1 ps on that layout with the router's estimated wires, since leakage
+recovery had moved the enable's OR3 and the output flops to slower Vt. The release layout keeps the link's
 cells at the flavour that the timing repair gave them, and its run gives the
 new figures. Either way, the rasterizer must hold its side of the 500 ps as
 a hard bound, because the block has little slack to give.
@@ -408,10 +408,10 @@ cluster holds 45 cells in four rows: 9 INVx1, 6 NAND2x1, 6 NOR2x1, 2 XOR2x2,
 2 XNOR2x2, 4 AOI21x1, 5 OAI21x1, one AOI22x1, one OAI22x1, two BUFx4 and two
 SDFHx1 scan flops, all LVT, and four TIELOx1 and one TIEHIx1 in RVT. Four
 clusters together hold every cell of release 1.3's empty-box change (35 INV,
-16 NAND2, 14 NOR2, 14 AOI21 and 20 OAI21).
-Every gate input is tied to its row's low tie cell and every output is open.
-The flops have D tied low, their clock on the ungated ``clk`` tree and their
-scan pins on the chains, each after the functional flop nearest to it.
+16 NAND2, 14 NOR2, 14 AOI21 and 20 OAI21). Every gate input is tied to its
+row's low tie cell and every output is open. The flops have D tied low, their
+clock on the ungated ``clk`` tree and their scan pins on the chains, each
+after the functional flop nearest to it.
 
 ======= =============================== ======= ===============================
 cluster centre x, y (um)                cluster centre x, y (um)
