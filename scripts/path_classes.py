@@ -7,22 +7,31 @@ import sys
 from collections import defaultdict
 
 # Path classes, first match wins. Each rule tests the endpoint and the
-# startpoint of the endpoint's worst path.
+# startpoint of the endpoint's worst path. A scan input is classed as the
+# chain before its register's own class, since only hold checks find it.
 PORT_GROUPS = [("vtx_", "port vtx_*"), ("prim_", "port prim_*"), ("rast_", "port rast_*"),
                ("ring_", "port ring_*"), ("scan_", "port scan_*")]
 CLASSES = [
+    ("scan chain", lambda end, start: end.endswith("/SI")),
     ("SRAM read", lambda end, start: "vertex_buffer." in start and "/r" in start and ".macro" in start),
     ("SRAM write", lambda end, start: "vertex_buffer." in end and ".macro/" in end),
     ("freeze and clock gate enables", lambda end, start: end.endswith("/ENA") or "freeze" in end),
     ("push to ready", lambda end, start: re.search(r"(vtx|prim)_ready", end) is not None),
-    ("determinant", lambda end, start: re.search(r"determinant_multiply|determinant_q|determinant\d", end) is not None),
+    ("determinant", lambda end, start: re.search(
+        r"determinant_multiply|determinant_q|determinant\d|magnitude\d_q|sign\d_q", end) is not None),
     ("reciprocal", lambda end, start: re.search(r"area_reciprocal|reciprocal_q", end) is not None),
     ("gradients", lambda end, start: re.search(r"dzd[xy]", end) is not None),
     ("output queue and register", lambda end, start: end.startswith("output_stage.")),
     ("x and y deltas", lambda end, start: re.search(r"dx\d|dy\d|right_x|x1_q", end) is not None),
-    ("box and record", lambda end, start: re.search(r"rec_data|rec_culled|rec_empty|box|clip", end) is not None),
+    ("box and record", lambda end, start: re.search(
+        r"rec_data|rec_culled|rec_empty|box|clip|vertex_[xy](min|max)", end) is not None),
     ("FP32 operators", lambda end, start: re.search(
         r"multiply|subtract|convert|area_q|area\d|fx\d|fy\d|shared_dz|shared_nx|ny\d*_q|ny_product|product\d", end) is not None),
+    ("configuration crossing", lambda end, start: re.match(
+        r"configuration\.(cfg\[|request_sync)|ring\.(ack_sync|reload_sync)", end) is not None),
+    ("register ring", lambda end, start: end.startswith("ring.")),
+    ("carried data", lambda end, start: re.match(
+        r"view_stage\.x\d+_q|shared_stage\.queue|vertex_port\.stage|primitive_port\.|vertex_select\.(middle|set)_", end) is not None),
 ]
 
 
