@@ -206,6 +206,27 @@ port-clocks:
 	  grep -E '^(SS|FF) |port_clocks' $(BUILD_DIR)/logs/port_clocks_$$corner.log; \
 	done
 
+# The worst setup and hold paths of the final layout by class, with where
+# their time goes, from a sign-off run's parasitics, against that run's worst
+# slack. Each corner and mode is one run of the timer.
+WORST_PATHS_SPEF_DIR ?= build/signoff/full/parasitics
+WORST_PATHS_REPORT ?= $(WORST_PATHS_SPEF_DIR)/../report.json
+WORST_PATHS_DIR ?= build/worst-paths
+WORST_PATHS_THREADS ?= 2
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_PATHS_DIR)
+	@for run in SS_func SS_shift FF_func FF_shift; do \
+	  rm -f $(WORST_PATHS_DIR)/$$run.paths; \
+	  CORNER=$${run%_*} MODE=$${run#*_} NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v \
+	  SPEF=$(WORST_PATHS_SPEF_DIR)/$${run%_*}.spef SLACK_LIMIT=50 PATH_COUNT=10 PATHS_OUT=$(WORST_PATHS_DIR)/$$run.paths \
+	    sta -threads $(WORST_PATHS_THREADS) -no_splash -exit scripts/worst_paths.tcl > $(WORST_PATHS_DIR)/$$run.log 2>&1 \
+	    || { tail -3 $(WORST_PATHS_DIR)/$$run.log; exit 1; }; \
+	  grep -q '^worst_paths: .* written' $(WORST_PATHS_DIR)/$$run.log || { tail -3 $(WORST_PATHS_DIR)/$$run.log; exit 1; }; \
+	  grep '^worst_paths' $(WORST_PATHS_DIR)/$$run.log; \
+	done
+	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_DIR) --report $(WORST_PATHS_REPORT) | tee $(WORST_PATHS_DIR)/worst_paths.rst
+
 # SRAM clock latency, hold buffers on the SRAM inputs, and the slack of paths
 # through the SRAMs against what their typical-only view leaves out (the plan,
 # section SRAM clock branch), from the last full sign-off run's parasitics.
