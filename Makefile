@@ -213,7 +213,7 @@ WORST_PATHS_SPEF_DIR ?= build/signoff/full/parasitics
 WORST_PATHS_REPORT ?= $(WORST_PATHS_SPEF_DIR)/../report.json
 WORST_PATHS_DIR ?= build/worst-paths
 WORST_PATHS_THREADS ?= 2
-.PHONY: worst-paths
+.PHONY: worst-paths worst-paths-faults
 worst-paths:
 	@mkdir -p $(WORST_PATHS_DIR)
 	@for run in SS_func SS_shift FF_func FF_shift; do \
@@ -226,6 +226,11 @@ worst-paths:
 	  grep '^worst_paths' $(WORST_PATHS_DIR)/$$run.log; \
 	done
 	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_DIR) --report $(WORST_PATHS_REPORT) | tee $(WORST_PATHS_DIR)/worst_paths.rst
+
+# The same report on bad copies of the path files and the sign-off report,
+# one fault each, after make worst-paths
+worst-paths-faults:
+	$(PYTHON) tests/cases/worst_paths_faults.py $(WORST_PATHS_DIR) --report $(WORST_PATHS_REPORT)
 
 # SRAM clock latency, hold buffers on the SRAM inputs, and the slack of paths
 # through the SRAMs against what their typical-only view leaves out (the plan,
