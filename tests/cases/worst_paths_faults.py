@@ -43,6 +43,12 @@ def drop_line(folder, run, pattern):
     raise SystemExit(f"worst_paths_faults: {run}.paths has no line like {pattern}")
 
 
+def shift_figure(report, name, amount):
+    data = json.loads(report.read_text())
+    data["figures"][name] = float(data["figures"][name]) + amount
+    report.write_text(json.dumps(data))
+
+
 def first_slack(folder, run):
     match = re.search(r"^\s*(-?\d+\.\d+)\s+slack \(", (folder / f"{run}.paths").read_text(), re.M)
     return match.group(0)
@@ -63,6 +69,8 @@ FAULTS = [
                                                               first_slack(folder, "SS_func"), count=1)),
      r"terms give slack"),
     ("cut short", lambda folder, report: drop_line(folder, "SS_shift", r"^done$"), r"cut short"),
+    ("sign-off hold 1.5 ps better", lambda folder, report: shift_figure(report, "hold_slack_ns", 0.0015),
+     r"differ from the sign-off run"),
     ("figure missing", lambda folder, report: report.write_text(json.dumps({"figures": {}})),
      r"has no figure setup_slack_ns"),
 ]
