@@ -44,7 +44,11 @@ step utilization make utilization
 step spare-report make spare-report
 step spare-faults make spare-faults
 step vt-mix python3 scripts/vt_mix.py --def build/tsu/final/tsu.def
-step leakage python3 scripts/leakage.py --netlist build/tsu/final/tsu.v --log build/signoff/leakage.log
+step leakage python3 scripts/leakage.py --netlist build/tsu/final/tsu.v --link build/tsu/reports/5_3_recover.rpt --log build/signoff/leakage.log
+step worst-paths make worst-paths
+step worst-paths-faults make worst-paths-faults
+step power-groups make power-groups POWER_DETAIL="view_stage output_stage"
+step power-groups-faults make power-groups-faults
 step handoff make handoff
 
 # The layer digest checks (make gds-digest, gds-digest-faults) are left out.
