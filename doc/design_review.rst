@@ -10,7 +10,9 @@ check and from building the ECO stage. The empty-box cull of release 1.3,
 made as a metal-only ECO on release 1.2, was read against the requirements,
 the plan, the view pipe and emitter RTL and the ECO stage (E1 to E5). The
 plan's section on release 2.0, the 1.25 GHz grade, was read against the
-requirements, the plan and release 1.3's records (G1 to G3). The last column
+requirements, the plan and release 1.3's records (G1 to G3). What landed at
+release 2.0's RTL freeze (plan, run records, sign-off excerpt, README, layout
+picture) was read once more, without running a flow (H1 to H4). The last column
 names the testbench run (``+test=NAME`` of the top-level testbench) or the
 flow run that covers it.
 
@@ -321,3 +323,51 @@ flow run that covers it.
        seed, while 35 ns still delivers the defaults: the simulated RTL drops
        the request faster than the 22.4 ns bound, so that copy lets the old
        set through only from about 37 ns, where the bound alone predicts 28
+   * - H1
+     - Leakage recovery gives the rasterizer link's margin away. After the
+       clock tree the link keeps +31.3 ps (``rast_ready`` to the gate
+       enables) and +51.4 ps (output register to ``rast_data``) at SS, but
+       on the final layout, with the enable's OR3 and the output flops on
+       slower cells, only +3.6 and +10.1 ps by the router's estimate. The
+       rasterizer's 500 ps is itself an estimate of a block farther away.
+     - serious
+     - Recovery leaves the link's cells at the flavour that timing repair
+       gave them: the cone from ``rast_ready`` to the nine gate enables,
+       the output flops, their inverters and port buffers (1,158 cells).
+       The leakage report gives their TT leakage.
+     - ``scripts/rast_link.py`` with sign-off's SS parasitics and a least
+       slack of 20 ps in ``make signoff``, every term listed; it failed on
+       run pass5's layout and passes on run h1's (runs of 2026-12-24)
+   * - H2
+     - Release 2.0 has a new netlist, spare mix and outline, but the
+       metal-only ECO stage last ran on release 1.2's layout and no digest
+       of 2.0's layers exists. A change after release would have no base to
+       compare with and no evidence that the stage works on this layout.
+     - minor
+     - The release commits a digest of every layer of its GDS, and the
+       stage is drilled once on the 2.0 layout with a change taken from its
+       own paths, through the stage's checks and bad inputs, to sign-off.
+     - ``make gds-digest`` and ``make gds-digest-faults`` in ``make
+       signoff``; the drill's record with the change, masks, XOR and the
+       sign-off verdict of the drilled layout
+   * - H3
+     - The workload at TT takes 70.0 mW against release 1.3's 52.6 mW with
+       no breakdown, so a later power recovery has no place to start.
+     - minor
+     - The power of both releases on the same workload, from the sign-off
+       command's power analysis, split into clock network, registers,
+       combinational logic and SRAMs (estimates), with energy per view
+       record and the share of register bits that the clock gates hold.
+     - ``make power-groups`` and its bad inputs in ``make signoff``; the
+       record of the power by group for runs of both releases
+   * - H4
+     - The frozen outline gives a die of 14,793 um2 at 56% against the
+       grade's planning budget of 14,000 um2, from 2,037 new scan flops.
+       Three attempts (synthesis effort, cheaper operator cuts, queue
+       depth) did not bring it within.
+     - minor
+     - The outline frozen at RTL freeze is the grade's die-area goal, as
+       for the 1.0 GHz part. The miss of the budget, its cause and the
+       attempts stay among the README's weaknesses.
+     - the sign-off goal ``die_area_um2`` at most 14,795 um2 in the release
+       run
