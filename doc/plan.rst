@@ -300,44 +300,48 @@ script makes each gate an SLVT ICGx5 at the middle of its flops that drives
 them with no buffer beneath it. ``rast_ready`` and ``rast_valid`` sit at the
 middle of the east edge, so the enable wire reaches every gate within half
 the edge. ``scripts/rast_link.py`` times both paths of a saved layout stage
-term by term, and fails on a negative slack, a buffer under a data gate or
-a gate more than 15 um from one of its flops. The worst of each path at SS
-in run pass5 (ps), after the clock tree and on the final layout, both with
-the router's estimated wires:
+term by term, and fails on a slack under its bar, a buffer under a data gate
+or a gate more than 15 um from one of its flops. Leakage recovery leaves the
+link's cells alone (section Leakage recovery), and ``make signoff`` holds
+both paths to 20 ps on the final layout with sign-off's extracted
+parasitics, because the rasterizer's 500 ps is an estimate of a block that
+sits farther away. The worst of each path at SS (ps), after the clock tree
+of run pass5 with the router's estimated wires, and on the final layout of
+run h1 with sign-off's SS parasitics:
 
 ===================== ============ ============
 enable path           clock tree   final layout
 ===================== ============ ============
 input delay           500.0        500.0
-port and pin buffer   24.8         33.5
-OR3 and its buffer    59.3         85.8
-wire to the gate      14.6         5.7
+port and pin buffer   24.8         21.3
+OR3 and its buffer    59.3         57.1
+wire to the gate      14.6         7.0
 uncertainty           30.0         30.0
-gate setup            40.7         37.0
-clock at the gate     -274.7       -271.3
-mean clock arrival    374.1        375.7
-slack                 +31.3        +3.6
+gate setup            40.7         36.1
+clock at the gate     -274.7       -260.9
+mean clock arrival    374.1        360.6
+slack                 +31.3        +48.8
 ===================== ============ ============
 
 ===================== ============ ============
 output path           clock tree   final layout
 ===================== ============ ============
-clock at the flop     366.1        376.6
-clock to output       128.7        144.3
-logic and wire        20.2         26.6
-output buffer         38.4         48.3
+clock at the flop     366.1        350.5
+clock to output       128.7        119.8
+logic and wire        20.2         18.7
+output buffer         38.4         30.4
 uncertainty           30.0         30.0
 output delay          500.0        500.0
-mean clock arrival    -319.4       -320.8
-path pessimism        -15.5        -15.1
-slack                 +51.4        +10.1
+mean clock arrival    -319.4       -307.1
+path pessimism        -15.5        -14.7
+slack                 +51.4        +72.4
 ===================== ============ ============
 
 The slack of each path is the period less the sum of its column, the
-negative rows being credits. Leakage recovery takes most of both margins on
-the final layout, where the OR3 and the output flops have gone to slower Vt.
-Sign-off on run pass5 meets both (its worst setup slack at SS is +11.9 ps,
-on another path).
+negative rows being credits. Before the link was kept out of recovery, the
+final layout of run pass5 read +3.6 and +10.1 ps by the router's estimate
+and +10.6 and +18.9 ps with sign-off's parasitics, with the OR3 and many
+output flops gone to slower Vt.
 
 Clocks and resets
 -----------------
@@ -764,7 +768,12 @@ slack allows to the next slower Vt of the same cell, SLVT to LVT and then
 LVT to RVT. The kit's three flavours of a cell have the same size, pins and
 routing obstructions and differ only in their implant layers, so the wires
 stay as they are and only the GDS changes. Clock gates, the cells of the
-clock tree, taps and fill keep their flavour. The swaps are made in batches,
+clock tree, taps and fill keep their flavour. So do the rasterizer link's
+cells: the cone from ``rast_ready`` to the output register's gate enables,
+and the output flops with their inverters and port buffers (1,158 cells in
+release 2.0). Keeping them at the flavour that timing repair gave them costs
+0.39 uW of TT leakage and moves about 780 cells from RVT to LVT (run h1
+against run pass5). The swaps are made in batches,
 from the cells with the most slack down. After each batch both modes are
 timed with scan_en as their SDCs set it, setup at SS and hold at FF, on the
 stage's own extraction of the routed wires, and swaps are taken back on
@@ -1089,8 +1098,9 @@ Budget
 
 In release 2.0 the 16 clusters hold 720 cells (608 gates and buffers, 32
 flops and 80 ties) of 73.3 um2, 0.51% of the grade's core, and every unit
-has a spare of every kind within 29.3 um (the spare report on the flow runs
-of the re-pipelined RTL, bar 34 um). Release 1.2's pool, whose figures
+has a spare of every kind within 31.3 um (the spare report on the final
+layout of run pass5, bar 34 um; 29.3 um on earlier flow runs of the
+re-pipelined RTL). Release 1.2's pool, whose figures
 follow, held 672 cells (560 gates and buffers, 32 flops and 80 ties) of
 71.4 um2, 0.58% of its core. From release 1.1's 55.99% that gives
 56.57% before the clock tree and hold buffers react, against the band of
