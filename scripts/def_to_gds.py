@@ -23,6 +23,12 @@ lefdef = options.lefdef_config
 # replaced by absolute ones.
 lefdef.lef_files = lef_files.split()
 lefdef.read_lef_with_def = False
+# Regions and placement blockages are placement constraints, not mask
+# shapes. The reader would draw them on a layer that the map does not name
+# and number it itself (31/0 for the output strips' regions).
+lefdef.produce_regions = False
+lefdef.produce_placement_blockages = False
+mapped = {line.split(":")[0].strip() for line in lefdef.layer_map.to_string().splitlines() if ":" in line}
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
@@ -30,6 +36,10 @@ layout.read(def_file, options)
 top = layout.top_cell()
 if top is None:
     fail("no top cell in the DEF")
+unmapped = sorted(layout.get_info(index).to_s() for index in layout.layer_indexes()
+                  if layout.get_info(index).name not in mapped)
+if unmapped:
+    fail(f"layers of the DEF that the layer map does not name: {', '.join(unmapped)}")
 
 # cell views
 empty_ok = re.compile(allow_empty)
