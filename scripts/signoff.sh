@@ -46,10 +46,8 @@ step spare-faults make spare-faults
 step vt-mix python3 scripts/vt_mix.py --def build/tsu/final/tsu.def
 step leakage python3 scripts/leakage.py --netlist build/tsu/final/tsu.v --log build/signoff/leakage.log
 step handoff make handoff
-
-# The layer digest checks (make gds-digest, gds-digest-faults) are left out.
-# They compare the layout with release 1.2's digest, which the 1.25 GHz
-# layout cannot match, so they would fail on every run.
+step gds-digest make gds-digest
+step gds-digest-faults make gds-digest-faults
 
 echo
 if [ $failed -gt 0 ]; then
