@@ -50,10 +50,8 @@ step worst-paths-faults make worst-paths-faults
 step power-groups make power-groups POWER_DETAIL="view_stage output_stage"
 step power-groups-faults make power-groups-faults
 step handoff make handoff
-
-# The layer digest checks (make gds-digest, gds-digest-faults) are left out.
-# They compare the layout with release 1.2's digest, which the 1.25 GHz
-# layout cannot match, so they would fail on every run.
+step gds-digest make gds-digest
+step gds-digest-faults make gds-digest-faults
 
 echo
 if [ $failed -gt 0 ]; then
