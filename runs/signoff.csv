@@ -9,8 +9,8 @@ tsu,exceptions,14
 tsu,hold_slack_ns,0.008688
 tsu,max_delays_ns,0.8
 tsu,period_ns,0.8
-tsu,power_mw,70.0462
-tsu,setup_slack_ns,0.011886
+tsu,power_mw,70.0548
+tsu,setup_slack_ns,0.014065
 tsu,synth_cells,35595
 tsu,timed_endpoints,39484
 tsu,wire_length_um,264093
