@@ -362,3 +362,13 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,800.9 (56.01%)
      - `first-full-pass-2.0 <2026-12-24-first-full-pass-2.0.rst>`_
+   * - metal-eco drill on pass5
+     - 8270aa0 (layout), 41db2c3 (change file)
+     - metal-only ECO, its checks, bad inputs and sign-off
+     - +14.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,800.9 (56.01%)
+     - `metal-eco-drill-2.0 <2026-12-24-metal-eco-drill-2.0.rst>`_
