@@ -1,26 +1,74 @@
 Bamako-TSU releases
 ===================
 
-Release 2.0 (RTL freeze, not released)
---------------------------------------
+Release 2.0
+-----------
 
 Release 2.0 is the 1.25 GHz grade of release 1.3's function, an all-layer
-revision. Its RTL is frozen at commit 8270aa0 (runs/rtl-freeze.rst) and
-not yet closed, recovered for release or handed off. What changed against
-release 1.3:
+revision. Its design, constraints and flow are those of commit b4ba70a
+(RTL frozen at commit 8270aa0, runs/rtl-freeze.rst). From a clean clone of
+that commit with an empty build folder, ``make signoff`` built the level,
+gave SIGNOFF PASS and passed every one of the project's own checks (run
+release-2.0, runs/2026-12-24-release-2.0.rst). ``signoff run
+signoff/tsu.toml --release`` on the same layout passed too.
+
+What changed
+~~~~~~~~~~~~
 
 - ``clk`` at 0.8 ns in the functional mode, and every crossing and reset
   bound at 0.8 ns in both modes. The port budgets stay in absolute time.
 - The empty-box cull is in ``rtl/`` and compared in P's stage on registered
   bounds, and ``eco/`` is gone.
 - Every arithmetic step got a stage where the 0.8 ns cycle could not hold
-  it. The left record reaches the port on edge 17 (was 13).
+  it. The left record reaches the port on edge 17 (was 13), within the
+  bound of 22.
 - The output register is split over nine leaf clock gates, and
   ``rast_ready`` and ``rast_valid`` sit at the middle of the east edge.
 - The freeze flop is copied beside each group of gates.
 - The reload wait after a core reset is 80 cycles (64 ns).
-- The outline is 108.972 x 130.95 um (die 14,793 um2, over the grade's
-  budget of 14,000 um2), and the spare mix holds more AOI21 and OAI21.
+- The outline is 108.972 x 130.95 um (die 14,793 um2), and the spare mix
+  holds more INV, AOI21 and OAI21 (720 spares).
+- Leakage recovery leaves the rasterizer link's cells alone.
+- Every view is new: GDS, LEF, netlist, timing models, parasitics and SDCs.
+
+Evidence
+~~~~~~~~
+
+======================================= ===================================
+figure                                  release 2.0 (run release-2.0)
+======================================= ===================================
+sign-off                                SIGNOFF PASS, 29 checks, also with
+                                        ``--release``
+setup at SS, func / shift               +14.1 / +554.8 ps
+hold at FF / SS, both modes             +8.7 / +16.2 ps
+rasterizer link at SS, final layout     +48.8 ps (enable), +72.4 ps (ports)
+static drop, worst rail (estimate)      1.67%
+die, utilization                        14,793 um2, 56.01%
+SLVT / RVT after recovery               1.3% / 80.2%
+TT leakage of the standard cells        15.0 uW (spares 0.65 uW, link
+                                        0.53 uW)
+power on the workload (estimate)        70.1 mW, 59.7 pJ a view record
+spares                                  720 free, every kind within 31.3 um
+layer digest                            44 layers, runs/digests
+metal-only ECO drill (not released)     DRILL_VERDICT
+======================================= ===================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The die is 793 um2 over the grade's planning budget of 14,000 um2. The
+  sign-off goal is the outline frozen at RTL freeze.
+- Power on the workload is a third above release 1.3's (70.1 against
+  52.6 mW, estimates). The view pipe's new registers and their clock take
+  most of the rise beyond the SRAMs' share.
+- Placement alone reaches within 1 ps of the plan's 40 ps limit, which
+  the timing repair after the clock tree closes.
+- The determinant keeps an unreachable 41-bit wrap flag that no test can
+  cover.
+- The SRAM figures are estimates from abstract, typical-only views, and
+  one RC set serves every corner.
+- The hand-off parasitics are the router's extraction and read 1.3 ps more
+  hold at FF than sign-off's.
 
 Release 1.3
 -----------

@@ -372,3 +372,43 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,800.9 (56.01%)
      - `metal-eco-drill-2.0 <2026-12-24-metal-eco-drill-2.0.rst>`_
+   * - r13-power, release 1.3 rebuilt (e4e3d04), power check only
+     - e4e3d04
+     - make finish, make empty-box, sign-off power check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `power-by-group <2026-12-24-power-by-group.rst>`_
+   * - h1, rasterizer link out of leakage recovery
+     - 5420500
+     - recovery and final stage on pass5's routed layout, sign-off
+     - +14.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,800.9 (56.01%)
+     - `rast-link-recovery <2026-12-24-rast-link-recovery.rst>`_
+   * - release-2.0
+     - b4ba70a
+     - make signoff from a clean clone, 22 of 22 steps
+     - +14.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 6,800.9 (56.01%)
+     - `release-2.0 <2026-12-24-release-2.0.rst>`_
+   * - metal-eco drill on release-2.0
+     - b4ba70a (layout), 41db2c3 (change file)
+     - metal-only ECO, its checks, bad inputs and sign-off
+     - DRILL_WNS
+     - 0
+     - DRILL_HOLD
+     - 0
+     - 0
+     - 6,800.9 (56.01%)
+     - `metal-eco-drill-2.0 <2026-12-24-metal-eco-drill-2.0.rst>`_
