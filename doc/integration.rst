@@ -10,14 +10,11 @@ defines the ports, records, registers and resets.
 They describe release 2.0, the 1.25 GHz grade. Its function at the ports is
 release 1.3's, but the outline, the pins, the supply straps, the clock, the
 latency and every view are new (section Changes from release 1.3). Release
-2.0 has no release run yet. Figures marked (run pass5) come from its freeze
-pass, ``make signoff`` from a clean worktree of commit 8270aa0, whose last
-step builds and checks the hand-off views. The release layout keeps that
-pass's outline, pins, supply grid, clock tree and spare placement, while its
-Vt mix, leakage, power, slack and drop will move a little. Its own figures
-and views replace the marked ones. Figures marked (estimate) rest on the
-SRAMs' abstract, typical-only views, and figures of release 1.3 are marked
-as such.
+2.0's hand-off is the views of run release-2.0, ``make signoff`` from a clean
+clone of design commit b4ba70a, whose later steps build and check the hand-off
+views. Figures marked (run release-2.0) come from that run. Figures marked
+(estimate) rest on the SRAMs' abstract, typical-only views, and figures of
+release 1.3 are marked as such.
 
 Outline and pins
 ----------------
@@ -32,7 +29,7 @@ at the die edge.
 Every signal pin is a minimum shape on the die edge: 0.024 x 0.084 um on M5,
 0.07 x 0.032 um on M6 and 0.084 x 0.024 um on M4. The map below was printed by
 ``scripts/pin_map.py`` from the routed DEF, and the script found every pin of
-the hand-off LEF on the same layer and at the same place (run pass5).
+the hand-off LEF on the same layer and at the same place (run release-2.0).
 Positions run along the edge from the die's lower left corner, as x on the
 north and south edges and as y on the west and east edges.
 
@@ -101,17 +98,17 @@ pitch is that of the pairs. The M5 straps over the SRAMs reach the SRAMs' M4
 supply stripes. On M9 there are ten VDD and ten VSS straps, running from
 y = 1.071 um to 132.039 um, with the first VSS strap centred at x = 3.08 um,
 the first VDD strap at x = 5.68 um and the last VDD strap at x = 102.88 um
-(run pass5). The chip grid must join all 20 straps.
+(run release-2.0). The chip grid must join all 20 straps.
 
 The specification allows a static drop of 3% of 0.70 V per rail. Release 2.0's
 sign-off analysis takes each SRAM at 3.75 mW, the specification's 3 mW scaled
 with the access rate at 1.25 GHz. With the supply applied at the M9 straps,
-the block's own drop is 11.7 mV (1.67%) on VDD and 11.6 mV (1.65%) on VSS, both
-at SRAM copy B low (run pass5, estimate). The chip grid's drop adds to it, so
-the chip grid may lose at most 1.33% per rail, about 9.3 mV, from the bumps to
-the block's M9 straps. The block was planned for at most 2% (Bamako-TSU plan,
+the block's own drop is 11.7 mV (1.67%) on VDD and 11.6 mV (1.65%) on VSS,
+both at SRAM copy B low (run release-2.0, estimate). The chip grid's drop adds
+to it, so the chip grid may lose at most 1.33% per rail, about 9.3 mV, from
+the bumps to the block's M9 straps. The block was planned for at most 2% (Bamako-TSU plan,
 section Supply straps). The workload draws about 100 mA per rail, 61% of it in
-the SRAMs (run pass5, estimate).
+the SRAMs (run release-2.0, estimate).
 
 Clocks
 ------
@@ -151,26 +148,26 @@ pin, its late arrival for a ``-max`` delay and its early arrival for a
 the edge at the clock port, measured on the routed tree with the hand-off
 parasitics and the derates. An input's figure is its budget plus that
 arrival, and an output's figure its budget less it. For example, at SS the
-reference for ``clk`` arrives 357.67 ps late and 304.25 ps early, so the
-vertex link's input budget of 450 ps becomes ``-max 807.67`` and
-``-min 304.25``, and the output budget on ``vtx_ready`` becomes
-``-max 92.33`` and ``-min -304.25`` (run pass5).
+reference for ``clk`` arrives 357.33 ps late and 304.60 ps early, so the
+vertex link's input budget of 450 ps becomes ``-max 807.33`` and
+``-min 304.60``, and the output budget on ``vtx_ready`` becomes
+``-max 92.67`` and ``-min -304.60`` (run release-2.0).
 
-The figures of the hand-off SDCs are these (ps, run pass5).
+The figures of the hand-off SDCs are these (ps, run release-2.0).
 
 ================================================== ======== ======== ======== ========
 ports                                              SS -max  SS -min  FF -max  FF -min
 ================================================== ======== ======== ======== ========
-reference arrival, ``clk``                         357.67   304.25   192.46   165.81
+reference arrival, ``clk``                         357.33   304.60   193.00   165.27
 reference arrival, ``ring_clk``                    173.21   142.55   90.66    75.87
-vertex and primitive inputs, core scan inputs      807.67   304.25   642.46   165.81
-``vtx_ready``, ``prim_ready``, core scan outputs   92.33    -304.25  257.54   -165.81
-``rast_ready``                                     857.67   304.25   692.46   165.81
-``rast_valid``, ``rast_data``                      142.33   -304.25  307.54   -165.81
+vertex and primitive inputs, core scan inputs      807.33   304.60   643.00   165.27
+``vtx_ready``, ``prim_ready``, core scan outputs   92.67    -304.60  257.00   -165.27
+``rast_ready``                                     857.33   304.60   693.00   165.27
+``rast_valid``, ``rast_data``                      142.67   -304.60  307.00   -165.27
 ring inputs, ``scan_in[8]``                        2173.21  142.55   2090.66  75.87
 ring outputs, ``scan_out[8]``                      1826.79  -142.55  1909.34  -75.87
-core scan inputs, shift mode                       2357.67  304.25   2192.46  165.81
-core scan outputs, shift mode                      1642.33  -304.25  1807.54  -165.81
+core scan inputs, shift mode                       2357.33  304.60   2193.00  165.27
+core scan outputs, shift mode                      1642.67  -304.60  1807.00  -165.27
 ================================================== ======== ======== ======== ========
 
 In shift mode the functional ports keep their functional figures, so that
@@ -185,13 +182,15 @@ it, and the register stands at the pins, so neither path can take a pipeline
 stage. At 0.8 ns the 500 ps budgets and the uncertainty leave 270 ps inside
 the block for each of them, from the pin to the enables of the register's
 nine leaf clock gates and from the clock to the pins. In the sign-off timer on
-the hand-off parasitics, ``rast_ready`` keeps 13.7 ps of setup slack at SS and
-the outputs keep 49.1 ps (run pass5). ``scripts/rast_link.py`` read +3.6 and
-+10.1 ps on that layout with the router's estimated wires, since leakage
-recovery had moved the enable's OR3 and the output flops to slower Vt. The release layout keeps the link's
-cells at the flavour that the timing repair gave them, and its run gives the
-new figures. Either way, the rasterizer must hold its side of the 500 ps as
-a hard bound, because the block has little slack to give.
+the hand-off parasitics, ``rast_ready`` keeps 52.0 ps of setup slack at SS and
+the outputs keep 104.0 ps (run release-2.0). ``scripts/rast_link.py`` on the
+final layout with sign-off's SS parasitics reads +48.8 ps from ``rast_ready``
+to the worst gate enable and +72.4 ps from the worst output flop to its port
+(run release-2.0), and ``make signoff`` fails if either path falls under
+20 ps. Leakage recovery leaves the link's 1,158 cells at the flavour that
+timing repair gave them (Bamako-TSU plan, section Leakage recovery). Even so,
+the rasterizer must hold its side of the 500 ps as a hard bound, because the
+block has little slack to give.
 
 Resets and reload
 -----------------
@@ -205,7 +204,7 @@ The constraints bound each reset net from its pin to the first stage of its
 synchronizer at 800 ps, one core cycle, with clock latency ignored, so that an
 asserting edge reaches the logic at most one cycle late. Inside the block
 ``rst_n`` takes 113.0 ps of it and ``ring_rst_n`` 38.0 ps at SS, setup
-included, which leaves 687 ps and 762 ps to the top (run pass5, hand-off
+included, which leaves 687 ps and 762 ps to the top (run release-2.0, hand-off
 parasitics). The timing models do not carry this bound (section Hand-off
 views), so the top must hold its own part of the reset nets to it. The configuration crossing has bounds
 of 800 ps too, and they lie inside the block and are met there.
@@ -258,7 +257,7 @@ The cluster's primitive distributor sizes its credits on the latency bound of
 at most 22 ``clk`` cycles from a primitive's accept to its left-view record at
 the port with the rasterizer ready, and the right-view record one cycle later.
 Release 2.0 takes 17 cycles, as the testbench measures on its workload (run
-pass5), so credits sized on 22 stay valid and 5 cycles remain in reserve.
+release-2.0), so credits sized on 22 stay valid and 5 cycles remain in reserve.
 
 Scan
 ----
@@ -270,7 +269,7 @@ chains       clock      inputs       outputs       flops                        
 8            ring_clk   scan_in[8]   scan_out[8]   469                          yes
 ============ ========== ============ ============= ============================ =========
 
-The chain lengths and order are those of the hand-off netlist (run pass5).
+The chain lengths and order are those of the hand-off netlist (run release-2.0).
 The ring chain inverts, so ``scan_out[8]`` gives the complement of the bit
 shifted in 469 cycles before. While ``scan_en`` is 1 every scan flop shifts
 and every clock gate is open. Shift with both clocks at 100 MHz or slower,
@@ -281,10 +280,11 @@ are not timed. To enter or leave shift, stop both clocks and change
 ``scan_en`` at least 1 ns after the last rising edge at the clock pins and at
 least 1 ns before the next one. At SS, with the 5% late derate and a
 ``BUFx2`` at the pin, ``scan_en`` reaches the last of its 9,546 loads (9,477
-scan flops and 69 clock gates) 673 ps after its pin. We measured this with
-the static timer on run pass5's final netlist and sign-off's SS parasitics,
-and it has not been simulated. Scan leaves every register in an arbitrary
-state, so apply both resets as after power-up before functional use.
+scan flops and 69 clock gates) 673 ps after its pin. This is the static
+timer's figure on run release-2.0's final netlist with sign-off's SS
+parasitics, and it has not been simulated. Scan leaves every register in an
+arbitrary state, so apply both resets as after power-up before functional
+use.
 
 Hand-off views
 --------------
@@ -338,7 +338,7 @@ port drivers          none                                         the SDC's ``B
 
 For ``clk`` the models give a minimum period of 790.5 ps at SS and 454.6 ps
 at FF, and the SS model a clock tree path of 345.7 ps (rise) and 367.0 ps
-(fall) at zero input slew, without derates (run pass5). The SRAMs' clock pins
+(fall) at zero input slew, without derates (run release-2.0). The SRAMs' clock pins
 hang on their own branch of the tree (section Estimates). No data path from or to a port passes an SRAM, so no port arc rests
 on the SRAMs' views.
 
@@ -348,7 +348,7 @@ output differently, so the plain figures also settle that difference between
 timers. The hand-off check reads every file in a session of that timer with
 no sign-off helper loaded, and compares the worst setup and hold slack
 through every port, and of every port group, with those of the committed
-constraints. The largest difference was 0.01 ps (run pass5), within the
+constraints. The largest difference was 0.01 ps (run release-2.0), within the
 check's limit of 1 ps. That timer passes no clock edge through a clock gate
 whose test enable is held at 1, so in scan shift it would leave every
 register behind a gate untimed. The check holds the test enables of the 69
@@ -359,10 +359,10 @@ such a timer.
 The hand-off parasitics come from the router's extraction, not from
 sign-off's. In the sign-off timer with the committed functional constraints,
 the worst setup slack at SS is 9.5 ps on the hand-off parasitics, where
-sign-off's own report gives 11.9 ps. The worst hold slack at FF is 10.0 ps,
-where sign-off gives 8.7 ps (run pass5). Note that at FF hold the hand-off
-parasitics read 1.3 ps more than sign-off, so a top that times the block on
-them should keep that much margin at hold.
+sign-off's own report gives 14.1 ps. The worst hold slack at FF is 9.5 ps,
+where sign-off gives 8.7 ps (run release-2.0). Note that at FF hold the
+hand-off parasitics read 0.8 ps more than sign-off, so a top that times the
+block on them should keep that much margin at hold.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
@@ -375,28 +375,29 @@ times each model as a top would, with the block as its model under the
 hand-off SDC of its corner and the ``BUFx2`` drivers. It compares every port's slack
 with the layout's own and fails where the model gives a port more than 5 ps
 over the layout. Per port, the models read as follows against the layout
-(run pass5).
+(run release-2.0).
 
 ====== ============================== ============================= ================================
 corner setup, model less layout       hold, model less layout       worst port hold, top / layout
 ====== ============================== ============================= ================================
 SS     -10.3 to +0.1 ps               -0.6 to +0.4 ps               30.6 ps / 30.6 ps
-FF     -4.6 to +0.1 ps                -0.2 to +0.5 ps               10.0 ps / 10.0 ps
+FF     -4.6 to +0.1 ps                -0.2 to +0.5 ps               10.0 ps / 9.5 ps
 ====== ============================== ============================= ================================
 
 The model lumps each port's wire into its pin, so the top's driver is timed
 into a lumped load and comes out a little slower than into the real wire.
 That gives the ring inputs up to 10.3 ps less setup at SS than the layout and
 ``vtx_slot[0]`` up to 0.5 ps more hold at FF. The tightest ports at FF hold
-are ``ring_in_data[31]`` and ``vtx_slot[0]``, with 10.0 ps each after the
-8 ps of hold uncertainty (run pass5).
+are ``vtx_slot[0]``, with 9.5 ps in the layout and 10.0 ps in the model, and
+``ring_in_data[31]``, with 10.0 ps in both, after the 8 ps of hold
+uncertainty (run release-2.0).
 
 Time every input of the block with the driver that the top really has there.
 An undriven input switches in no time, and the hold of a port whose pin
 reaches its first cell over a long wire then reads much worse than it is. The
 summary line of the hand-off session is printed with the constraints' drivers
-and reads 9.5 ps of setup and 16.3 ps of hold at SS, and 136.5 ps and 9.4 ps
-at FF (run pass5).
+and reads 9.5 ps of setup and 16.3 ps of hold at SS, and 148.6 ps and 9.4 ps
+at FF (run release-2.0).
 
 Spare cells
 -----------
@@ -426,13 +427,13 @@ c12     46.25, 82.89                    c32     97.34, 82.89
 c13     46.25, 115.56                   c33     97.34, 115.56
 ======= =============================== ======= ===============================
 
-The centres are in die coordinates (run pass5). The first column stands in the
+The centres are in die coordinates (run release-2.0). The first column stands in the
 input channel between the SRAM copies. A spare is named
 ``spare_c<column><row>_<kind>_<n>`` (for example ``spare_c31_buf_0``), its low
 ties ``spare_c<column><row>_tie_low<row>`` and their nets
 ``spare_c<column><row>_low<row>``. No cell of the block is more than 31.3 um
 (Manhattan distance) from a spare of every kind, against the plan's 34 um, the
-largest being from the vertex port to an inverter (run pass5). A change of
+largest being from the vertex port to an inverter (run release-2.0). A change of
 the size of the plan's sizing case spreads over four clusters, which stand
 25 to 33 um apart, so it suits a path with about 100 ps of slack at SS or a
 new pipeline stage (Bamako-TSU plan, section Placement). ``make spare-report``
@@ -442,7 +443,7 @@ prints the reach by unit and kind and a map.
 The spares are in every hand-off view: the GDS, the LEF's obstructions, the
 netlist, the timing models (a spare adds no arc, since no spare output
 reaches a port) and the SPEFs. They take 73.25 um2 and 0.65 uW of TT leakage
-(run pass5). A top-level netlist check will see 608 gates and buffers and 16
+(run release-2.0). A top-level netlist check will see 608 gates and buffers and 16
 high ties with open outputs, 64 low ties that drive only spare inputs, and 32
 registers whose D is tied low.
 
@@ -480,34 +481,44 @@ and via layers of the GDS change, so only those masks are made again.
 
 The stage was qualified on release 1.2's layout, where a timing fix rerouted
 three nets in 4.0 s, the stage took 36 s and its checks with sign-off about
-7 minutes, and it made release 1.3's change. It has not run on a release
-2.0 layout yet. The tree holds a layer digest of release 1.2's GDS
-only, and ``GDS_DIGEST`` names it by default, so a change on release 2.0
-needs the release GDS's own digest committed under ``runs/digests`` and given
-as ``GDS_DIGEST``.
+7 minutes, and it made release 1.3's change. It was drilled again on release
+2.0's layout, with a spare buffer on a near-critical setup path
+(runs/2026-12-24-metal-eco-drill-2.0.rst). That change touched the M2 to M4
+and V1 to V4 masks only, and it is not released. The tree holds the layer
+digests of release 1.2's and release 2.0's GDS under ``runs/digests``, and
+``GDS_DIGEST`` names release 2.0's by default. The release GDS equals that
+digest on all 44 layers (run release-2.0).
 
 Power
 -----
 
 On the testbench's workload at TT (0.70 V, ``clk`` at 1.25 GHz, ``ring_clk``
-at 200 MHz, one record per cycle) the block takes 70.0 mW (run pass5,
-estimate). The table gives the split that sign-off's power analysis reports.
+at 200 MHz, one record per cycle) the block takes 70.05 mW, or 59.7 pJ a
+view record (run release-2.0, estimate). The table gives the split that
+sign-off's power analysis reports. Release 1.3's split is from run r13-power,
+a rebuild of release 1.3 judged by the sign-off power check alone.
 
-======================= ===========================
-group                   power (run pass5)
-======================= ===========================
-SRAMs                   42.6 mW (estimate)
-registers               12.5 mW
-combinational logic     10.3 mW
-clock network           4.7 mW
-total                   70.0 mW (estimate)
-======================= ===========================
+=============================== ===================== =====================
+group                           release 2.0           release 1.3
+                                (run release-2.0)     (run r13-power)
+=============================== ===================== =====================
+clock network (tree and gates)  4.69 mW               2.94 mW
+registers                       12.51 mW              7.27 mW
+combinational logic             10.30 mW              8.25 mW
+SRAMs (estimate)                42.56 mW              34.15 mW
+total (estimate)                70.05 mW              52.61 mW
+energy a view record (estimate) 59.7 pJ               55.4 pJ
+=============================== ===================== =====================
 
-Each SRAM is taken at its Liberty power plus 3.75 mW. The activity comes
-from a simulation without cell delays, so glitch power is left out. TT
-leakage is 15.0 uW in the standard cells and 516 uW in the SRAMs (estimate),
-with a Vt mix of 82.2% RVT, 16.6% LVT and 1.2% SLVT after leakage recovery
-(run pass5).
+On the workload a register bit on ``clk`` is held by its clock gate 45.7% of
+the time on average (run release-2.0), against 50.4% in release 1.3 (run
+r13-power).
+
+Each SRAM is taken at its Liberty power plus 3.75 mW (3 mW in run
+r13-power). The activity comes from a simulation without cell delays, so
+glitch power is left out. TT leakage is 15.0 uW in the standard cells and
+516 uW in the SRAMs (estimate), with a Vt mix of 80.2% RVT, 18.5% LVT and
+1.3% SLVT after leakage recovery (run release-2.0).
 
 Estimates
 ---------
@@ -519,7 +530,7 @@ The slack of the paths into and out of the SRAMs is part of the block's setup
 and hold slack. The table gives the other estimates.
 
 ========================================= ==========================================
-figure                                    value (run pass5)
+figure                                    value (run release-2.0)
 ========================================= ==========================================
 utilization, SRAMs included               56.01%
 clock latency at the SRAM pins            200.0 ps at SS, 108.2 ps at FF
@@ -541,7 +552,7 @@ report must all be taken again. Release 1.3's figures below are from its
 release run.
 
 =============================== =================================== ===========================================
-item                            release 1.3                         release 2.0 (run pass5)
+item                            release 1.3                         release 2.0 (run release-2.0)
 =============================== =================================== ===========================================
 die                             103.14 x 123.39 um, 12,726 um2      111.132 x 133.11 um, 14,793 um2
 core                            100.98 x 121.23 um                  108.972 x 130.95 um
@@ -570,7 +581,7 @@ spare mix per cluster           7 INV, 3 XOR2, 3 XNOR2, 3 AOI21,    9 INV, 2 XOR
 spares used                     99, by the empty-box cull           none
 block's static drop (estimate)  1.34% / 1.32%, SRAMs at 3 mW,       1.67% / 1.65%, SRAMs at 3.75 mW, 1.33%
                                 1.66% left to the chip grid         left to the chip grid
-power on the workload           52.6 mW (estimate)                  70.0 mW (estimate)
+power on the workload           52.6 mW (estimate)                  70.05 mW (estimate)
 TT leakage, standard cells      25.0 uW                             15.0 uW
 =============================== =================================== ===========================================
 
