@@ -6,7 +6,8 @@ folder and four layout threads. All 22 steps passed (``22 passed, 0
 failed``) in 3,174 s, 53 minutes: the layout to GDS, equivalence with the
 RTL, the sign-off command, and the project's own checks, the hand-off views
 and the layer digest last. ``signoff run signoff/tsu.toml --release`` on the
-same build, with its own output folder, gave RELEASE_VERDICT.
+same build, with its own output folder, gave ``SIGNOFF PASS tsu: 29 passed``
+with nothing open.
 
 Sign-off
 --------

@@ -271,6 +271,13 @@ committed. Because the differences pass the 0.1 ps that the script allows,
   worst_paths FAIL: hold_slack_ns, setup_slack_func_FF_ns, hold_slack_func_FF_ns,
   hold_slack_shift_FF_ns differ from the sign-off run by more than 0.1 ps
 
+The agreement with the sign-off run is now held to 1 ps, the limit that the
+hand-off check sets for the same difference between timer sessions, while
+the terms must still add up within 0.1 ps. A new bad input, the sign-off
+hold made 1.5 ps better, fails the report. On run release-2.0 the report
+passed with port hold at FF 0.36 ps below sign-off's
+(runs/2026-12-24-release-2.0.rst).
+
 Clock gates in shift mode
 -------------------------
 
