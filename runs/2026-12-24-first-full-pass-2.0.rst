@@ -116,7 +116,7 @@ hold FF / SS, both modes       +8.7 / +16.2 ps
 coverage, lines / branches     99.2% / 99.1%
 mutants, all / control         30 of 30 / 20 of 20
 static IR drop (estimate)      1.67% (11.7 mV), SRAMs at 3.75 mW
-power on the workload, TT      70.0 mW (estimate), 52.4 in 1.3
+power on the workload, TT      70.0 mW (estimate), 52.6 in 1.3
 clock skew, port skew          33.4 ps, 17.1 ps
 Vt mix after recovery          RVT 82.2%, LVT 16.6%, SLVT 1.2%
 ============================== ================================

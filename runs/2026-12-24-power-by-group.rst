@@ -34,6 +34,19 @@ The commands were::
 
 Each takes about 9 s and writes its tables to ``BUILD_DIR/reports/power_groups.rst``.
 
+Release 1.3's figure and the release run
+----------------------------------------
+
+Release 1.3 takes 52.61 mW (estimate): run release-1.3 gave 52.61 mW on
+the ECO layout and 52.57 mW on its base, and run r13-power gave 52.61 mW
+again. The 52.4 mW that the freeze record and earlier documents gave for
+1.3 is run outline4's 52.43 mW (release 1.1's netlist in the 56% outline),
+which ``runs/signoff.csv`` kept through releases 1.2 and 1.3 because their
+figures lay within the record check's 2%. Release 2.0's release run
+(run release-2.0) gave the same split as pass5 to within 0.01 mW per group
+(clock network 4.69, registers 12.51, logic 10.30, SRAMs 42.56, total
+70.05 mW), since it differs only in the Vt of the rasterizer link's cells.
+
 How instances are grouped
 -------------------------
 
