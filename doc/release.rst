@@ -50,7 +50,8 @@ TT leakage of the standard cells        15.0 uW (spares 0.65 uW, link
 power on the workload (estimate)        70.1 mW, 59.7 pJ a view record
 spares                                  720 free, every kind within 31.3 um
 layer digest                            44 layers, runs/digests
-metal-only ECO drill (not released)     DRILL_VERDICT
+metal-only ECO drill (not released)     SIGNOFF PASS on this layout, masks
+                                        M2 to M4 and V1 to V4
 ======================================= ===================================
 
 Known limitations

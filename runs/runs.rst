@@ -405,9 +405,9 @@ abstract, typical-only views and are estimates.
    * - metal-eco drill on release-2.0
      - b4ba70a (layout), 41db2c3 (change file)
      - metal-only ECO, its checks, bad inputs and sign-off
-     - DRILL_WNS
+     - +14.1
      - 0
-     - DRILL_HOLD
+     - +8.7
      - 0
      - 0
      - 6,800.9 (56.01%)
