@@ -180,21 +180,22 @@ recovered copies leaked 0.142 uW.
 Vt mix and leakage
 ------------------
 
-================================ ============== ============== =============
-figure                           before         after          release 1.3
-                                 recovery       recovery       after
-================================ ============== ============== =============
-RVT                              62.4%          80.2%          67.8%
-LVT                              23.0%          18.5%          27.4%
-SLVT                             14.5%          1.3%           4.8%
-TT leakage, standard cells       60.0 uW        15.0 uW        25.0 uW
-of which spares                  -              0.65 uW        0.64 uW
-TT leakage, SRAMs (estimate)     516 uW         516 uW         516 uW
-SS leakage, standard cells       486.3 uW       168.3 uW       -
-================================ ============== ============== =============
+================================ ========== ========== ========== ==========
+figure                           2.0 before 2.0 after  1.3 before 1.3 after
+================================ ========== ========== ========== ==========
+RVT                              62.4%      80.2%      55.8%      67.8%
+LVT                              23.0%      18.5%      26.2%      27.4%
+SLVT                             14.5%      1.3%       18.0%      4.8%
+TT leakage, standard cells       60.0 uW    15.0 uW    55.0 uW    25.0 uW
+of which spares                  -          0.65 uW    -          0.64 uW
+TT leakage, SRAMs (estimate)     516 uW     516 uW     516 uW     516 uW
+SS leakage, standard cells       486.3 uW   168.3 uW   -          -
+================================ ========== ========== ========== ==========
 
-The before column is ``5_2_eco`` of this run, the after column its final
-layout (hand-off ``vt_leakage.rst``). The standard cells' figure is the
+Release 2.0's before column is ``5_2_eco`` of this run, its after column
+the final layout (hand-off ``vt_leakage.rst``). Release 1.3's figures are
+those of its base, release 1.2, from runs release-1.2 and release-1.3,
+since the metal-only change swapped no cell. The standard cells' figure is the
 total less the SRAM row at three digits; the sum of the sequential,
 combinational and clock rows gives 15.55 uW.
 
