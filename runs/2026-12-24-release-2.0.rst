@@ -227,6 +227,13 @@ hand-off SDCs equal to the committed ones to 0.01 ps in every port group,
 and each model timed as a top. With the hand-off parasitics the worst setup
 at SS is 9.5 ps and the worst hold at FF 9.4 ps (sign-off: 14.1 and 8.7 ps).
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of commit 82c71d9 (this run's records and
+documents on b4ba70a), with an empty HOME, passed all 9 steps of ``make
+ci`` in 319 s.
+
 Not run
 -------
 
