@@ -15,7 +15,8 @@ CONFIG = "signoff/tsu_mutant.toml"
 # Each bad input of the gate rules must fail the clock gating testbench on the
 # gate or rule named here.
 GATE_FAULTS = {
-    "gate_rule_memory_idle": "freeze copies disagree (closed: vertex_buffer.gate_memory;",
+    "gate_rule_memory_idle": "write_gate passed an edge it should have held",
+    "gate_rule_read_b_schedule": "read_gate passed an edge it should have held",
     "gate_rule_output_group": "gate output_stage.g_output[3].data_gate",
     "gate_rule_record_culled": "gate output_stage.g_entry[",
     "gate_rule_queue_pointer": "gate shared_stage.queue[",

@@ -82,6 +82,7 @@ module tsu_gate_tb;
   localparam int HISTORY = 24;
   localparam logic [5:0] NODE = 6'd5;
   localparam int SHARED_ENTRIES = 7;
+  localparam string SRAM_COPIES [4] = '{"copy_a_low", "copy_a_high", "copy_b_low", "copy_b_high"};
 
   // Ports
   logic         clk;
@@ -220,7 +221,15 @@ module tsu_gate_tb;
     // Primitive port, buffer and select
     add_rule("primitive_port.gate_control", CONTROL, 0, '0, 0, 0);
     chain("primitive_port.gate_second", 0, 1, 1);
-    add_rule("vertex_buffer.gate_memory", CONTROL, 0, '0, 0, 0);
+    // SRAM port gates: copy A reads v0 one advance after the primitive's
+    // transfer and v2 one advance later, copy B reads v1 one advance after
+    // it, and both copies write a vertex three advances after its transfer.
+    // The buffer's freeze copy has no control gate, so it shows only
+    // through these rules.
+    foreach (SRAM_COPIES[index]) begin
+      chain({"vertex_buffer.", SRAM_COPIES[index], ".read_gate"}, 0, 1, (SRAM_COPIES[index][5] == "a") ? 2 : 1);
+      chain({"vertex_buffer.", SRAM_COPIES[index], ".write_gate"}, 1, 3, 3);
+    end
     add_rule("vertex_select.gate_control", CONTROL, 0, '0, 0, 0);
     chain("vertex_select.gate_first", 0, 1, 1);
     chain("vertex_select.gate_second", 0, 2, 2);
