@@ -7,12 +7,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# SRAM clock branch off the tree
-# The tree builder would balance the SRAM clock pins and their gate with
-# the registers. The SRAMs must be clocked well before the registers that
-# write them (see the plan, SRAM clock branch), so the pins and the gate
-# come off before the tree is built and are hung back on a high tree net
-# afterwards.
+# SRAM port gates off the tree
+# Each SRAM clock pin has a clock gate of its own, and the tree builder
+# would balance those gates with the registers. The SRAMs must be clocked
+# well before the registers that write them (see the plan, SRAM clock
+# branch), so the gates come off before the tree is built and are hung back
+# on a high tree net afterwards.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
@@ -20,7 +20,8 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_clock_pins {}
-set gated_nets {}
+set port_gates {}
+set gate_roots {}
 foreach inst $srams {
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
@@ -28,27 +29,28 @@ foreach inst $srams {
     if {$net eq "NULL"} {
       error "SRAM pin [$inst getName]/$pin is not connected"
     }
+    set gate ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+        set gate [$other getInst]
+      }
+    }
+    if {$gate eq "" || [llength [$net getITerms]] != 2} {
+      error "SRAM pin [$inst getName]/$pin is not driven by a clock gate of its own"
+    }
     lappend sram_clock_pins $iterm
-    lappend gated_nets [$net getName]
-    $iterm disconnect
+    lappend port_gates $gate
+    lappend gate_roots [[[$gate findITerm CLK] getNet] getName]
   }
 }
-set gated_nets [lsort -unique $gated_nets]
-if {[llength $gated_nets] != 1} {
-  error "the SRAM clock pins are on [llength $gated_nets] nets, expected the one gated net"
+set gate_roots [lsort -unique $gate_roots]
+if {[llength $gate_roots] != 1} {
+  error "the SRAM port gates are clocked from [llength $gate_roots] nets, expected the one register tree"
 }
-set sram_gate ""
-foreach iterm [[$block findNet [lindex $gated_nets 0]] getITerms] {
-  if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    set sram_gate [$iterm getInst]
-  }
+set register_root [$block findNet [lindex $gate_roots 0]]
+foreach gate $port_gates {
+  [$gate findITerm CLK] disconnect
 }
-if {$sram_gate eq ""} {
-  error "no clock gate drives the SRAM clock net [lindex $gated_nets 0]"
-}
-set sram_gate_clock [$sram_gate findITerm CLK]
-set register_root [$sram_gate_clock getNet]
-$sram_gate_clock disconnect
 
 # output register gates
 # Each clock gate of the rasterizer output register drives its flops
@@ -131,22 +133,30 @@ foreach port {clk ring_clk} {
 }
 
 # SRAM clock branch
-# Arrivals on the ungated part of the register tree, at the slow corner,
-# with the wires estimated from placement.
+# Each port gate stands beside its SRAM clock pin and drives only that pin,
+# so the gate is the one level between the tap and the pin.
+foreach gate $port_gates iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set pin_x 0
-set pin_y 0
+set gates_x 0
+set gates_y 0
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
-  incr pin_x $x
-  incr pin_y $y
+  incr gates_x $x
+  incr gates_y $y
 }
-set pin_x [expr {$pin_x / [llength $sram_clock_pins]}]
-set pin_y [expr {$pin_y / [llength $sram_clock_pins]}]
+set gates_x [expr {$gates_x / [llength $sram_clock_pins]}]
+set gates_y [expr {$gates_y / [llength $sram_clock_pins]}]
 
-# The tap is the ungated tree net nearest to the SRAM clock pins whose
-# driver switches no later than SRAM_CLOCK_TAP.
+# The tap is the ungated tree net nearest to the port gates whose driver
+# switches no later than SRAM_CLOCK_TAP at SS, with the wires estimated from
+# placement.
 set tap ""
 set tap_distance ""
 set queue [list $register_root]
@@ -159,10 +169,11 @@ while {[llength $queue]} {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lassign [$output getAvgXY] found x y
+    set distance [expr {abs($x - $gates_x) + abs($y - $gates_y)}]
+    puts [format "SRAM clock tap candidate %s: %.1f ps, %.1f um" [[$output getNet] getName] $arrival [expr {$distance / 1000.0}]]
     if {$arrival > $::env(SRAM_CLOCK_TAP)} continue
     lappend queue [$output getNet]
-    lassign [$output getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$tap eq "" || $distance < $tap_distance} {
       set tap [$output getNet]
       set tap_distance $distance
@@ -173,84 +184,19 @@ while {[llength $queue]} {
 if {$tap eq ""} {
   error "no tree net switches within $::env(SRAM_CLOCK_TAP) ps"
 }
-
-# The gate sits in the channel between the copies, at the pins' centre,
-# and drives one buffer for each SRAM, which stands beside the SRAM's clock
-# pins.
-$sram_gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
-$sram_gate setLocation $pin_x $pin_y
-$sram_gate setPlacementStatus PLACED
-$sram_gate_clock connect $tap
-set gated_net [$block findNet [lindex $gated_nets 0]]
-$gated_net setSigType CLOCK
-
-# Each buffer draws about 45 uA, the most of any cell in the channel, so it
-# stands at the M5 supply strap nearest to its SRAM's clock pins. At the
-# pins' centre it fell at the end of a channel rail, beyond the last via
-# stack, and carried the block's worst supply drop.
-proc nearest_strap {block x y} {
-  set rows_x {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax]} {
-      lappend rows_x [list [$box xMin] [$box xMax]]
-    }
-  }
-  set best ""
-  foreach swire [[$block findNet VDD] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
-      if {$y < [$wire yMin] || $y > [$wire yMax]} continue
-      set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
-      foreach span $rows_x {
-        lassign $span low high
-        if {$centre < $low || $centre > $high} continue
-        if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
-          set best $centre
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no M5 supply strap over a row at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
-  }
-  return $best
+foreach gate $port_gates {
+  [$gate findITerm CLK] connect $tap
 }
-
-set pins_by_sram [dict create]
-foreach iterm $sram_clock_pins {
-  dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
-}
-set buffer_count 0
-dict for {sram pins} $pins_by_sram {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_buffer_$buffer_count]
-  set buffer_y [expr {$sum_y / [llength $pins]}]
-  set strap_x [nearest_strap $block [expr {$sum_x / [llength $pins]}] $buffer_y]
-  $buffer setLocation [expr {$strap_x - [[$buffer getMaster] getWidth] / 2}] $buffer_y
-  $buffer setPlacementStatus PLACED
-  set sram_net [odb::dbNet_create $block sram_clock_$buffer_count]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $gated_net
-  [$buffer findITerm Y] connect $sram_net
-  foreach iterm $pins {
-    $iterm connect $sram_net
-  }
-  incr buffer_count
-}
-puts [format "SRAM clock: gate %s (%s) on %s, whose driver switches at %.1f ps and stands %.1f um from the pins, and %d buffers" \
-  [$sram_gate getName] $::env(SRAM_CLOCK_GATE) [$tap getName] $tap_arrival [expr {$tap_distance / 1000.0}] $buffer_count]
+puts [format "SRAM clock: %d port gates (%s) on %s, whose driver switches at %.1f ps and stands %.1f um from the gates" \
+  [llength $port_gates] $::env(SRAM_CLOCK_GATE) [$tap getName] $tap_arrival [expr {$tap_distance / 1000.0}]]
 global_connect
 detailed_placement
-for {set index 0} {$index < $buffer_count} {incr index} {
-  lassign [[$block findInst sram_clock_buffer_$index] getLocation] x y
-  puts [format "SRAM clock buffer %d at %.3f %.3f" $index [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+estimate_parasitics -placement
+foreach gate $port_gates iterm $sram_clock_pins {
+  lassign [$gate getLocation] x y
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "SRAM port gate %s at %.3f %.3f: %s at %.1f ps at SS" [$gate getName] [expr {$x / 1000.0}] \
+    [expr {$y / 1000.0}] [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
 # timing against the built tree
