@@ -4,9 +4,12 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/tools.mk
+# A flow variable given on make's command line is defined before the include,
+# so the names that flow/config.mk sets are added by name.
+CONFIG_NAMES := $(shell sed -nE 's/^(export +)?([A-Z][A-Z0-9_]*) *[:?]?=.*/\2/p' flow/config.mk)
 VARS_BEFORE := $(.VARIABLES)
 include flow/config.mk
-FLOW_VARS := $(sort $(filter-out $(VARS_BEFORE) VARS_BEFORE,$(.VARIABLES)))
+FLOW_VARS := $(sort $(filter-out $(VARS_BEFORE) VARS_BEFORE,$(.VARIABLES)) $(CONFIG_NAMES))
 
 BUILD_DIR ?= build/tsu
 NETLIST ?= $(BUILD_DIR)/synth/tsu.v
@@ -108,10 +111,10 @@ signoff:
 
 # The last netlist of the CI flow (global placement, scan stitched) against the RTL
 equivalence: gplace
-	$(EQCHECK_RUN) --netlist $(BUILD_DIR)/3_1_gplace.v --synth $(NETLIST) --scan
+	$(EQUIVALENCE_RUN) --netlist $(BUILD_DIR)/3_1_gplace.v --synth $(NETLIST) --scan
 
 equivalence-final: finish
-	$(EQCHECK_RUN) --netlist $(BUILD_DIR)/final/$(DESIGN_NAME).v --synth $(NETLIST) --scan
+	$(EQUIVALENCE_RUN) --netlist $(BUILD_DIR)/final/$(DESIGN_NAME).v --synth $(NETLIST) --scan
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --stage place
@@ -249,13 +252,21 @@ worst-paths:
 worst-paths-faults:
 	$(PYTHON) tests/cases/worst_paths_faults.py $(WORST_PATHS_DIR) --report $(WORST_PATHS_REPORT)
 
-# SRAM clock latency, hold buffers on the SRAM inputs, and the slack of paths
-# through the SRAMs against what their typical-only view leaves out (the plan,
-# section SRAM clock branch), from the last full sign-off run's parasitics.
-SRAM_LEFT_OUT = LEFT_OUT_READ_SETUP=87 LEFT_OUT_READ_HOLD=41 LEFT_OUT_WRITE_HOLD=$(SRAM_HOLD_MARGIN)
+# SRAM read and write clock latency against their windows, hold buffers on
+# the SRAM inputs, and the slack of paths through the SRAMs against what their
+# typical-only view leaves out (the plan, section SRAM clock branch), from the
+# last full sign-off run's parasitics, at SS and at FF.
+SRAM_LEFT_OUT = LEFT_OUT_READ_SETUP=87 LEFT_OUT_READ_HOLD=41 LEFT_OUT_INPUT_HOLD=$(SRAM_HOLD_MARGIN)
+SRAM_READ_WINDOW_SS = 161 224
+SRAM_READ_WINDOW_FF = 86 120
+SRAM_WRITE_MAX_SS = 224
+SRAM_WRITE_MAX_FF = 120
 sram-clocks:
 	@for corner in SS FF; do \
-	  $(SRAM_LEFT_OUT) CORNER=$$corner NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v SPEF=$(PORT_CLOCKS_SPEF_DIR)/$$corner.spef \
+	  window="$(SRAM_READ_WINDOW_SS)"; write_max=$(SRAM_WRITE_MAX_SS); \
+	  if [ $$corner = FF ]; then window="$(SRAM_READ_WINDOW_FF)"; write_max=$(SRAM_WRITE_MAX_FF); fi; \
+	  $(SRAM_LEFT_OUT) CORNER=$$corner READ_WINDOW="$$window" WRITE_MAX=$$write_max \
+	    NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v SPEF=$(PORT_CLOCKS_SPEF_DIR)/$$corner.spef \
 	    sta -no_splash -exit scripts/sram_clocks.tcl > $(BUILD_DIR)/logs/sram_clocks_$$corner.log 2>&1 \
 	    || { grep -E '^(SS|FF) |sram_clocks' $(BUILD_DIR)/logs/sram_clocks_$$corner.log; exit 1; }; \
 	  grep -E '^(SS|FF) |sram_clocks' $(BUILD_DIR)/logs/sram_clocks_$$corner.log; \
@@ -325,7 +336,7 @@ ECO_SIGNOFF_VARS ?=
 # A change of function proves the ECO netlist against its patched copy's RTL.
 ECO_EQ_SYNTH ?= $(ECO_BASE)/synth/$(DESIGN_NAME).v
 ECO_EQ_DESIGN ?= design.json
-ECO_EQ_WORK ?= build/eqcheck-eco
+ECO_EQ_WORK ?= build/equivalence-eco
 ECO_FAULTS_SCRATCH ?= build/metal-eco-faults
 .PHONY: metal-eco-check metal-eco-faults
 
@@ -338,7 +349,7 @@ metal-eco-check:
 	  --threads $(THREADS) --report $(ECO_DIR)/reports/gds_xor.txt
 	$(PIN) $(KLAYOUT_PYTHON) scripts/gds_digest.py check $(ECO_DIR)/final/$(DESIGN_NAME).gds --digest $(GDS_DIGEST) \
 	  --below-m1 --jobs 2 --report $(ECO_DIR)/reports/gds_digest.txt
-	$(EQCHECK_RUN) --netlist $(ECO_DIR)/final/$(DESIGN_NAME).v --synth $(ECO_EQ_SYNTH) --stages $(dir $(ECO_EQ_SYNTH))stages \
+	$(EQUIVALENCE_RUN) --netlist $(ECO_DIR)/final/$(DESIGN_NAME).v --synth $(ECO_EQ_SYNTH) --stages $(dir $(ECO_EQ_SYNTH))stages \
 	  --design $(ECO_EQ_DESIGN) --scan \
 	  --work $(ECO_EQ_WORK)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO_DIR) $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT) \
