@@ -176,6 +176,20 @@ power-groups-faults:
 	$(PYTHON) tests/cases/power_groups_faults.py --run $(POWER_RUN_DIR) --layout $(POWER_LAYOUT_DIR) \
 	  --design $(DESIGN_NAME) --scratch build/power-groups-faults
 
+# SRAM power by macro and pin, the SRAM access rates and the costliest
+# register groups, from the same run and layout
+POWER_BUDGET_REPORT ?= build/reports/power_budget.rst
+.PHONY: power-budget power-budget-faults
+
+power-budget:
+	@mkdir -p $(dir $(POWER_BUDGET_REPORT))
+	$(PYTHON) scripts/power_budget.py --run $(POWER_RUN_DIR) --layout $(POWER_LAYOUT_DIR) --design $(DESIGN_NAME) \
+	  $(if $(POWER_LABEL),--label $(POWER_LABEL)) --out $(POWER_BUDGET_REPORT)
+
+power-budget-faults:
+	$(PYTHON) tests/cases/power_budget_faults.py --run $(POWER_RUN_DIR) --layout $(POWER_LAYOUT_DIR) \
+	  --design $(DESIGN_NAME) --scratch build/power-budget-faults
+
 # Spare cells of the final layout against their insertion, with the reach
 # that the plan commits to (section Spare cells), and the report's own bad
 # inputs
