@@ -23,4 +23,4 @@ export HOLD_REPAIR_OPTIONS = -hold_missed_only
 SDC_NOMATCH_PATTERN = STA-0366|STA-0363|STA-0364|STA-0365|STA-0138|does nothing
 
 # Equivalence of a netlist to the RTL; EQ_NETLIST with scan stitched needs --scan
-EQCHECK_RUN = $(PIN) tools/eqcheck.sh --threads $(THREADS)
+EQUIVALENCE_RUN = $(PIN) tools/eqcheck.sh --threads $(THREADS)
