@@ -271,10 +271,10 @@ worst-paths-faults:
 # typical-only view leaves out (the plan, section SRAM clock branch), from the
 # last full sign-off run's parasitics, at SS and at FF.
 SRAM_LEFT_OUT = LEFT_OUT_READ_SETUP=87 LEFT_OUT_READ_HOLD=41 LEFT_OUT_INPUT_HOLD=$(SRAM_HOLD_MARGIN)
-SRAM_READ_WINDOW_SS = 161 224
-SRAM_READ_WINDOW_FF = 86 120
-SRAM_WRITE_MAX_SS = 224
-SRAM_WRITE_MAX_FF = 120
+SRAM_READ_WINDOW_SS = 183 332
+SRAM_READ_WINDOW_FF = 54 132
+SRAM_WRITE_MAX_SS = 331
+SRAM_WRITE_MAX_FF = 129
 sram-clocks:
 	@for corner in SS FF; do \
 	  window="$(SRAM_READ_WINDOW_SS)"; write_max=$(SRAM_WRITE_MAX_SS); \

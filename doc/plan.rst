@@ -368,78 +368,106 @@ kit's scan flops.
 SRAM clock branch
 ~~~~~~~~~~~~~~~~~
 
-The four SRAMs take their read and write clocks from one clock gate in the
-freeze group (``vertex_buffer.gate_memory``), so they skip the frozen edges
-together with the registers around them. Where that gate taps the register
-tree sets the SRAM clock latency, and both sides of the SRAMs bound it. The
-registers that write the SRAMs launch at 328 to 356 ps at SS and 176 to 191 ps
-at FF, and the select registers that take the read data capture at 322 to
-350 ps and 168 to 187 ps (run sram-branch).
+Each SRAM's read clock and write clock has a clock gate of its own, eight
+port gates in all (``vertex_buffer.copy_a_low.read_gate`` to
+``copy_b_high.write_gate``). They belong to the freeze group, so every port
+skips the frozen edges together with the registers around it, and each one
+also skips the edges on which its port has nothing to do. The enables come
+from the schedule's registers, as for the other stage gates:
 
-The SRAM's view is typical only: 218 ps from clock to read data and 50 ps of
-setup and hold at every corner. Sign-off derates its delays by 10% and its
-checks not at all, and the cells and wires by 5%. To see what the view leaves
-out, we scale it as the kit's own flops scale. In the ASAP7 Liberty of
-``DFFHQNx1`` and ``SDFHx1``, clock to output grows by 1.46 to 1.50 from TT to
-SS and shrinks to 0.71 to 0.72 at FF, and the hold constraint grows by 1.47
-to 1.75 at SS and stays at 0.90 to 0.99 of TT at FF. Scaled so, the SRAM's
-read access at SS may be 327 ps against the 240 ps that sign-off times (87 ps
-left out), its fastest access at FF 155 ps against 196 ps (41 ps left out),
-and its hold time at SS 88 ps against 50 ps (38 ps left out). At FF the hold
-time stays within the view's 50 ps.
+============ ================================================ ==========================
+gate         enable (or the reset)                             edges on the workload
+============ ================================================ ==========================
+copy A read  not frozen and a primitive in read stage 1 or 2   0.94 a cycle
+copy B read  not frozen and a primitive in read stage 1        0.47 a cycle
+write        not frozen and a vertex in write stage 3          0.57 a cycle
+============ ================================================ ==========================
 
-Each path through the SRAMs then bounds the SRAM clock latency L. The slacks
-are sign-off's for run sram-branch, where L is 196 ps at SS and 105 ps at FF,
-and a change of L moves each slack by about 1.05 (late) or 0.95 (early)
-times as much.
+The rates are release 2.0's workload (``make power-budget``, run h1). A read
+that meets a write on its address still gets its clock edge, with its read
+enable low, so that the gate enables do not wait for the address compare.
+The SRAM model changes its read data only on an enabled edge, so the data
+held for the select are the same as with the shared gate of release 2.0.
 
-=============================== ====== ===== ============= ======== ===================
-path                            corner bound slack (ps)    left out bound on L (ps)
-=============================== ====== ===== ============= ======== ===================
-read data into select registers SS     setup 644.3         87       L at SS <= 727
-read data into select registers SS     hold  33.2          0        L at SS >= 161
-read data into select registers FF     hold  102.6         41       L at FF >= 40
-write data, address and enables FF     hold  53.5          38       L at FF <= 120
-write data, address and enables SS     hold  162.7         38       L at SS <= 315
-=============================== ====== ===== ============= ======== ===================
+Where the gates tap the register tree sets the SRAM clock latency L, and
+both sides of the SRAMs bound it. The SRAM's view is typical only: 218 ps
+from clock to read data and 50 ps of setup and hold at every corner.
+Sign-off derates its delays by 10% and its checks not at all, and the cells
+and wires by 5%. To see what the view leaves out, we scale it as the kit's
+own flops scale. In the ASAP7 Liberty of ``DFFHQNx1`` and ``SDFHx1``, clock
+to output grows by 1.46 to 1.50 from TT to SS and shrinks to 0.71 to 0.72
+at FF, and the hold constraint grows by 1.47 to 1.75 at SS and stays at 0.90
+to 0.99 of TT at FF. Scaled so, the SRAM's read access at SS may be 327 ps
+against the 240 ps that sign-off times (87 ps left out), its fastest access
+at FF 155 ps against 196 ps (41 ps left out), and its hold time at SS 88 ps
+against 50 ps (38 ps left out). The flow's hold repair applies that 38 ps
+to the SRAM inputs at both corners (``SRAM_HOLD_MARGIN``), and the check
+holds them to it at both.
 
-The write side is held to the 38 ps margin at FF too, because the repair
-applies one hold margin at both corners (``SRAM_HOLD_MARGIN``). Without it
-the bound at FF would be 156 ps. The write setup at SS binds nowhere near,
-since the write data leave their registers about 140 ps after the SRAM edge
-and have the rest of the cycle. The branch delay grows by 1.87 from FF to SS,
-so the window is 161 to 224 ps at SS, or 86 to 120 ps at FF.
+With a gate per port the read clock and the write clock can be judged
+apart. The read clock is bounded from below by the hold of the read data
+into the select registers and from above by the hold of the read address
+and enable. The write clock has only the hold of the write data, address
+and enable above it, since the write data leave their registers about 140
+ps after the SRAM edge and have the rest of the cycle. The slacks below are
+sign-off's for release 2.0 (run h1, the release layout, through ``make
+sram-clocks``), where both clocks arrive at 199 to 201 ps at SS and 107 to
+109 ps at FF, the read registers at 353 to 373 ps and 191 to 205 ps and the
+registers that drive the SRAM inputs at 344 to 355 ps and 189 to 192 ps. A
+change of L moves each slack by about 1.05 (late) or 0.95 (early) times as
+much.
 
-At 0.8 ns only the read setup bound moves. The 200 ps of the shorter cycle
-take the read path's slack to about 444 ps, which bounds L at SS at about
-196 + (444 - 87) / 1.05 = 536 ps, still far above the window. The three
-hold bounds do not depend on the period, so the window stays 161 to 224 ps
-at SS. The read data still pass one AND-OR level of the select into a
-register, and no read stage was added, so the forwarding window of the
-select is as above.
+===== =============================== ====== ===== ============= ======== ==================
+clock path                            corner check slack (ps)    left out bound on L (ps)
+===== =============================== ====== ===== ============= ======== ==================
+read  read data into select registers SS     setup 532.3         87       L at SS <= 624
+read  read data into select registers SS     hold  16.2          0        L at SS >= 183
+read  read data into select registers FF     hold  92.0          41       L at FF >= 54
+read  read address and enable         SS     hold  177.2         38       L at SS <= 332
+read  read address and enable         FF     hold  63.4          38       L at FF <= 132
+write write data, address and enable  SS     hold  174.8         38       L at SS <= 331
+write write data, address and enable  FF     hold  59.5          38       L at FF <= 129
+===== =============================== ====== ===== ============= ======== ==================
 
-The branch is built inside it. Before the tree is built, the clock tree
-script takes the SRAM clock pins and their gate off the register tree. Once
-the tree stands, the gate is resized from ``ICGx1`` to ``ICGx4``, placed in
-the channel at the centre of the eight SRAM clock pins, and connected to the
-ungated tree net nearest to them whose driver switches within 50 ps at SS
-(``SRAM_CLOCK_TAP``). On this floorplan that is the root buffer's net at the
-south edge, about 100 um away. The clock tree script moves each tree's root
-buffer into the row beside its port first. On one placement in the release
-1.1 outline the tree builder had left it 17 um west of the ``clk`` pin,
-where it switched at 64 ps instead of 43 ps and no net qualified as a tap.
-The gate drives one ``BUFx16f`` beside each
-SRAM, whose two clock pins load it with 50 fF. In the flow's estimate the
-root switches at 42 ps, the gate's output at 128 ps and the buffers' at 199
-ps at SS, and sign-off reads 196 ps at the pins, 35 ps above the window's
-lower edge and 28 ps below its upper edge. The first pass (run full2) hung
-the gate on a leaf of the tree and put one buffer on each row of two SRAMs,
-which gave 533 ps at SS and 271 ps at FF, and hold repair then put 2,235
-buffers into the write paths to make up the difference.
+So the read clock's window is 183 to 332 ps at SS and 54 to 132 ps at FF,
+and the write clock must stay under 331 ps at SS and 129 ps at FF. The
+branch delay grows by about 1.85 from FF to SS (200 against 108 ps in
+release 2.0), so the FF bounds are the binding upper ones, and a read clock
+that meets both corners lies between 183 and about 244 ps at SS. At 0.8 ns
+the read registers clock 20 to 40 ps later than at 1.0 ns, which is why the
+read hold bound at SS is 183 ps here and was 161 ps in release 1.x. The read
+data pass one AND-OR level of the select into a register, and no read stage
+was added, so the forwarding window of the select is as above.
 
-``make sram-clocks`` reports the branch from the last full sign-off run's
-parasitics and fails where a path through the SRAMs keeps less slack than the
-view leaves out at that corner.
+The branch is built inside the clock tree script. Before the tree is built,
+the script finds each SRAM clock pin's own gate, fails unless every pin has
+one gate that drives it alone, and takes the gates' clock pins off the
+register tree. Once the tree stands, each gate is resized from ``ICGx1`` to
+an RVT ``ICGx4``, placed beside its pin in the channel, and connected to the
+ungated tree net nearest to the gates whose driver switches within 100 ps at
+SS (``SRAM_CLOCK_TAP``). On this floorplan that is the tree's first branch
+below the root, which switches at 87 ps about 60 um from the gates. The
+clock tree script moves each tree's root buffer into the row beside its port
+first. In the flow's estimate the pins then switch at 206 to 215 ps at SS.
+An LVT gate gave 184 to 192 ps, close to the read window's lower edge, and
+the next tree level, at 135 to 140 ps, gave 262 to 266 ps, past the FF bound
+once scaled.
+
+In release 2.0 the SRAMs took both clocks from one gate in the freeze group
+(``vertex_buffer.gate_memory``, an ``ICGx4`` on the root net at the pins'
+centre) and one ``BUFx16f`` beside each SRAM, which gave 200 ps at SS and
+108 ps at FF. A port gate added in series below that branch would put the
+pins near 269 ps at SS and 140 ps at FF, past the write bound at FF, and
+hold repair would then load the SRAM inputs again. The first pass of release
+1.1 (run full2) hung the gate on a leaf of the tree and put one buffer on
+each row of two SRAMs, which gave 533 ps at SS and 271 ps at FF, and hold
+repair then put 2,235 buffers into the write paths to make up the
+difference.
+
+``make sram-clocks`` reports both clocks of every SRAM from the last full
+sign-off run's parasitics at SS and at FF, and fails where a clock leaves its
+window, where a path through the SRAMs keeps less slack than the view leaves
+out at that corner, or where a hold buffer stands in an SRAM input cone.
 
 Floorplan
 ---------

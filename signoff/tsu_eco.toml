@@ -36,3 +36,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Workload power of the release (plan, section Release 2.1)
+[[goal]]
+figure = "power_mw"
+max = 62.0
