@@ -415,3 +415,27 @@ OWN_MUTANTS_WORK ?= build/own-mutants
 .PHONY: own-mutants
 own-mutants:
 	$(PIN) $(PYTHON) scripts/own_mutants.py --jobs $(THREADS) --work $(OWN_MUTANTS_WORK)
+
+# Idle power of a final layout at TT by group: a window of idle cycles simulated
+# on its netlist, analysed with the parasitics and SRAM view of its full sign-off
+# run, and the same analysis on that run's workload activity, which must give
+# the run's own total. The faults target feeds the analysis bad inputs.
+IDLE_LAYOUT_DIR ?= $(BUILD_DIR)
+IDLE_RUN_DIR ?= $(POWER_RUN_DIR)
+IDLE_LABEL ?= $(notdir $(abspath $(IDLE_LAYOUT_DIR)/..))
+IDLE_WORK ?= build/idle-power
+IDLE_WINDOW_CYCLES ?= 4000
+IDLE_POWER = $(PIN) $(PYTHON) scripts/idle_power.py --layout $(IDLE_LAYOUT_DIR) --run $(IDLE_RUN_DIR) --threads $(THREADS)
+.PHONY: idle-power idle-power-faults
+
+idle-power:
+	$(PIN) tools/idle_sim.sh --netlist $(IDLE_LAYOUT_DIR)/final/$(DESIGN_NAME).v --work $(IDLE_WORK)/sim \
+	  --window-cycles $(IDLE_WINDOW_CYCLES) --threads $(THREADS)
+	$(IDLE_POWER) --activity $(IDLE_WORK)/sim/activity.saif --sim-log $(IDLE_WORK)/sim/sim.log \
+	  --window-cycles $(IDLE_WINDOW_CYCLES) --out $(IDLE_WORK)/idle --label "idle, $(IDLE_LABEL)"
+	$(IDLE_POWER) --activity $(IDLE_RUN_DIR)/activity/activity.tcl --check-total \
+	  --out $(IDLE_WORK)/workload --label "workload, $(IDLE_LABEL)"
+
+idle-power-faults:
+	$(PIN) $(PYTHON) tests/cases/idle_power_faults.py --layout $(IDLE_LAYOUT_DIR) --run $(IDLE_RUN_DIR) \
+	  --sim $(IDLE_WORK)/sim --window-cycles $(IDLE_WINDOW_CYCLES) --scratch build/idle-power-faults --threads $(THREADS)
