@@ -52,8 +52,8 @@ def main():
     thinned = [line for index, line in enumerate(lines) if not (line.startswith("(") and " (TC " in line and index % 2)]
     (scratch / "thin.saif").write_text("".join(thinned))
     (scratch / "error.log").write_text((sim / "sim.log").read_text().replace("idle: PASS", "idle: FAIL"))
-    (scratch / "garbled_activity.tcl").write_text(workload.replace("} {", "}} {", 1).replace(
-        'set "::so::activity(clk)" {', 'set "::so::activity(clk)" {x', 1))
+    (scratch / "garbled_activity.tcl").write_text(
+        workload.replace('set "::so::activity(clk)" {', 'set "::so::activity(clk)" {x', 1))
     no_spef = link_run(run, scratch / "run-no-spef")
     (no_spef / "parasitics/TT.spef").unlink()
     no_total = link_run(run, scratch / "run-no-total")
@@ -68,7 +68,7 @@ def main():
         ("activity dump cut short", run, [str(scratch / "cut.saif")] + idle, r"cut short|unparsed", 1),
         ("workload activity cut short", run, [str(scratch / "cut_activity.tcl"), "--check-total"], r"cut short", 1),
         ("workload activity with an unparsed line", run, [str(scratch / "garbled_activity.tcl"), "--check-total"],
-         r"not an activity line", 1),
+         r"activity.tcl line \d+: ", 1),
         ("missing SPEF", no_spef, [str(sim / "activity.saif")] + idle, r"missing TT SPEF", 1),
         ("report without the total", no_total, [str(run / "activity/activity.tcl"), "--check-total"],
          r"no figure power_mw", 1),
