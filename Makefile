@@ -286,6 +286,10 @@ sram-clocks:
 	  grep -E '^(SS|FF) |sram_clocks' $(BUILD_DIR)/logs/sram_clocks_$$corner.log; \
 	done
 
+sram-clocks-faults:
+	$(PYTHON) tests/cases/sram_clocks_faults.py --build $(BUILD_DIR) --spef $(PORT_CLOCKS_SPEF_DIR) \
+	  --scratch build/sram-clocks-faults
+
 # Views for chip integration, from the routed layout. The target reads the
 # layout as it stands and does not depend on finish, because the stage
 # checksums cover this Makefile and any edit here would redo the layout.
