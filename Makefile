@@ -415,3 +415,31 @@ OWN_MUTANTS_WORK ?= build/own-mutants
 .PHONY: own-mutants
 own-mutants:
 	$(PIN) $(PYTHON) scripts/own_mutants.py --jobs $(THREADS) --work $(OWN_MUTANTS_WORK)
+
+# Nets on the worst setup paths at SS whose slack-rich loads can move behind
+# a free spare buffer within the pool's reach, ranked, with a draft change
+# file for the first (the plan, section Metal-only changes). The timer reads
+# the final netlist with a sign-off run's SS parasitics.
+ECO_CAND_LAYOUT ?= $(BUILD_DIR)
+ECO_CAND_SIGNOFF ?= build/signoff/full
+ECO_CAND_COUNT ?= 20
+ECO_CAND_MARGIN ?= 150
+ECO_CAND_OUT ?= $(ECO_CAND_LAYOUT)/reports
+ECO_CAND_RUN ?= $(ECO_CAND_SIGNOFF)
+ECO_CAND_THREADS ?= 2
+ECO_CAND_INPUTS = --def $(ECO_CAND_LAYOUT)/final/$(DESIGN_NAME).def --netlist $(ECO_CAND_LAYOUT)/final/$(DESIGN_NAME).v \
+  --spef $(ECO_CAND_SIGNOFF)/parasitics/SS.spef
+.PHONY: eco-candidates
+
+eco-candidates:
+	@mkdir -p $(ECO_CAND_OUT)
+	@rm -f $(ECO_CAND_OUT)/eco_candidates.paths
+	@NETLIST=$(ECO_CAND_LAYOUT)/final/$(DESIGN_NAME).v SPEF=$(ECO_CAND_SIGNOFF)/parasitics/SS.spef \
+	  CANDIDATE_PATHS=$(ECO_CAND_OUT)/eco_candidates.paths PATH_COUNT=$(ECO_CAND_COUNT) \
+	  $(PIN) sta -threads $(ECO_CAND_THREADS) -no_splash -exit scripts/eco_candidates.tcl > $(ECO_CAND_OUT)/eco_candidates.log 2>&1 \
+	  || { grep -E '^eco_candidates|^Error' $(ECO_CAND_OUT)/eco_candidates.log || tail -3 $(ECO_CAND_OUT)/eco_candidates.log; exit 1; }
+	@grep '^eco_candidates' $(ECO_CAND_OUT)/eco_candidates.log
+	@$(PYTHON) scripts/eco_candidates.py $(ECO_CAND_INPUTS) --paths $(ECO_CAND_OUT)/eco_candidates.paths \
+	  --margin $(ECO_CAND_MARGIN) --max-distance $(SPARE_MAX_DISTANCE) --run "$(ECO_CAND_RUN)" \
+	  --command "make eco-candidates ECO_CAND_LAYOUT=$(ECO_CAND_LAYOUT) ECO_CAND_SIGNOFF=$(ECO_CAND_SIGNOFF) ECO_CAND_COUNT=$(ECO_CAND_COUNT) ECO_CAND_MARGIN=$(ECO_CAND_MARGIN)" \
+	  --out $(ECO_CAND_OUT)/eco_candidates.rst --change $(ECO_CAND_OUT)/eco_candidates.chg
