@@ -12,6 +12,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from spare_report import Checker, Pool, ReadError, centre, table, vt_of  # noqa: E402
 from utilization import LayoutError, flow_settings, read_layout  # noqa: E402
 
+SCAN_PINS = {"SI", "SE"}
 NAME = r"(\S+)"
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 LINES = {
@@ -181,8 +182,11 @@ def judge(paths, layout, lef, free, margin, bar):
                 raise Fault(f"net {net['name']}: the netlist's {len(timer_loads)} loads differ from the "
                             f"DEF's {len(def_loads)}, so the netlist and the DEF are not one layout")
 
+            # Scan inputs stay, since their slack here is that of the functional
+            # mode and says nothing of shift.
             movable = [load for load in net["loads"]
                        if load["kind"] == "pin" and not load["clock"] and load["name"] != net["on_path"]
+                       and split_pin(load["name"])[1] not in SCAN_PINS
                        and load["slack"] is not None and load["slack"] >= margin]
             middle = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
             spare, reach = None, None
@@ -260,7 +264,7 @@ def report(args, paths, nets, ranked, spares, free, bar):
              f"The timer took the {len(paths['paths'])} worst setup endpoints at SS (worst slack "
              f"{paths['worst']:+.1f} ps) and walked one path into each.",
              f"The SPEF annotated {drivers - unannotated:,} of {drivers:,} driver pins.",
-             f"A load can move behind a buffer when it is a data pin of a cell, off the path, with",
+             f"A load can move behind a buffer when it is a data pin of a cell (not a scan input), off the path, with",
              f"{args.margin:g} ps or more of setup slack at SS. The spare is the nearest free buffer",
              f"of the pool to the centre of the net's loads (Manhattan, cell centres), and the bar is",
              f"{bar:g} um. The layout holds {len(spares)} spares, {len(free)} of them free buffers.", ""]

@@ -56,20 +56,23 @@ foreach line [split $annotation \n] {
     set section whole
   } elseif {[regexp {^Found \d+ partially} $line]} {
     set section partial
-  } elseif {[string trim $line] ne "" && $section ne "none"} {
-    set name [string trim $line]
+  } elseif {$section eq "partial" && [regexp {^  \S} $line]} {
+    # a load that the partial driver above misses
+  } elseif {$section ne "none" && [regexp {^ (\S+)$} $line -> name]} {
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] != 1} {
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -quiet $name]
+    } else {
       give_up "unparsed line of the annotation report: $line"
     }
     incr listed
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       lappend loaded $name
     }
+  } elseif {[string trim $line] ne ""} {
+    give_up "unparsed line of the annotation report: $line"
   }
 }
 if {$listed != $unannotated + $partial} {
