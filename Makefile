@@ -427,9 +427,10 @@ ECO_CAND_MARGIN ?= 150
 ECO_CAND_OUT ?= $(ECO_CAND_LAYOUT)/reports
 ECO_CAND_RUN ?= $(ECO_CAND_SIGNOFF)
 ECO_CAND_THREADS ?= 2
+ECO_CAND_SCRATCH ?= build/eco-candidates-faults
 ECO_CAND_INPUTS = --def $(ECO_CAND_LAYOUT)/final/$(DESIGN_NAME).def --netlist $(ECO_CAND_LAYOUT)/final/$(DESIGN_NAME).v \
   --spef $(ECO_CAND_SIGNOFF)/parasitics/SS.spef
-.PHONY: eco-candidates
+.PHONY: eco-candidates eco-candidates-faults
 
 eco-candidates:
 	@mkdir -p $(ECO_CAND_OUT)
@@ -443,3 +444,8 @@ eco-candidates:
 	  --margin $(ECO_CAND_MARGIN) --max-distance $(SPARE_MAX_DISTANCE) --run "$(ECO_CAND_RUN)" \
 	  --command "make eco-candidates ECO_CAND_LAYOUT=$(ECO_CAND_LAYOUT) ECO_CAND_SIGNOFF=$(ECO_CAND_SIGNOFF) ECO_CAND_COUNT=$(ECO_CAND_COUNT) ECO_CAND_MARGIN=$(ECO_CAND_MARGIN)" \
 	  --out $(ECO_CAND_OUT)/eco_candidates.rst --change $(ECO_CAND_OUT)/eco_candidates.chg
+
+eco-candidates-faults:
+	$(PYTHON) tests/cases/eco_candidates_faults.py $(ECO_CAND_INPUTS) --count $(ECO_CAND_COUNT) --margin $(ECO_CAND_MARGIN) \
+	  --max-distance $(SPARE_MAX_DISTANCE) \
+	  --timer "$(PIN) sta -threads $(ECO_CAND_THREADS) -no_splash -exit" --scratch $(ECO_CAND_SCRATCH)

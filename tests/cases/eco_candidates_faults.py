@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Runs the candidate listing on bad inputs, one fault each, and on the good input."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+OTHER_NETLIST = ROOT / "tests" / "cases" / "eco_candidates_other.v"
+
+
+def run(command, env=None, log=None):
+    result = subprocess.run(command, capture_output=True, text=True, env=env, cwd=ROOT)
+    text = result.stdout + result.stderr
+    if log:
+        Path(log).write_text(text)
+    return result.returncode, text
+
+
+def timer(args, netlist, spef, paths, log):
+    env = dict(os.environ, NETLIST=str(netlist), SPEF=str(spef), CANDIDATE_PATHS=str(paths),
+               PATH_COUNT=str(args.count))
+    return run(shlex.split(args.timer) + [str(ROOT / "scripts" / "eco_candidates.tcl")], env=env, log=log)
+
+
+def listing(args, paths, def_path=None, margin=None, spef=None):
+    command = [sys.executable, args.candidates, "--paths", str(paths), "--def", str(def_path or args.def_path),
+               "--netlist", args.netlist, "--spef", str(spef or args.spef), "--margin", str(margin or args.margin),
+               "--max-distance", str(args.max_distance), "--run", "eco-candidates-faults"]
+    return run(command)
+
+
+# Bad copies of the DEF and of the timer's path file
+
+def def_without_spares(source, target):
+    lines = [line for line in Path(source).read_text().splitlines(keepends=True)
+             if not re.match(r"\s*-\s+spare_\S+\s", line)]
+    Path(target).write_text("".join(lines))
+
+
+def def_with_stranger(source, target):
+    text, count = re.subn(r"^(\s*-\s+)spare_c00_buf_1(\s)", r"\1spare_c99_buf_1\2", Path(source).read_text(),
+                          count=1, flags=re.M)
+    if count != 1:
+        raise SystemExit("eco_candidates_faults: the DEF has no spare_c00_buf_1 to rename")
+    Path(target).write_text(text)
+
+
+def paths_garbled(source, target):
+    text, count = re.subn(r"^(load pin \S+ \S+ data) (\S+)$", r"\1 slack \2", Path(source).read_text(),
+                          count=1, flags=re.M)
+    if count != 1:
+        raise SystemExit("eco_candidates_faults: the path file has no load line to garble")
+    Path(target).write_text(text)
+
+
+def paths_empty(source, target):
+    text, count = re.subn(r"^path .*?^end path\n", "", Path(source).read_text(), flags=re.M | re.S)
+    if count == 0:
+        raise SystemExit("eco_candidates_faults: the path file has no path to drop")
+    Path(target).write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True, help="SS parasitics of the layout")
+    parser.add_argument("--timer", required=True, help="timer command, without the script")
+    parser.add_argument("--scratch", required=True)
+    parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--margin", type=float, default=150.0)
+    parser.add_argument("--max-distance", type=float, default=34.0)
+    parser.add_argument("--candidates", default=str(ROOT / "scripts" / "eco_candidates.py"),
+                        help="the listing script under test")
+    args = parser.parse_args()
+
+    scratch = Path(args.scratch).resolve()
+    scratch.mkdir(parents=True, exist_ok=True)
+    for old in scratch.iterdir():
+        if old.is_file():
+            old.unlink()
+    good_paths = scratch / "good.paths"
+    outcomes = []
+
+    def expect(name, status, text, pattern, passes=False):
+        if passes:
+            held = status == 0 and re.search(pattern, text, re.M) is not None
+        else:
+            held = status != 0 and re.search(pattern, text, re.M) is not None
+        last = next((line for line in reversed(text.splitlines()) if line.startswith("eco_candidates")),
+                    text.strip().splitlines()[-1] if text.strip() else "(no output)")
+        outcomes.append((name, held))
+        print(f"{'held' if held else 'MISS'}  {name}: exit {status}, {last}")
+
+    # timer faults
+    status, text = timer(args, args.netlist, scratch / "no_such" / "SS.spef", scratch / "missing.paths",
+                         scratch / "missing_spef.log")
+    expect("missing SPEF (timer)", status, text, r"^eco_candidates FAIL: no SPEF file")
+    status, text = listing(args, good_paths, spef=scratch / "no_such" / "SS.spef")
+    expect("missing SPEF (listing)", status, text, r"^eco_candidates FAIL: no SPEF ")
+    status, text = timer(args, OTHER_NETLIST, args.spef, scratch / "other.paths", scratch / "other_netlist.log")
+    expect("netlist of another design", status, text,
+           r"^eco_candidates FAIL: .* does not annotate \d+ drivers of the netlist's nets")
+
+    # good input, whose path file the later faults copy
+    status, text = timer(args, args.netlist, args.spef, good_paths, scratch / "good.log")
+    expect("good input (timer)", status, text, r"^eco_candidates: \d+ paths written", passes=True)
+    if status != 0:
+        print("eco_candidates_faults: the timer failed on the good input, so the listing faults cannot run")
+        return 1
+    status, text = listing(args, good_paths)
+    expect("good input (listing)", status, text, r"^eco_candidates PASS: \d+ candidates? of", passes=True)
+
+    # listing faults
+    bad_def = scratch / "no_spares.def"
+    def_without_spares(args.def_path, bad_def)
+    status, text = listing(args, good_paths, def_path=bad_def)
+    expect("DEF with no spares", status, text, r"^eco_candidates FAIL: no spare cells in the DEF")
+
+    bad_def = scratch / "stranger.def"
+    def_with_stranger(args.def_path, bad_def)
+    status, text = listing(args, good_paths, def_path=bad_def)
+    expect("spare outside the pool", status, text,
+           r"^eco_candidates FAIL: spare_c99_buf_1: not a cell of the spare pool")
+
+    status, text = listing(args, good_paths, margin=100000)
+    expect("margin that no load reaches", status, text, r"^eco_candidates FAIL: no candidate among \d+ nets")
+
+    bad_paths = scratch / "garbled.paths"
+    paths_garbled(good_paths, bad_paths)
+    status, text = listing(args, bad_paths)
+    expect("unparsed line", status, text, r"^eco_candidates FAIL: .*garbled\.paths:\d+: unparsed line")
+
+    bad_paths = scratch / "no_path.paths"
+    paths_empty(good_paths, bad_paths)
+    status, text = listing(args, bad_paths)
+    expect("no path", status, text, r"^eco_candidates FAIL: .*: no path$")
+
+    missed = [name for name, held in outcomes if not held]
+    print(f"eco_candidates_faults: {len(outcomes) - len(missed)} of {len(outcomes)} expectations held"
+          + (f", missed: {', '.join(missed)}" if missed else ""))
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
