@@ -27,11 +27,14 @@ def timer(args, netlist, spef, paths, log):
     return run(shlex.split(args.timer) + [str(ROOT / "scripts" / "eco_candidates.tcl")], env=env, log=log)
 
 
-def listing(args, paths, def_path=None, margin=None, spef=None):
+def listing(args, paths, def_path=None, margin=None, spef=None, bar=None, out=None):
     command = [sys.executable, args.candidates, "--paths", str(paths), "--def", str(def_path or args.def_path),
                "--netlist", args.netlist, "--spef", str(spef or args.spef), "--margin", str(margin or args.margin),
-               "--max-distance", str(args.max_distance), "--run", "eco-candidates-faults"]
-    return run(command)
+               "--max-distance", str(bar or args.max_distance), "--run", "eco-candidates-faults"]
+    status, text = run(command + (["--out", str(out)] if out else []))
+    if out and Path(out).is_file():
+        text += Path(out).read_text()
+    return status, text
 
 
 # Bad copies of the DEF and of the timer's path file
@@ -130,6 +133,9 @@ def main():
 
     status, text = listing(args, good_paths, margin=100000)
     expect("margin that no load reaches", status, text, r"^eco_candidates FAIL: no candidate among \d+ nets")
+
+    status, text = listing(args, good_paths, bar=0.5, out=scratch / "short_bar.rst")
+    expect("reach bar of 0.5 um", status, text, r"^eco_candidates FAIL: no candidate among \d+ nets[\s\S]*spare beyond the bar")
 
     bad_paths = scratch / "garbled.paths"
     paths_garbled(good_paths, bad_paths)
