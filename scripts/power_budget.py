@@ -440,7 +440,11 @@ def report(args):
               table(rate_rows, ["access", "pin", "duty", "toggles a cycle", "a cycle (activity)", "accesses",
                                 "a cycle (counts)", "count"]), "",
               f"Rising edges at the eight SRAM clock pins: {edges:.3f} a cycle (clk itself {clock_edges:.5f}), "
-              f"so every pin sees every edge of the run. The rates must agree within {RATE_TOLERANCE:.0%}.", "",
+              + ("so every pin sees every edge of the run. " if edges > 8 * clock_edges - 0.01 else
+                 f"against {accessed:.3f} a cycle of accesses at the activity's rates, so the ports' clocks pass "
+                 f"{edges - accessed:.3f} edges a cycle without an access (reads dropped for a write to their "
+                 f"address, and the edges in reset). ")
+              + f"The rates must agree within {RATE_TOLERANCE:.0%}.", "",
               f"If each port's clock passed only the edges of its own accesses, the eight pins would see "
               f"{accessed:.3f} rising edges a cycle at the activity's rates, and their internal power would go "
               f"from {clock_pins_power * 1e3:.3f} to {clock_pins_power * accessed / edges * 1e3:.3f} mW "
@@ -452,8 +456,9 @@ def report(args):
     design = Design(components, ports, nets, cells)
     sinks = {}
     for port in ("clk", "ring_clk"):
-        for (inst, _), gate in design.trace_clock(port)[1].items():
-            sinks[inst] = (port, gate)
+        for (inst, pin), gate in design.trace_clock(port)[1].items():
+            sinks[(inst, pin)] = (port, gate)
+    register_sinks = {inst: value for (inst, _), value in sinks.items() if design.kind(inst) == "register"}
     groups = collections.defaultdict(list)
     for inst in power:
         if design.kind(inst) == "register":
@@ -461,7 +466,7 @@ def report(args):
     if not groups:
         raise Fault("no register in the power table")
     below = collections.defaultdict(collections.Counter)
-    for inst, (port, gate) in sinks.items():
+    for (inst, _), (port, gate) in sinks.items():
         below[gate][register_name(inst) if design.kind(inst) == "register" else "(macro)"] += 1
     gate_share = collections.defaultdict(float)
     for gate, counter in below.items():
@@ -483,9 +488,9 @@ def report(args):
         gates = set()
         for name in names:
             for inst in groups[name]:
-                if inst not in sinks:
+                if inst not in register_sinks:
                     raise Fault(f"register {inst} is reached by no clock port")
-                port, gate = sinks[inst]
+                port, gate = register_sinks[inst]
                 bits += 1
                 flops += power[inst][4]
                 if gate is None:

@@ -57,7 +57,7 @@ def truncated_table(case):
 def cut_line(case):
     text = (case["run"] / "power/instances.tsv").read_text()
     replace(case["run"] / "power/instances.tsv", text[:text.rindex("\t")] + "\n")
-    return "instances.tsv with its last line cut short", "instances.tsv line 89917: 5 fields"
+    return "instances.tsv with its last line cut short", f"instances.tsv line {text.count(chr(10))}: 5 fields"
 
 
 def missing_macro(case):
