@@ -38,6 +38,8 @@ signoff_step() {
 }
 
 mkdir -p build/ci
+step tool-names tools/check_names.sh
+step tool-names-faults tools/check_names_faults.sh build/ci/check-names-faults
 step model python3 -m unittest -q model.test_model
 step seed-table python3 model/gen_recip_table.py --check
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants

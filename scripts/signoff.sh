@@ -37,6 +37,7 @@ step port-clocks make port-clocks
 step rast-link-tree python3 scripts/rast_link.py --stage 4_cts --out build/tsu/reports/rast_link_4_cts.rst
 step rast-link-final python3 scripts/rast_link.py --stage 6_final --spef build/signoff/full/parasitics/SS.spef --min-slack 20 --out build/tsu/reports/rast_link_6_final.rst
 step sram-clocks make sram-clocks
+step sram-clocks-faults make sram-clocks-faults
 step scan-shift make scan-shift
 step reset-x-check make xcheck
 step reset-x-check-netlist make xcheck XCHECK_NETLIST=build/tsu/final/tsu.v
@@ -49,6 +50,12 @@ step worst-paths make worst-paths
 step worst-paths-faults make worst-paths-faults
 step power-groups make power-groups POWER_DETAIL="view_stage output_stage"
 step power-groups-faults make power-groups-faults
+step power-budget make power-budget
+step power-budget-faults make power-budget-faults
+step idle-power make idle-power
+step idle-power-faults make idle-power-faults
+step eco-candidates make eco-candidates
+step eco-candidates-faults make eco-candidates-faults
 step handoff make handoff
 step gds-digest make gds-digest
 step gds-digest-faults make gds-digest-faults
