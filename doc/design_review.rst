@@ -12,8 +12,15 @@ the plan, the view pipe and emitter RTL and the ECO stage (E1 to E5). The
 plan's section on release 2.0, the 1.25 GHz grade, was read against the
 requirements, the plan and release 1.3's records (G1 to G3). What landed at
 release 2.0's RTL freeze (plan, run records, sign-off excerpt, README, layout
-picture) was read once more, without running a flow (H1 to H4). The last column
-names the testbench run (``+test=NAME`` of the top-level testbench) or the
+picture) was read once more, without running a flow (H1 to H4), and what
+landed for its release together with one ``make signoff`` from a clean clone
+(H5). A first plan for release 2.1, an area recovery of release 2.0 to the
+grade's 14,000 um2 budget, was read against the requirements, that plan and
+the specification (A1 to A5), and it was not started. The plan of the power
+recovery that replaced it was read against the requirements, the plan, the
+specification, the vertex buffer and select RTL, the power split of release
+2.0 and the SRAM's Liberty view (P1 to P3). The last column names the
+testbench run (``+test=NAME`` of the top-level testbench) or the
 flow run that covers it.
 
 .. list-table::
@@ -371,3 +378,92 @@ flow run that covers it.
        attempts stay among the README's weaknesses.
      - the sign-off goal ``die_area_um2`` at most 14,795 um2 in the release
        run
+   * - H5
+     - The Makefile named the equivalence checker in a variable and a build
+       folder (``EQCHECK_RUN``, ``build/eqcheck-eco``), so a change of
+       checker would touch the Makefile.
+     - minor
+     - The Makefile speaks of equivalence (``EQUIVALENCE_RUN``,
+       ``build/equivalence-eco``), and the tool's name stays in tools/.
+     - ``tools/check_names.sh`` in CI, which fails where a tracked file
+       outside tools/ names one of the team's four tools (it fails on
+       release 2.0's Makefile), and its bad inputs in
+       ``tools/check_names_faults.sh``
+   * - A1
+     - With ``rast_ready`` low and the right view of T1 to T6 culled, the
+       five queue entries hold L2 to L6 of five triangles. A store of the
+       shared fields sized for three triangles is overrun at the fourth,
+       and L2 leaves with T5's primitive ID, y, z and 1/w. Five triangle
+       slots and five view slots are today's 1,920 flops.
+     - serious
+     - Rejected: at a queue depth of 5 the shared fields save nothing.
+     - not built
+   * - A2
+     - Without P's bypass every record waits one edge in the queue. At
+       depth 2 with the rasterizer always ready the freeze rises every
+       fourth edge (1 + 1 + 1 > 2), 3 records in 4 edges. Counting pops
+       would put ``rast_ready`` on the freeze path.
+     - serious
+     - Rejected: P stays. Loading the output register from the last stage
+       when the queue is empty would need a path to the east edge that
+       does not close at 0.8 ns.
+     - not built
+   * - A3
+     - A vertex written on edge a+2 on the slot that v2 reads collides with
+       that read on edge p+2 and is in no forwarding stage. Without stage 4,
+       a vertex accepted on edge p-2 exists only in stage 4 when v0 is read.
+       The only saving is the four reserved bits, 16 flops.
+     - serious
+     - Rejected: the write stays on edge a+3 and is held one more edge.
+     - not built
+   * - A4
+     - The x delay line loses no bit (P needs all 60), and moving x with its
+       offset into the triangle queue costs 840 flops against 780. The
+       candidates give 264 flops (97 um2) without P, or 648 flops (238 um2)
+       with A2 solved, against the 437 um2 that the budget needs.
+     - serious
+     - Rejected: the area recovery was not started, and the 14,000 um2
+       miss stays among release 2.0's weaknesses (H4). The queue depth
+       stays at 5, the requirements' sizing parameter.
+     - not built
+   * - A5
+     - Removing upsizing down to the flow's 10 ps setup margin is the trade
+       that leakage recovery made on run pass5, whose final layout read
+       +10.6 and +18.9 ps on the rasterizer link.
+     - minor
+     - Every step that resizes or swaps cells leaves the link's 1,158 cells
+       alone (as for H1), and the link check runs after the last such step.
+     - ``scripts/rast_link.py`` on the final layout with sign-off's SS
+       parasitics and a least slack of 20 ps (step rast-link-final of
+       ``make signoff``), in the release run of 2.1
+   * - P1
+     - In release 2.0 the SRAM clock passes the root buffer (42 ps), the
+       shared ``ICGx4`` (128 ps) and a ``BUFx16f`` per SRAM, and reaches the
+       pins at 196 ps at SS and 105 ps at FF. A port gate in series adds
+       about 73 ps at SS and 35 ps at FF, so input hold at FF falls from
+       53.5 ps to about 18 ps, under the 38 ps margin, and hold repair loads
+       up to 320 SRAM inputs. The clock step also stops, since it expects one
+       gated net.
+     - serious
+     - The eight port gates replace the shared gate and the buffers, so each
+       pin keeps one gate level below the tap. The enables come from the
+       schedule's registers. The read and write clock windows are derived
+       apart at SS and FF, and the SRAM clock check reports both clocks and
+       input hold at both corners, and fails on a hold buffer in an SRAM
+       input cone.
+     - ``make sram-clocks`` and its bad inputs (``make
+       sram-clocks-faults``) on run port1 and in the release run
+   * - P2
+     - The gating testbench runs in sign-off. Each port gate would end its
+       window with "clock gate ... has no rule", and with the shared gate
+       gone its control rule finds no enable. The memory-idle fault patches
+       that gate's enable line and no longer applies.
+     - minor
+     - A rule for every port gate (copy A's reads at primitive delays 1 and
+       2, copy B's at delay 1, writes at vertex delay 3). The memory-idle
+       fault now opens the write gates on every advance, the unruled fault
+       puts a gate in series with copy B's port gates, and a third gives
+       copy B's reads copy A's schedule.
+     - ``tsu_gate_tb`` in sign-off, and the gate rule faults of ``make
+       own-mutants`` in CI
+
