@@ -884,6 +884,109 @@ The view pipe and the shared stage limited it again, and no port register
 was among the endpoints under 50 ps. The comparison with release 1.0 is in
 the run record of the outline at 56%.
 
+Power
+-----
+
+Release 2.0 takes 70.05 mW on the workload at TT (run h1, the release
+layout, estimate), 59.7 pJ per view record. Release 2.1 holds the same
+function, ports, clocks, margins and outline to at most 62.0 mW (52.8 pJ
+per view record), a goal of the sign-off configuration. Every figure here
+comes from sign-off's power analysis of the routed layout on the workload's
+activity, split by ``make power-groups`` and ``make power-budget``, and
+rests on the SRAM's abstract view, so every figure with the SRAMs in it is
+an estimate.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The four SRAMs take 42.56 mW of release 2.0's 70.05 mW. Sign-off adds a
+fixed 3.75 mW to each (15.00 mW) that does not depend on activity, and the
+rest comes from the macro's Liberty view, which puts 1.345 pJ on each
+transition of ``rclk`` and ``wclk`` and little on anything else:
+
+=========== ===== ===== ================ ========= ======= ===========
+macro       rclk  wclk  ren_in + wen_in  switching leakage view total
+=========== ===== ===== ================ ========= ======= ===========
+each of 4   3.362 3.362 0.018            0.018     0.129   6.89
+all four    13.45 13.45 0.07             0.07      0.52    27.56
+=========== ===== ===== ================ ========= ======= ===========
+
+All figures are mW (run h1, ``make power-budget``). In release 2.0 both
+clock pins of every macro hang below one gate that only the freeze closes,
+so the eight pins see every unfrozen edge, 8 edges a cycle and 26.90 mW,
+whether or not a port is used, and the same at idle. The workload sends
+1,606 triangles and 1,934 vertices in 3,423 cycles. Copy A reads 0.938
+times a cycle (twice a triangle), copy B 0.469 times and each copy is
+written 0.565 times, which the activity and the workload's own counts give
+alike within 0.1%. Per-port clocks would see 5.07 edges a cycle.
+
+Sign-off's power analysis counts the view's single pins only. The energy
+tables of its buses (addresses, write data, mask) are left out, about 1.2 mW
+for the four macros at 2.0's rates (``make power-budget``), which no
+figure of either release holds.
+
+The registers take 12.46 mW. The five groups that take most, with the x
+delay line as one group for comparison (run h1):
+
+============================== ==== ===== =============
+register                       bits mW    loads a cycle
+============================== ==== ===== =============
+``view_stage.rec_data``        384  0.84  0.95
+``vertex_port.stage1_data``    128  0.31  1.00
+``output_stage.g_entry[3]``    384  0.24  0.19
+``output_stage.g_entry[0]``    384  0.24  0.19
+``output_stage.g_entry[2]``    384  0.24  0.19
+x delay line (12 stages)       720  1.57  0.95
+============================== ==== ===== =============
+
+The view pipe's stage gates pass 95% of the edges on the workload, since
+the pipe is full, so gating alone gains little there.
+
+Changes and their savings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================== ======================= ===================================
+change                      expected                measured (sign-off on the layout)
+=========================== ======================= ===================================
+a gate per SRAM port        9.8 mW (5.07 edges a    9.86 mW (70.05 to 60.20 mW, run
+                            cycle instead of 8)     port1), of which 9.51 mW in the
+                                                    SRAMs' view; 5.17 edges a cycle
+x delay line in a store     XLINE_EXPECTED          XLINE_MEASURED
+=========================== ======================= ===================================
+
+The port gates (section SRAM clock branch) pass 5.17 edges a cycle, 0.10
+more than the accesses, because a read that meets a write on its address
+keeps its clock edge and every gate is open in reset. The clock tree and
+gates lost 0.19 mW with the shared gate's four ``BUFx16f``, and the rest of
+the design moved by 0.1 mW or less a group.
+
+XLINE_TEXT
+
+Idle power
+~~~~~~~~~~
+
+``make idle-power`` simulates the final netlist with both clocks running,
+both resets released at their minimum lengths, the reload over (checked by
+reading ``STATUS`` over the ring), ``rast_ready`` high and no traffic, and
+analyses 4,000 idle cycles as sign-off does, with the layout's TT
+parasitics. The same analysis on the workload's activity gives sign-off's
+total within 0.01 mW, or the script fails.
+
+================================== ================ ================
+group                              2.0 (run h1)     2.1 (run port1)
+================================== ================ ================
+clock tree and gates               1.32 mW          1.02 mW
+registers and spare flops          1.04 mW          1.06 mW
+logic and buffers                  0.02 mW          0.02 mW
+SRAMs, view                        27.41 mW         0.52 mW
+SRAMs, fixed estimate              15.00 mW         15.00 mW
+total (estimate)                   44.79 mW         17.61 mW
+================================== ================ ================
+
+At idle no port is scheduled, so the port gates stay closed and the SRAMs
+leak only. The fixed 15 mW of the drop analysis's estimate stands for
+activity the view does not model and is kept at idle as on the workload.
+
 Spare cells
 -----------
 
