@@ -127,7 +127,6 @@ module view_pipe (
 
   // Stage 1: x of the view and its deltas
   logic [59:0]        entry_x;
-  logic [59:0]        x1_q;
   logic               view1_q;
   logic signed [20:0] dx1_q;
   logic signed [20:0] dx2_q;
@@ -135,14 +134,67 @@ module view_pipe (
   assign entry_x = right_pending ? right_x : {set_v2[19:0], set_v1[19:0], set_v0[19:0]};
 
   always_ff @(posedge stage_clk[1]) begin
-    x1_q <= entry_x;
     view1_q <= right_pending;
     dx1_q <= delta(entry_x[39:20], entry_x[19:0]);
     dx2_q <= delta(entry_x[59:40], entry_x[19:0]);
   end
 
+  // X store
+  // Each view's x is written once, on the advance that moves it into stage 1,
+  // into the entry that the pointer names, and read 11 advances later by the
+  // box stage and 12 later by P. The pointer turns on every advance, with or
+  // without a view entering, so a view's entry follows from its age alone and
+  // twelve entries cover the line. P reads the entry that is being written on
+  // the same edge, which is safe because it takes the old value.
+  localparam int X_ENTRIES = 12;
+
+  logic [X_ENTRIES-1:0] x_pointer;
+  logic [X_ENTRIES-1:0] x_box_select;
+  logic [X_ENTRIES-1:0] x_entry_clk;
+  logic [59:0]          x_entry [X_ENTRIES];
+  logic [59:0]          x_box;
+  logic [59:0]          x_out;
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      x_pointer <= X_ENTRIES'(1);
+    end else begin
+      x_pointer <= {x_pointer[X_ENTRIES-2:0], x_pointer[X_ENTRIES-1]};
+    end
+  end
+
+  for (genvar entry = 0; entry < X_ENTRIES; entry++) begin : x_store
+    clock_gate entry_gate (
+      .clk     (clk),
+      .en      ((~stage_freeze[1] & (set_valid | right_pending) & x_pointer[entry]) | rst),
+      .test_en (scan_en),
+      .gclk    (x_entry_clk[entry])
+    );
+
+    always_ff @(posedge x_entry_clk[entry]) begin
+      x_entry[entry] <= entry_x;
+    end
+  end
+
+  // Reads, one-hot AND-OR
+  assign x_box_select = {x_pointer[X_ENTRIES-2:0], x_pointer[X_ENTRIES-1]};
+
+  always_comb begin
+    x_box = '0;
+    x_out = '0;
+    for (int entry = 0; entry < X_ENTRIES; entry++) begin
+      x_box |= {60{x_box_select[entry]}} & x_entry[entry];
+      x_out |= {60{x_pointer[entry]}} & x_entry[entry];
+    end
+  end
+
+  for (genvar entry = 0; entry < X_ENTRIES; entry++) begin : x_store_rules
+    entry_loads_view: assert property (
+      @(posedge x_entry_clk[entry]) ~(rst | scan_en) |-> ~stage_freeze[1] & (set_valid | right_pending) & x_pointer[entry]
+    ) else $error("x store entry %0d clocked without a view entering on its turn", entry);
+  end
+
   // Stage 2: determinant partial products
-  logic [59:0]        x2_q;
   logic               view2_q;
   logic signed [20:0] dx1_2_q;
   logic signed [20:0] dx2_2_q;
@@ -160,14 +212,12 @@ module view_pipe (
   );
 
   always_ff @(posedge stage_clk[2]) begin
-    x2_q <= x1_q;
     view2_q <= view1_q;
     dx1_2_q <= dx1_q;
     dx2_2_q <= dx2_q;
   end
 
   // Stage 3: determinant as sign and magnitude, x deltas as FP32
-  logic [59:0] x3_q;
   logic        view3_q;
   logic        sign3_q;
   logic [41:0] magnitude3_q;
@@ -187,7 +237,6 @@ module view_pipe (
   );
 
   always_ff @(posedge stage_clk[3]) begin
-    x3_q <= x2_q;
     view3_q <= view2_q;
     sign3_q <= determinant_sign;
     magnitude3_q <= determinant_magnitude;
@@ -200,7 +249,6 @@ module view_pipe (
   logic        positive;
   logic        front;
   logic        culled;
-  logic [59:0] x4_q;
   logic        view4_q;
   logic        front4_q;
   logic        culled4_q;
@@ -237,21 +285,18 @@ module view_pipe (
   );
 
   always_ff @(posedge stage_clk[4]) begin
-    x4_q <= x3_q;
     view4_q <= view3_q;
     front4_q <= front;
     culled4_q <= culled;
   end
 
   // Stage 5: area as FP32, ny products summed
-  logic [59:0] x5_q;
   logic        view5_q;
   logic        front5_q;
   logic        culled5_q;
   logic [31:0] area_q;
 
   always_ff @(posedge stage_clk[5]) begin
-    x5_q <= x4_q;
     view5_q <= view4_q;
     front5_q <= front4_q;
     culled5_q <= culled4_q;
@@ -261,11 +306,6 @@ module view_pipe (
   // Stages 6 to 10: reciprocal and ny
   logic [31:0] reciprocal;
   logic [31:0] ny;
-  logic [59:0] x6_q;
-  logic [59:0] x7_q;
-  logic [59:0] x8_q;
-  logic [59:0] x9_q;
-  logic [59:0] x10_q;
   logic        view6_q;
   logic        view7_q;
   logic        view8_q;
@@ -305,7 +345,6 @@ module view_pipe (
   );
 
   always_ff @(posedge stage_clk[6]) begin
-    x6_q <= x5_q;
     view6_q <= view5_q;
     front6_q <= front5_q;
     culled6_q <= culled5_q;
@@ -314,21 +353,18 @@ module view_pipe (
   end
 
   always_ff @(posedge stage_clk[7]) begin
-    x7_q <= x6_q;
     view7_q <= view6_q;
     front7_q <= front6_q;
     culled7_q <= culled6_q;
   end
 
   always_ff @(posedge stage_clk[8]) begin
-    x8_q <= x7_q;
     view8_q <= view7_q;
     front8_q <= front7_q;
     culled8_q <= culled7_q;
   end
 
   always_ff @(posedge stage_clk[9]) begin
-    x9_q <= x8_q;
     view9_q <= view8_q;
     front9_q <= front8_q;
     culled9_q <= culled8_q;
@@ -336,7 +372,6 @@ module view_pipe (
   end
 
   always_ff @(posedge stage_clk[10]) begin
-    x10_q <= x9_q;
     view10_q <= view9_q;
     front10_q <= front9_q;
     culled10_q <= culled9_q;
@@ -345,8 +380,6 @@ module view_pipe (
   end
 
   // Stages 11 and 12: depth gradients, vertex extents and clip rectangle
-  logic [59:0] x11_q;
-  logic [59:0] x12_q;
   logic        view11_q;
   logic        view12_q;
   logic        front11_q;
@@ -373,7 +406,6 @@ module view_pipe (
   );
 
   always_ff @(posedge stage_clk[11]) begin
-    x11_q <= x10_q;
     view11_q <= view10_q;
     front11_q <= front10_q;
     culled11_q <= culled10_q;
@@ -408,12 +440,11 @@ module view_pipe (
   logic [11:0] clip_ymax_q;
 
   always_ff @(posedge stage_clk[12]) begin
-    x12_q <= x11_q;
     view12_q <= view11_q;
     front12_q <= front11_q;
     culled12_q <= culled11_q;
-    vertex_xmin_q <= smaller(smaller(x11_q[19:8], x11_q[39:28]), x11_q[59:48]);
-    vertex_xmax_q <= larger(larger(x11_q[19:8], x11_q[39:28]), x11_q[59:48]);
+    vertex_xmin_q <= smaller(smaller(x_box[19:8], x_box[39:28]), x_box[59:48]);
+    vertex_xmax_q <= larger(larger(x_box[19:8], x_box[39:28]), x_box[59:48]);
     vertex_ymin_q <= smaller(smaller(shared_box_y[11:0], shared_box_y[23:12]), shared_box_y[35:24]);
     vertex_ymax_q <= larger(larger(shared_box_y[11:0], shared_box_y[23:12]), shared_box_y[35:24]);
     clip_xmin_q <= clip_xmin;
@@ -476,7 +507,7 @@ module view_pipe (
   always_ff @(posedge stage_clk[13]) begin
     rec_culled <= culled12_q | box_is_empty;
     rec_data <= {box_ymax, box_xmax, box_ymin, box_xmin, shared_w, dzdy, dzdx, shared_z0,
-                 shared_y[59:40], x12_q[59:40], shared_y[39:20], x12_q[39:20], shared_y[19:0], x12_q[19:0],
+                 shared_y[59:40], x_out[59:40], shared_y[39:20], x_out[39:20], shared_y[19:0], x_out[19:0],
                  3'b000, front12_q, shared_flags, view12_q, shared_prim_id};
   end
 
