@@ -82,6 +82,7 @@ module tsu_gate_tb;
   localparam int HISTORY = 24;
   localparam logic [5:0] NODE = 6'd5;
   localparam int SHARED_ENTRIES = 7;
+  localparam int X_ENTRIES = 12;
 
   // Ports
   logic         clk;
@@ -164,10 +165,13 @@ module tsu_gate_tb;
   // (the pipeline table, edge 0 the primitive's transfer). Both views of a
   // triangle pass the view pipe, one advance apart, and the shared multiplier
   // takes two passes. A queue entry is a chain gate that serves every
-  // modulo-th item. The other kinds are judged per edge of their condition or
-  // counted per item at the end of a window.
+  // modulo-th item. A turn entry is a chain gate that serves the advances on
+  // which its store's pointer names it, one in modulo. The other kinds are
+  // judged per edge of their condition or counted per item at the end of a
+  // window.
   typedef enum int {
     CHAIN,    // freeze group, fed from the vertex or primitive port
+    TURN,     // chain gate of a store whose pointer turns on every advance
     CONTROL,  // freeze group, passes every advance
     OUTPUT,   // output register, passes every edge with rast_ready or an empty register
     RECORD,   // output queue entry, one record in modulo, never on a frozen edge
@@ -250,6 +254,9 @@ module tsu_gate_tb;
     for (int stage = 2; stage <= 13; stage++) begin
       chain($sformatf("view_stage.data_gates[%0d].stage_gate", stage), 0, stage + 3, stage + 4);
     end
+    for (int entry = 0; entry < X_ENTRIES; entry++) begin
+      add_rule($sformatf("view_stage.x_store[%0d].entry_gate", entry), TURN, 0, advances_of(4, 5), X_ENTRIES, entry);
+    end
 
     // Output register, nine gates on one enable
     add_rule("output_stage.output_gate", OUTPUT, 0, '0, 0, 0);
@@ -301,8 +308,13 @@ module tsu_gate_tb;
   endtask
 
   function automatic bit in_freeze_group(kind_t kind);
-    return kind == CHAIN || kind == CONTROL || kind == RECORD;
+    return kind == CHAIN || kind == TURN || kind == CONTROL || kind == RECORD;
   endfunction
+
+  // Entry that the x store's pointer names before the next edge, -1 until a
+  // write in the judged stretch shows it, and the edges due to each entry
+  int turn = -1;
+  int turn_ticks [string];
 
   // Items, records and ring transfers seen while judging
   int vertices = 0;
@@ -415,7 +427,8 @@ module tsu_gate_tb;
             return 1'b1;
           end
         end else if (primitive_history[delay - 1] >= 0 &&
-                     (rule.modulo == 0 || primitive_history[delay - 1] % rule.modulo == rule.index)) begin
+                     (rule.kind != CHAIN || rule.modulo == 0 ||
+                      primitive_history[delay - 1] % rule.modulo == rule.index)) begin
           return 1'b1;
         end
       end
@@ -428,6 +441,7 @@ module tsu_gate_tb;
       vertex_history[index] = 1'b0;
       primitive_history[index] = -1;
     end
+    turn = -1;
   endtask
 
   function automatic string word(bit passed);
@@ -445,9 +459,30 @@ module tsu_gate_tb;
     bit held;
     bit expected;
     bit seen;
+    bit turn_due;
+    bit turn_seen;
     held = holding != '0;
     if (held && holding != (16'(1) << (freeze_names.size() + 1)) - 16'(1)) begin
       fail($sformatf("freeze copies disagree (%s)", freeze_text(holding)));
+    end
+
+    // The pointer's phase is taken from the first entry that passes in a
+    // judged stretch, so that write itself is judged only as some entry.
+    turn_due = 1'b0;
+    turn_seen = 1'b0;
+    foreach (rules[gate]) begin
+      if (rules[gate].kind == TURN && gate_count::passed.exists(gate)) begin
+        turn_due |= chain_due(rules[gate]);
+        if (gate_count::passed[gate]) begin
+          turn_seen = 1'b1;
+          if (turn < 0 && !held) begin
+            turn = rules[gate].index;
+          end
+        end
+      end
+    end
+    if (!held && turn < 0 && turn_due && !turn_seen) begin
+      fail("no x store entry passed the advance of a view entering stage 1");
     end
 
     foreach (rules[gate]) begin
@@ -457,15 +492,19 @@ module tsu_gate_tb;
       seen = gate_count::passed[gate];
       case (rules[gate].kind)
         CHAIN:   expected = !held && chain_due(rules[gate]);
+        TURN:    expected = !held && chain_due(rules[gate]) && turn == rules[gate].index;
         OUTPUT:  expected = output_open;
         RECORD:  expected = seen && !held;
         default: expected = seen;
       endcase
+      if (rules[gate].kind == TURN && expected) begin
+        turn_ticks[gate]++;
+      end
       if (held && seen && in_freeze_group(rules[gate].kind)) begin
         fail($sformatf("gate %s passed an edge on which the freeze holds (%s)", gate, freeze_text(holding)));
       end else if (seen != expected) begin
         fail($sformatf("gate %s %s an edge it should have %s%s", gate, word(seen), word(expected),
-                       (rules[gate].kind == CHAIN && !held) ? " (no freeze holds)" : ""));
+                       (rules[gate].kind inside {CHAIN, TURN} && !held) ? " (no freeze holds)" : ""));
       end
     end
 
@@ -474,6 +513,9 @@ module tsu_gate_tb;
         fail($sformatf("a vertex or primitive was taken on a frozen edge (%s)", freeze_text(holding)));
       end
     end else begin
+      if (turn >= 0) begin
+        turn = (turn + 1) % X_ENTRIES;
+      end
       for (int index = HISTORY - 1; index > 0; index--) begin
         vertex_history[index] = vertex_history[index - 1];
         primitive_history[index] = primitive_history[index - 1];
@@ -774,7 +816,7 @@ module tsu_gate_tb;
   endtask
 
   // Edges a gate should have passed in the window
-  function automatic int expected_ticks(rule_t rule);
+  function automatic int expected_ticks(string gate, rule_t rule);
     int items;
     int per_item;
     case (rule.kind)
@@ -784,6 +826,7 @@ module tsu_gate_tb;
       SHADOW:  return shadow_writes[rule.index];
       COMMIT:  return commits;
       RECORD:  return records / rule.modulo + ((rule.index < records % rule.modulo) ? 1 : 0);
+      TURN:    return turn_ticks.exists(gate) ? turn_ticks[gate] : 0;
       default: begin
         per_item = $countones(rule.delays);
         if (rule.vertex) begin
@@ -824,7 +867,7 @@ module tsu_gate_tb;
 
     matched = 0;
     foreach (rules[gate]) begin
-      expected = expected_ticks(rules[gate]);
+      expected = expected_ticks(gate, rules[gate]);
       if (!gate_count::ticks.exists(gate)) begin
         fail($sformatf("window %s: no clock gate %s in the design", window, gate));
       end else if (gate_count::ticks[gate] != expected) begin
@@ -845,6 +888,7 @@ module tsu_gate_tb;
     foreach (gate_count::ticks[gate]) begin
       gate_count::ticks[gate] = 0;
     end
+    turn_ticks.delete();
     vertices = 0;
     primitives = 0;
     records = 0;
