@@ -148,12 +148,14 @@ module view_pipe (
   // the same edge, which is safe because it takes the old value.
   localparam int X_ENTRIES = 12;
 
-  logic [X_ENTRIES-1:0] x_pointer;
-  logic [X_ENTRIES-1:0] x_box_select;
-  logic [X_ENTRIES-1:0] x_entry_clk;
-  logic [59:0]          x_entry [X_ENTRIES];
-  logic [59:0]          x_box;
-  logic [59:0]          x_out;
+  // The entries are a packed array, because an unpacked one with twelve
+  // write clocks is read as a memory that maps to no cell.
+  logic [X_ENTRIES-1:0]       x_pointer;
+  logic [X_ENTRIES-1:0]       x_box_select;
+  logic [X_ENTRIES-1:0]       x_entry_clk;
+  logic [X_ENTRIES-1:0][59:0] x_entry;
+  logic [59:0]                x_box;
+  logic [59:0]                x_out;
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
