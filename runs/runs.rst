@@ -412,3 +412,23 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,800.9 (56.01%)
      - `metal-eco-drill-2.0 <2026-12-24-metal-eco-drill-2.0.rst>`_
+   * - xline1, x line stored once (trial)
+     - 6bbae06
+     - sign-off (rtl, electrical and record failed)
+     - +12.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 6,838.1 (56.27%)
+     - `xline-trial <2026-12-24-xline-trial.rst>`_
+   * - xline2, x line stored once, packed entries (trial)
+     - 5f1020f
+     - sign-off (record failed)
+     - +13.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,822.6 (56.16%)
+     - `xline-trial <2026-12-24-xline-trial.rst>`_
