@@ -97,11 +97,12 @@ export HOLD_SLACK_MARGIN = 10
 # SRAM clock branch (derived in the plan, section SRAM clock branch). The
 # port gates tap the ungated tree net nearest to the SRAMs that switches
 # within SRAM_CLOCK_TAP ps at SS, and each drives its one SRAM clock pin.
-# With the tree's first branch (87 ps) as tap, an RVT ICGx4 puts the pins
-# near the middle of both windows. LVT gave 184 to 192 ps at SS in the flow's
-# estimate, close to the read window's lower edge.
+# The gates are ICGx4 of the flavour that brings the pins' mean latency at SS
+# nearest to SRAM_CLOCK_TARGET, the middle of the read window (183 to 244 ps
+# at SS once its FF bound is scaled).
 export SRAM_CLOCK_TAP = 100
 export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_R
+export SRAM_CLOCK_TARGET = 213
 # The kit's flops need up to 1.75 times their typical hold time at SS, so the
 # SRAM's typical 50 ps may be 88 ps there; sign-off derates no timing check.
 export SRAM_HOLD_MARGIN = 38

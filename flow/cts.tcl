@@ -191,6 +191,36 @@ puts [format "SRAM clock: %d port gates (%s) on %s, whose driver switches at %.1
   [llength $port_gates] $::env(SRAM_CLOCK_GATE) [$tap getName] $tap_arrival [expr {$tap_distance / 1000.0}]]
 global_connect
 detailed_placement
+
+# The gates' flavour sets the pins' latency within about 40 ps. Each flavour
+# is tried, and the one whose mean pin latency at SS comes nearest to
+# SRAM_CLOCK_TARGET, the middle of the read window, stays.
+proc sram_pin_mean {pins} {
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set gate_cell ""
+foreach flavour {R L SL} {
+  set master [[ord::get_db] findMaster [regsub {_R$} $::env(SRAM_CLOCK_GATE) _$flavour]]
+  foreach gate $port_gates {
+    $gate swapMaster $master
+  }
+  set mean [sram_pin_mean $sram_clock_pins]
+  puts [format "SRAM port gates as %s: mean pin latency %.1f ps at SS" [$master getName] $mean]
+  if {$gate_cell eq "" || abs($mean - $::env(SRAM_CLOCK_TARGET)) < abs($gate_mean - $::env(SRAM_CLOCK_TARGET))} {
+    set gate_cell $master
+    set gate_mean $mean
+  }
+}
+foreach gate $port_gates {
+  $gate swapMaster $gate_cell
+}
+puts [format "SRAM port gates: %s, mean pin latency %.1f ps at SS against %s ps" [$gate_cell getName] $gate_mean \
+  $::env(SRAM_CLOCK_TARGET)]
 estimate_parasitics -placement
 foreach gate $port_gates iterm $sram_clock_pins {
   lassign [$gate getLocation] x y
