@@ -97,12 +97,15 @@ export HOLD_SLACK_MARGIN = 10
 # SRAM clock branch (derived in the plan, section SRAM clock branch). The
 # port gates tap the ungated tree net nearest to the SRAMs that switches
 # within SRAM_CLOCK_TAP ps at SS, and each drives its one SRAM clock pin.
-# The gates are ICGx4 of the flavour that brings the pins' mean latency at SS
-# nearest to SRAM_CLOCK_TARGET, the middle of the read window (183 to 244 ps
-# at SS once its FF bound is scaled).
+# The gates take the cell of SRAM_CLOCK_GATES that brings the pins' mean
+# latency at SS nearest to SRAM_CLOCK_TARGET in the flow's estimate: the
+# middle of the read window with the flow's hold margin (194 to 244 ps in
+# sign-off), plus the 5 to 8 ps by which the estimate reads later than
+# sign-off.
 export SRAM_CLOCK_TAP = 100
-export SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_R
-export SRAM_CLOCK_TARGET = 213
+export SRAM_CLOCK_TARGET = 225
+export SRAM_CLOCK_GATES = ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R \
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 # The kit's flops need up to 1.75 times their typical hold time at SS, so the
 # SRAM's typical 50 ps may be 88 ps there; sign-off derates no timing check.
 export SRAM_HOLD_MARGIN = 38

@@ -137,7 +137,6 @@ foreach port {clk ring_clk} {
 # so the gate is the one level between the tap and the pin.
 foreach gate $port_gates iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
-  $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
@@ -187,14 +186,14 @@ if {$tap eq ""} {
 foreach gate $port_gates {
   [$gate findITerm CLK] connect $tap
 }
-puts [format "SRAM clock: %d port gates (%s) on %s, whose driver switches at %.1f ps and stands %.1f um from the gates" \
-  [llength $port_gates] $::env(SRAM_CLOCK_GATE) [$tap getName] $tap_arrival [expr {$tap_distance / 1000.0}]]
+puts [format "SRAM clock: %d port gates on %s, whose driver switches at %.1f ps and stands %.1f um from the gates" \
+  [llength $port_gates] [$tap getName] $tap_arrival [expr {$tap_distance / 1000.0}]]
 global_connect
 detailed_placement
 
-# The gates' flavour sets the pins' latency within about 40 ps. Each flavour
-# is tried, and the one whose mean pin latency at SS comes nearest to
-# SRAM_CLOCK_TARGET, the middle of the read window, stays.
+# The gate's size and flavour set the pins' latency within about 50 ps. Each
+# cell of SRAM_CLOCK_GATES is tried, and the one whose mean pin latency at SS
+# comes nearest to SRAM_CLOCK_TARGET stays.
 proc sram_pin_mean {pins} {
   estimate_parasitics -placement
   set sum 0.0
@@ -204,13 +203,13 @@ proc sram_pin_mean {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 set gate_cell ""
-foreach flavour {R L SL} {
-  set master [[ord::get_db] findMaster [regsub {_R$} $::env(SRAM_CLOCK_GATE) _$flavour]]
+foreach name $::env(SRAM_CLOCK_GATES) {
+  set master [[ord::get_db] findMaster $name]
   foreach gate $port_gates {
     $gate swapMaster $master
   }
   set mean [sram_pin_mean $sram_clock_pins]
-  puts [format "SRAM port gates as %s: mean pin latency %.1f ps at SS" [$master getName] $mean]
+  puts [format "SRAM port gates as %s: mean pin latency %.1f ps at SS" $name $mean]
   if {$gate_cell eq "" || abs($mean - $::env(SRAM_CLOCK_TARGET)) < abs($gate_mean - $::env(SRAM_CLOCK_TARGET))} {
     set gate_cell $master
     set gate_mean $mean
