@@ -183,11 +183,30 @@ while {[llength $queue]} {
 if {$tap eq ""} {
   error "no tree net switches within $::env(SRAM_CLOCK_TAP) ps"
 }
-foreach gate $port_gates {
-  [$gate findITerm CLK] connect $tap
+# The branch hangs on the tap through one tree buffer beside the tap's
+# driver. Hung on the tap itself, the gates and their wire slowed every
+# register below the tap by 26 to 42 ps at SS (20 at FF) against the rest
+# of the balanced tree, and hold repair paid 1,381 buffers for that skew
+# on run s2; the buffer adds one input pin to the tap.
+set tap_driver ""
+foreach iterm [$tap getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set tap_driver [$iterm getInst]
+  }
 }
-puts [format "SRAM clock: %d port gates on %s, whose driver switches at %.1f ps and stands %.1f um from the gates" \
-  [llength $port_gates] [$tap getName] $tap_arrival [expr {$tap_distance / 1000.0}]]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] sram_clock_branch_buf]
+set branch_net [odb::dbNet_create $block sram_clock_branch]
+$branch_net setSigType CLOCK
+[$branch_buffer findITerm A] connect $tap
+[$branch_buffer findITerm Y] connect $branch_net
+lassign [$tap_driver getLocation] x y
+$branch_buffer setLocation $x $y
+$branch_buffer setPlacementStatus PLACED
+foreach gate $port_gates {
+  [$gate findITerm CLK] connect $branch_net
+}
+puts [format "SRAM clock: %d port gates on %s through %s, whose driver switches at %.1f ps and stands %.1f um from the gates" \
+  [llength $port_gates] [$tap getName] [$branch_net getName] $tap_arrival [expr {$tap_distance / 1000.0}]]
 global_connect
 detailed_placement
 

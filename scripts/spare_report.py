@@ -472,7 +472,7 @@ def attribute(layout, library):
 ORIGINS = [
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^hold\d+$"), "hold buffers"),
-    (re.compile(r"^(clkbuf|clkload|sram_clock_buffer)"), "clock buffers"),
+    (re.compile(r"^(clkbuf|clkload|sram_clock_buffer|sram_clock_branch)"), "clock buffers"),
     (re.compile(r"^(rebuffer|load_slew|split|max_length|wire)\d+$"), "repair buffers"),
     (re.compile(r"^scan_(en|out)_buffer"), "scan buffers"),
 ]
