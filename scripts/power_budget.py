@@ -16,6 +16,9 @@ COPIES = (("A", ("copy_a_low", "copy_a_high"), 2), ("B", ("copy_b_low", "copy_b_
 CLOCK_PINS = ("rclk", "wclk")
 ENABLE_PINS = ("ren_in", "wen_in")
 X_LINE = tuple(f"view_stage.x{stage}_q" for stage in range(1, 13))
+# Release 2.1 keeps the x line in a store of twelve entries with a one-hot
+# pointer in place of the twelve stages.
+X_STORE = ("view_stage.x_entry", "view_stage.x_pointer")
 
 # Pin sums of a macro must meet the table's internal power within this share.
 SUM_TOLERANCE = 1e-3
@@ -252,6 +255,17 @@ def workload_counts(path):
 
 
 # Register groups
+
+def x_line(groups):
+    """Register groups of the x line, its row label and its kind of gates: the delay line or the store."""
+    present = [name for name in X_LINE + X_STORE if name in groups]
+    if set(present) == set(X_LINE):
+        return X_LINE, "x delay line (x1_q to x12_q)", "stage gates"
+    if set(present) == set(X_STORE):
+        return X_STORE, "x line store (x_entry, x_pointer)", "gates"
+    raise Fault(f"the x line is neither the delay line {X_LINE[0]} to {X_LINE[-1]} nor the store "
+                f"{' and '.join(X_STORE)}: the netlist has {', '.join(present) or 'none of them'}")
+
 
 def register_name(inst):
     return re.sub(r"\[\d+\]$", "", inst.split("$", 1)[0])
@@ -510,16 +524,14 @@ def report(args):
         gate_names = ", ".join(sorted(gates)) if gates else "none (every edge)"
         loads = f"{mean:.3f}" if high - low < 5e-4 else f"{mean:.3f} ({low:.3f} to {high:.3f})"
         rows.append([name, bits, mw(flops), mw(share), mw(flops + share), loads, gate_names])
-    missing = [name for name in X_LINE if name not in groups]
-    if missing:
-        raise Fault(f"no register {', '.join(missing)} of the x delay line")
-    bits, flops, share, gates, mean, low, high = describe(X_LINE)
-    x_row = ["x delay line (x1_q to x12_q)", bits, mw(flops), mw(share), mw(flops + share),
-             f"{mean:.3f}" + ("" if high - low < 5e-4 else f" ({low:.3f} to {high:.3f})"), f"{len(gates)} stage gates"]
+    x_names, x_label, gate_kind = x_line(groups)
+    bits, flops, share, gates, mean, low, high = describe(x_names)
+    x_row = [x_label, bits, mw(flops), mw(share), mw(flops + share),
+             f"{mean:.3f}" + ("" if high - low < 5e-4 else f" ({low:.3f} to {high:.3f})"), f"{len(gates)} {gate_kind}"]
     registers_power = sum(power[inst][4] for members in groups.values() for inst in members)
     lines += ["Register groups", "---------------", "",
               f"Run {label}, the {args.top} register groups that take most power on the workload, and the x "
-              f"delay line as one group. A group is one RTL register: the flop's name without its bit index "
+              f"line (its delay line or its store) as one group. A group is one RTL register: the flop's name without its bit index "
               f"and generated suffix (view_stage.x3_q[12]$_DFF_P_ is view_stage.x3_q), so each generate copy "
               f"is a group of its own. Its power is the internal, switching and leakage power of its flops, plus "
               f"a share of each clock gate it hangs on, by the gate's count of register and SRAM clock pins. The "

@@ -154,6 +154,34 @@ def run_script(case, design):
     return result.returncode, message
 
 
+def x_line_cases():
+    """The x line's register groups on netlists that hold part of the delay line or of the store. A run's
+    files are checked against each other first, so these are given to the selection directly."""
+    sys.path.insert(0, str(SCRIPT.parent))
+    import power_budget
+    store = {name: [] for name in power_budget.X_STORE}
+    line = {name: [] for name in power_budget.X_LINE}
+    cases = [("a store without its pointer", {"view_stage.x_entry": []}),
+             ("a delay line without x7_q", {name: [] for name in power_budget.X_LINE if name != "view_stage.x7_q"}),
+             ("both the delay line and the store", {**store, **line}),
+             ("neither", {"view_stage.rec_data": []})]
+    failed = 0
+    for what, groups in cases:
+        try:
+            power_budget.x_line(groups)
+            refused, message = False, "accepted"
+        except power_budget.Fault as error:
+            message = str(error)
+            refused = message.startswith("the x line is neither")
+        print(f"{'pass' if refused else 'FAIL'} x line of {what}: {message}")
+        failed += not refused
+    for what, groups, expected in (("the store", store, power_budget.X_STORE), ("the delay line", line, power_budget.X_LINE)):
+        names = power_budget.x_line(groups)[0]
+        print(f"{'pass' if names == expected else 'FAIL'} x line of {what}: {len(names)} groups")
+        failed += names != expected
+    return len(cases) + 2, failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, type=Path)
@@ -171,7 +199,7 @@ def main():
     for fault in FAULTS:
         folder = args.scratch / fault.__name__
         run, layout, workload = copy_case(args.run, args.layout, args.design, args.workload, folder)
-        case = {"run": run, "layout": layout, "workload": workload}
+        case = {"run": run, "layout": layout, "workload": workload, "design": args.design}
         what, expected = fault(case)
         status, message = run_script(case, args.design)
         refused = status == 1 and message.startswith("power_budget: ") and expected in message
@@ -179,7 +207,10 @@ def main():
               + ("" if refused else f" (expected '{expected}')"))
         failed += not refused
         shutil.rmtree(folder)
-    print(f"power_budget faults: {len(FAULTS) + 1 - failed} of {len(FAULTS) + 1} as expected")
+    count, x_failed = x_line_cases()
+    failed += x_failed
+    total = len(FAULTS) + 1 + count
+    print(f"power_budget faults: {total - failed} of {total} as expected")
     return 1 if failed else 0
 
 
