@@ -466,4 +466,18 @@ flow run that covers it.
        copy B's reads copy A's schedule.
      - ``tsu_gate_tb`` in sign-off, and the gate rule faults of ``make
        own-mutants`` in CI
+   * - P3
+     - The x delay line holds 12 stages of 60 bits (720 bits, 1.56 mW). A
+       store of twelve entries with two selects, a pointer and twelve gates
+       comes to about 110 um2 of routed cells, most of what the outline
+       leaves below 57%.
+     - minor
+     - Twelve entries (``view_stage.x_store``), taken under the rule that
+       the routed design stays at most 57% with the store's cells and hold
+       buffers counted and that its measured saving net of the selects is
+       positive: 56.16% and 1.60 mW on release 2.0's layout (run xline2),
+       56.14% and 1.25 mW with the port gates (runs port1 and s2, full).
+     - The plan's power section, ``scripts/store_parts.py`` and
+       ``make utilization`` on runs xline2 and full, and the clock gating
+       testbench's entry gate rules in sign-off
 

@@ -442,16 +442,33 @@ was added, so the forwarding window of the select is as above.
 The branch is built inside the clock tree script. Before the tree is built,
 the script finds each SRAM clock pin's own gate, fails unless every pin has
 one gate that drives it alone, and takes the gates' clock pins off the
-register tree. Once the tree stands, each gate is resized from ``ICGx1`` to
-an RVT ``ICGx4``, placed beside its pin in the channel, and connected to the
-ungated tree net nearest to the gates whose driver switches within 100 ps at
-SS (``SRAM_CLOCK_TAP``). On this floorplan that is the tree's first branch
-below the root, which switches at 87 ps about 60 um from the gates. The
-clock tree script moves each tree's root buffer into the row beside its port
-first. In the flow's estimate the pins then switch at 206 to 215 ps at SS.
-An LVT gate gave 184 to 192 ps, close to the read window's lower edge, and
-the next tree level, at 135 to 140 ps, gave 262 to 266 ps, past the FF bound
-once scaled.
+register tree. Once the tree stands, each gate is placed beside its pin in
+the channel, and the gates take their clock from one tree buffer
+(``sram_clock_branch_buf``, a ``BUFx12``) beside the driver of the tap: the
+ungated tree net nearest to the gates whose driver switches within
+``SRAM_CLOCK_TAP`` ps at SS. The tap then carries one more input pin and
+nothing else. The buffer is no gate, so every SRAM clock pin still has
+exactly one gate level below the tap. The gates then take the cell of
+``SRAM_CLOCK_GATES`` (``ICGx3`` to ``ICGx5`` in each flavour) whose mean pin
+latency at SS comes nearest to ``SRAM_CLOCK_TARGET`` in the flow's estimate.
+The clock tree script moves each tree's root buffer into the row beside its
+port first.
+
+Hung on the tree's first branch itself (96 ps at SS, 67 um from the gates;
+runs port1 to s2), the gates and their wire slowed every register below
+that branch by 26 to 42 ps at SS and about 20 ps at FF against the other
+half of the balanced tree, and the tree step's hold repair put 1,381
+buffers on that skew in run s2. Through the buffer it put 844 (run iso),
+but the branch became slower: even SLVT ``ICGx5`` gates gave 215 to 223 ps
+at SS and 121 to 129 ps at FF in sign-off, and hold repair, which pads to
+its 10 ps margin on top of the SRAM's 38 ps, put 132 buffers on SRAM write
+data. With the root (42 ps) as the tap (``SRAM_CLOCK_TAP`` 50) and a target
+of 205 ps, LVT ``ICGx4`` gates put the clocks at 192.5 to 200.0 ps at SS and
+114.3 to 121.5 ps at FF (run full), inside both windows, with 720 hold
+buffers at the tree step. 31 hold buffers still stand on the write data of
+the two upper SRAMs, whose clocks are 6 to 7 ps later than the lower ones',
+so ``make sram-clocks`` fails there and the requirement is open
+(runs/2026-12-24-sram-branch-2.1.rst).
 
 In release 2.0 the SRAMs took both clocks from one gate in the freeze group
 (``vertex_buffer.gate_memory``, an ``ICGx4`` on the root net at the pins'
@@ -951,7 +968,11 @@ change                      expected                measured (sign-off on the la
 a gate per SRAM port        9.8 mW (5.07 edges a    9.86 mW (70.05 to 60.20 mW, run
                             cycle instead of 8)     port1), of which 9.51 mW in the
                                                     SRAMs' view; 5.17 edges a cycle
-x delay line in a store     XLINE_EXPECTED          XLINE_MEASURED
+x delay line in a store     about 1.9 mW (1.56 mW   1.60 mW net of the selects on
+                            of registers and most   release 2.0 (70.05 to 68.45 mW,
+                            of 0.54 mW of tree),    run xline2); with the port gates
+                            for about 110 um2       1.25 mW (60.20 to 58.95 mW, runs
+                                                    port1 and s2)
 =========================== ======================= ===================================
 
 The port gates (section SRAM clock branch) pass 5.17 edges a cycle, 0.10
@@ -960,7 +981,27 @@ keeps its clock edge and every gate is open in reset. The clock tree and
 gates lost 0.19 mW with the shared gate's four ``BUFx16f``, and the rest of
 the design moved by 0.1 mW or less a group.
 
-XLINE_TEXT
+The x delay line carried each view's 60 bits of x through twelve stage
+registers (``x1_q`` to ``x12_q``), although only the box stage and P read
+them. It is now a store of twelve entries (``view_stage.x_store``). A
+view's x is written once, into the entry that a one-hot pointer names on the
+advance that moves the view into stage 1. The pointer turns on every
+advance, so the box stage reads the entry one turn ahead of the pointer (the
+view written 11 advances earlier) and P reads the entry under it (12
+advances earlier). Each entry has its own clock gate in the freeze group,
+opened by its write or the reset, so one entry of 60 bits loads per advance
+instead of twelve stages. The store was taken under a rule set before it was
+built: the routed design must stay at or below 57% with the selects,
+pointer, gates and hold buffers counted, and its measured saving net of the
+selects' power must be positive. On release 2.0's layout (run xline2
+against h1) the selects took 77.7 um2 and 0.16 mW, the pointer, gates and
+write side another 12.6 um2, and 624 inverters and 121 hold buffers between
+the old stages went away, so the line grew by a net 52.6 um2 and the
+utilization by 0.15 point, to 56.16%. The x line's registers fell from 1.56
+to 0.32 mW and the workload power by 1.60 mW. The clock gating testbench
+checks each entry gate against the pointer's turn, and its phase is taken
+from the first write after a reset, since the bench cannot see the pointer.
+
 
 Idle power
 ~~~~~~~~~~

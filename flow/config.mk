@@ -96,14 +96,16 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 # SRAM clock branch (derived in the plan, section SRAM clock branch). The
 # port gates tap the ungated tree net nearest to the SRAMs that switches
-# within SRAM_CLOCK_TAP ps at SS, and each drives its one SRAM clock pin.
-# The gates take the cell of SRAM_CLOCK_GATES that brings the pins' mean
-# latency at SS nearest to SRAM_CLOCK_TARGET in the flow's estimate: the
-# middle of the read window with the flow's hold margin (194 to 244 ps in
-# sign-off), plus the 5 to 8 ps by which the estimate reads later than
-# sign-off.
-export SRAM_CLOCK_TAP = 100
-export SRAM_CLOCK_TARGET = 225
+# within SRAM_CLOCK_TAP ps at SS, through one tree buffer beside its driver,
+# and each drives its one SRAM clock pin. Only the root switches within
+# 50 ps. The gates take the cell of SRAM_CLOCK_GATES that brings the pins'
+# mean latency at SS nearest to SRAM_CLOCK_TARGET in the flow's estimate.
+# The target keeps the write inputs' hold at FF above the flow's 48 ps
+# (SRAM_HOLD_MARGIN and HOLD_SLACK_MARGIN) without hold buffers: on run
+# iso, write clocks of 121 to 128 ps at FF (215 to 222 at SS) left hold
+# buffers on 132 SRAM input cones.
+export SRAM_CLOCK_TAP = 50
+export SRAM_CLOCK_TARGET = 205
 export SRAM_CLOCK_GATES = ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R \
   ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 # The kit's flops need up to 1.75 times their typical hold time at SS, so the

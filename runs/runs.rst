@@ -432,3 +432,33 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,822.6 (56.16%)
      - `xline-trial <2026-12-24-xline-trial.rst>`_
+   * - s2, x store and port gates on the first branch (trial)
+     - 08e1b53
+     - sign-off, placement, slack and power only
+     - +10.9
+     - 0
+     - +10.3
+     - 0
+     -
+     - 6,873.1
+     - `sram-branch-2.1 <2026-12-24-sram-branch-2.1.rst>`_
+   * - iso, branch through a tree buffer at the first branch (trial)
+     - 0467cc0
+     - sign-off (record failed: no row)
+     - +13.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 6,820.5 (56.15%)
+     - `sram-branch-2.1 <2026-12-24-sram-branch-2.1.rst>`_
+   * - full, branch through a tree buffer at the root
+     - see record
+     - SIGNOFF PASS (sram-clocks failed)
+     - +10.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 6,818.9 (56.14%)
+     - `sram-branch-2.1 <2026-12-24-sram-branch-2.1.rst>`_
