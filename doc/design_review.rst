@@ -379,9 +379,9 @@ flow run that covers it.
      - the sign-off goal ``die_area_um2`` at most 14,795 um2 in the release
        run
    * - H5
-     - The Makefile named the equivalence checker in a variable and a build
-       folder (``EQCHECK_RUN``, ``build/eqcheck-eco``), so a change of
-       checker would touch the Makefile.
+     - The Makefile gave a variable and a build folder the equivalence
+       checker's own name, so a change of checker would touch the
+       Makefile.
      - minor
      - The Makefile speaks of equivalence (``EQUIVALENCE_RUN``,
        ``build/equivalence-eco``), and the tool's name stays in tools/.
