@@ -110,6 +110,38 @@ signoff``):
 On run iso's layout the equivalence of the final netlist, the scan shift
 simulation, both X checks, ``make worst-paths-faults`` and ``make
 power-groups-faults`` passed, and ``make power-budget-faults`` gave 21 of
-21. Not run on run full's layout: ``make handoff``, the layer digest, the
-metal-only ECO drill, ``make eco-candidates`` and the other fault targets.
+21. On run full's layout, after the above: ``make handoff`` built the views
+(SS: setup +9.2 ps, hold +20.0 ps; FF: setup +145.1 ps, hold +11.1 ps in the
+views' own timer) and ``check_handoff`` passed; its bad inputs were caught
+(handoff_faults PASS, 11 bad inputs caught). ``make eco-candidates`` passed (36 candidates of
+110 nets on 20 paths, the first on net ``_20829_``). ``make
+sram-clocks-faults`` failed on its plain copy, because the layout itself
+fails ``make sram-clocks``, and its five bad inputs failed as expected. Not
+run on run full's layout: the layer digest, the metal-only ECO drill, the
+scan shift and X checks, and the remaining fault targets.
 The layout picture of run full is runs/tsu_layout_2.1_full.png.
+
+Weaknesses found on the way
+---------------------------
+
+- Sign-off's power analysis leaves out the internal power of the SRAM
+  view's buses (addresses, write data, mask), about 1.2 mW for the four
+  macros at release 2.0's rates (``make power-budget``); no figure of
+  either release holds it.
+- The standard cells' TT leakage is 22.0 uW on run full against 15.0 uW in
+  release 2.0, with more LVT left after recovery (21.9% against 18.5%). It
+  was not traced further.
+- The SRAM clocks sit 6 to 7 ps later on the upper SRAMs than on the lower
+  ones, and one cell serves all eight gates; the read window's lower edge
+  at SS has about 40 ps of read data hold left, the write inputs' hold at
+  FF 40.0 ps against the 38 ps that the view leaves out.
+- The clock gating testbench takes the x store pointer's phase from the
+  first write after a reset, since it cannot see the pointer.
+- In one trial layout of the x store (run xline1) the ``rast_ready`` port
+  buffer was lost in timing-driven global placement; runs s2, iso and full
+  keep it (sign-off's electrical check passed).
+- ``make eco-candidates`` walks one path per endpoint, so a net on several
+  near-critical paths of one endpoint is ranked by the worst only.
+- The power budget's choice between the x delay line and the store is seen
+  to fail only when given register groups directly, since a run's files
+  are checked against each other before it.
