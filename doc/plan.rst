@@ -443,14 +443,16 @@ The branch is built inside the clock tree script. Before the tree is built,
 the script finds each SRAM clock pin's own gate, fails unless every pin has
 one gate that drives it alone, and takes the gates' clock pins off the
 register tree. Once the tree stands, each gate is placed beside its pin in
-the channel, and the gates take their clock from one tree buffer
-(``sram_clock_branch_buf``, a ``BUFx12``) beside the driver of the tap: the
-ungated tree net nearest to the gates whose driver switches within
-``SRAM_CLOCK_TAP`` ps at SS. The tap then carries one more input pin and
-nothing else. The buffer is no gate, so every SRAM clock pin still has
-exactly one gate level below the tap. The gates then take the cell of
-``SRAM_CLOCK_GATES`` (``ICGx3`` to ``ICGx5`` in each flavour) whose mean pin
-latency at SS comes nearest to ``SRAM_CLOCK_TARGET`` in the flow's estimate.
+the channel, and the gates take their clock from one buffer
+(``sram_clock_branch_buf``, an SLVT ``BUFx12``, ``SRAM_BRANCH_BUFFER``)
+beside the driver of the tap: the ungated tree net nearest to the gates
+whose driver switches within ``SRAM_CLOCK_TAP`` ps at SS. The tap then
+carries one more input pin and nothing else. The buffer is no gate, so
+every SRAM clock pin still has exactly one gate level below the tap. Each
+gate then takes, in two passes, the cell of ``SRAM_CLOCK_GATES``
+(``ICGx3`` to ``ICGx5`` in each flavour) that brings its own pin's latency
+at SS nearest to its port's target in the flow's estimate
+(``SRAM_READ_CLOCK_TARGET`` and ``SRAM_WRITE_CLOCK_TARGET``).
 The clock tree script moves each tree's root buffer into the row beside its
 port first.
 
@@ -465,10 +467,30 @@ its 10 ps margin on top of the SRAM's 38 ps, put 132 buffers on SRAM write
 data. With the root (42 ps) as the tap (``SRAM_CLOCK_TAP`` 50) and a target
 of 205 ps, LVT ``ICGx4`` gates put the clocks at 192.5 to 200.0 ps at SS and
 114.3 to 121.5 ps at FF (run full), inside both windows, with 720 hold
-buffers at the tree step. 31 hold buffers still stand on the write data of
-the two upper SRAMs, whose clocks are 6 to 7 ps later than the lower ones',
-so ``make sram-clocks`` fails there and the requirement is open
-(runs/2026-12-24-sram-branch-2.1.rst).
+buffers at the tree step. 31 hold buffers still stood on the write data of
+the two upper SRAMs, whose clocks were 6 to 7 ps later than the lower ones'.
+Their write data leave ``vertex_port.stage3_data``, whose gated branch
+switches at 150 ps at FF on the early side against 175 ps on the late side,
+so sign-off's derating takes about 25 ps from every write input's hold.
+
+Two changes close it. Each gate now takes its own cell, the one that brings
+its own pin nearest to its port's target, and the read and write clocks
+have targets of their own, as their windows allow: the read clock's lower
+edge is the read data's hold, and the write clock has no lower bound but
+the write setup, with over 400 ps to spare. With a cell per gate and one
+target of 198 or 195 ps (runs pg198 and pg195), hold repair still put 5
+and 3 buffers on the upper SRAMs' top write data bits. With the read target
+at 198 ps, the write target at 170 ps (below what the cells reach, so each
+write gate takes the fastest cell that the branch allows) and the branch
+buffer in SLVT (``SRAM_BRANCH_BUFFER``, ``BUFx12``), no hold buffer stands in
+an SRAM input cone (run pgate; a ``BUFx16f`` branch buffer gave the same,
+run v16). Sign-off put the read clocks at 186.7 to 197.6 ps at SS and 116.6
+to 120.8 ps at FF, the write clocks at 160.4 to 164.7 ps at SS and 104.3 to
+110.7 ps at FF, the write inputs' hold at 47.7 ps at FF and the read data's
+hold at 33.2 ps at SS (runs/2026-12-24-sram-branch-2.1.rst). Each macro's
+write clock then leads its read clock by 24 to 36 ps at SS. The view has no
+timing between its two ports, and the RTL drops a read of the address
+written on the same edge, so only different addresses meet on one edge.
 
 In release 2.0 the SRAMs took both clocks from one gate in the freeze group
 (``vertex_buffer.gate_memory``, an ``ICGx4`` on the root net at the pins'

@@ -96,16 +96,22 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 # SRAM clock branch (derived in the plan, section SRAM clock branch). The
 # port gates tap the ungated tree net nearest to the SRAMs that switches
-# within SRAM_CLOCK_TAP ps at SS, through one tree buffer beside its driver,
-# and each drives its one SRAM clock pin. Only the root switches within
-# 50 ps. The gates take the cell of SRAM_CLOCK_GATES that brings the pins'
-# mean latency at SS nearest to SRAM_CLOCK_TARGET in the flow's estimate.
-# The target keeps the write inputs' hold at FF above the flow's 48 ps
-# (SRAM_HOLD_MARGIN and HOLD_SLACK_MARGIN) without hold buffers: on run
-# iso, write clocks of 121 to 128 ps at FF (215 to 222 at SS) left hold
-# buffers on 132 SRAM input cones.
+# within SRAM_CLOCK_TAP ps at SS, through one buffer (SRAM_BRANCH_BUFFER)
+# beside its driver, and each drives its one SRAM clock pin. Only the root
+# switches within 50 ps. Each gate takes the cell of SRAM_CLOCK_GATES that
+# brings its own pin's latency at SS nearest to its port's target in the
+# flow's estimate. The read target keeps the read clocks inside their window
+# (183 to 332 ps at SS). The write clock has no lower bound but the write
+# setup, with over 400 ps to spare, and the earlier it is the more hold the
+# write data have against the flow's 48 ps (SRAM_HOLD_MARGIN and
+# HOLD_SLACK_MARGIN): one cell for all gates (run full, 204.5 ps mean) left
+# hold buffers on 31 write data cones of the upper SRAMs, and a cell per
+# gate at 195 ps (run pg195) on 3. The write target lies below what the
+# cells reach, so each write gate takes the fastest cell of the list.
 export SRAM_CLOCK_TAP = 50
-export SRAM_CLOCK_TARGET = 205
+export SRAM_READ_CLOCK_TARGET = 198
+export SRAM_WRITE_CLOCK_TARGET = 170
+export SRAM_BRANCH_BUFFER = BUFx12_ASAP7_75t_SL
 export SRAM_CLOCK_GATES = ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R \
   ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 # The kit's flops need up to 1.75 times their typical hold time at SS, so the

@@ -194,7 +194,7 @@ foreach iterm [$tap getITerms] {
     set tap_driver [$iterm getInst]
   }
 }
-set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] sram_clock_branch_buf]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_BRANCH_BUFFER)] sram_clock_branch_buf]
 set branch_net [odb::dbNet_create $block sram_clock_branch]
 $branch_net setSigType CLOCK
 [$branch_buffer findITerm A] connect $tap
@@ -210,35 +210,48 @@ puts [format "SRAM clock: %d port gates on %s through %s, whose driver switches 
 global_connect
 detailed_placement
 
-# The gate's size and flavour set the pins' latency within about 50 ps. Each
-# cell of SRAM_CLOCK_GATES is tried, and the one whose mean pin latency at SS
-# comes nearest to SRAM_CLOCK_TARGET stays.
-proc sram_pin_mean {pins} {
-  estimate_parasitics -placement
-  set sum 0.0
-  foreach iterm $pins {
-    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
+# The gate's size and flavour set its pin's latency within about 50 ps. Each
+# gate in turn takes the cell of SRAM_CLOCK_GATES that brings its own pin's
+# latency at SS nearest to its port's target in the flow's estimate
+# (SRAM_READ_CLOCK_TARGET for a read clock, SRAM_WRITE_CLOCK_TARGET for a
+# write clock), the other gates standing. One cell for all eight left the
+# upper SRAMs' pins 6 to 7 ps later than the lower ones' (run full), since
+# their gates stand further along the branch, and hold repair put 31
+# buffers on their write data. A second pass settles the branch's load
+# after the first.
+proc sram_pin_latency {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
-set gate_cell ""
-foreach name $::env(SRAM_CLOCK_GATES) {
-  set master [[ord::get_db] findMaster $name]
-  foreach gate $port_gates {
-    $gate swapMaster $master
-  }
-  set mean [sram_pin_mean $sram_clock_pins]
-  puts [format "SRAM port gates as %s: mean pin latency %.1f ps at SS" $name $mean]
-  if {$gate_cell eq "" || abs($mean - $::env(SRAM_CLOCK_TARGET)) < abs($gate_mean - $::env(SRAM_CLOCK_TARGET))} {
-    set gate_cell $master
-    set gate_mean $mean
-  }
-}
+set first_master [[ord::get_db] findMaster [lindex $::env(SRAM_CLOCK_GATES) 0]]
 foreach gate $port_gates {
-  $gate swapMaster $gate_cell
+  $gate swapMaster $first_master
 }
-puts [format "SRAM port gates: %s, mean pin latency %.1f ps at SS against %s ps" [$gate_cell getName] $gate_mean \
-  $::env(SRAM_CLOCK_TARGET)]
+estimate_parasitics -placement
+foreach pass {1 2} {
+  foreach gate $port_gates iterm $sram_clock_pins {
+    if {[[$iterm getMTerm] getName] eq "wclk"} {
+      set target $::env(SRAM_WRITE_CLOCK_TARGET)
+    } else {
+      set target $::env(SRAM_READ_CLOCK_TARGET)
+    }
+    set best ""
+    set candidates {}
+    foreach name $::env(SRAM_CLOCK_GATES) {
+      set master [[ord::get_db] findMaster $name]
+      $gate swapMaster $master
+      set latency [sram_pin_latency $iterm]
+      lappend candidates [format "%s %.1f" $name $latency]
+      if {$best eq "" || abs($latency - $target) < abs($best_latency - $target)} {
+        set best $master
+        set best_latency $latency
+      }
+    }
+    $gate swapMaster $best
+    puts [format "SRAM port gate %s, pass %d: %s at %.1f ps at SS against %s ps (%s)" [$gate getName] $pass \
+      [$best getName] $best_latency $target [join $candidates ", "]]
+  }
+  estimate_parasitics -placement
+}
 estimate_parasitics -placement
 foreach gate $port_gates iterm $sram_clock_pins {
   lassign [$gate getLocation] x y
