@@ -379,10 +379,11 @@ metal-eco-faults:
 	$(PIN) $(KLAYOUT_PYTHON) tests/cases/metal_eco_faults.py --def $(ECO_BASE)/final/$(DESIGN_NAME).def \
 	  --gds $(ECO_BASE)/final/$(DESIGN_NAME).gds --scratch $(ECO_FAULTS_SCRATCH)
 
-# The committed digest of every layer of release 2.0's GDS (runs/digests)
-# against the layout in BUILD_DIR, and its bad inputs. A rebuild of release
-# 1.2 is checked with GDS_DIGEST=runs/digests/release-1.2.gds.sha256.
-GDS_DIGEST ?= runs/digests/release-2.0.gds.sha256
+# The committed digest of every layer of release 2.1's GDS (runs/digests)
+# against the layout in BUILD_DIR, and its bad inputs. A rebuild of an
+# earlier release is checked against its own digest, as with
+# GDS_DIGEST=runs/digests/release-2.0.gds.sha256.
+GDS_DIGEST ?= runs/digests/release-2.1.gds.sha256
 .PHONY: gds-digest gds-digest-faults spare-report-eco
 
 gds-digest:
