@@ -488,7 +488,7 @@ run v16). Sign-off put the read clocks at 186.7 to 197.6 ps at SS and 116.6
 to 120.8 ps at FF, the write clocks at 160.4 to 164.7 ps at SS and 104.3 to
 110.7 ps at FF, the write inputs' hold at 47.7 ps at FF and the read data's
 hold at 33.2 ps at SS (runs/2026-12-24-sram-branch-2.1.rst). Each macro's
-write clock then leads its read clock by 24 to 36 ps at SS. The view has no
+write clock then leads its read clock by 23 to 36 ps at SS. The view has no
 timing between its two ports, and the RTL drops a read of the address
 written on the same edge, so only different addresses meet on one edge.
 

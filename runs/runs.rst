@@ -462,3 +462,53 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,818.9 (56.14%)
      - `sram-branch-2.1 <2026-12-24-sram-branch-2.1.rst>`_
+   * - pg198, a cell per SRAM port gate at 198 ps (trial)
+     - a214d4f with the target on the command line
+     - make finish; SRAM cone buffers counted (5)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `sram-gates-2.1 <2026-12-24-sram-gates-2.1.rst>`_
+   * - pg195, a cell per SRAM port gate at 195 ps (trial)
+     - a214d4f with the target on the command line
+     - make finish; SRAM cone buffers counted (3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `sram-gates-2.1 <2026-12-24-sram-gates-2.1.rst>`_
+   * - v16, read and write targets, BUFx16f branch buffer (trial)
+     - a214d4f with the buffer on the command line
+     - make finish; SRAM cone buffers counted (0)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `sram-gates-2.1 <2026-12-24-sram-gates-2.1.rst>`_
+   * - v12, the layout of pgate in another folder
+     - a214d4f
+     - sign-off (record failed: no row), make sram-clocks passed
+     - +14.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,809.4 (56.07%)
+     - `sram-gates-2.1 <2026-12-24-sram-gates-2.1.rst>`_
+   * - pgate, read and write targets, SLVT branch buffer
+     - a214d4f
+     - SIGNOFF PASS (``--record``)
+     - +14.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,809.4 (56.07%)
+     - `sram-gates-2.1 <2026-12-24-sram-gates-2.1.rst>`_
