@@ -42,7 +42,7 @@ define run_stage
 	[ -f $(BUILD_DIR)/$(1).stamp ] || { echo "$(1): failed, see $(BUILD_DIR)/logs/$(1).log"; tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: port-clocks sram-clocks signoff all synth floorplan spares gplace place cts route finish eco recover early check-floorplan picture congestion ir-map utilization ci-flow ci clean-layout equivalence equivalence-final
+.PHONY: frozen-pins port-clocks sram-clocks signoff all synth floorplan spares gplace place cts route finish eco recover early check-floorplan picture congestion ir-map utilization ci-flow ci clean-layout equivalence equivalence-final
 
 all: finish
 
@@ -65,7 +65,7 @@ synth:
 	@sha256sum $(NETLIST) | cut -d' ' -f1 > $(BUILD_DIR)/netlist.sum
 
 floorplan: synth
-	$(call run_stage,2_floorplan,floorplan,,$(BUILD_DIR)/netlist.sum flow/pdn.tcl flow/scan.tcl)
+	$(call run_stage,2_floorplan,floorplan,,$(BUILD_DIR)/netlist.sum flow/pdn.tcl flow/scan.tcl $(FROZEN_PINS))
 
 spares: floorplan
 	$(call run_stage,2_1_spares,spares,2_floorplan,)
@@ -119,6 +119,11 @@ equivalence-final: finish
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --stage place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --stage place --self-test
+	$(PYTHON) scripts/frozen_pins.py check --def $(BUILD_DIR)/3_place.def --pins $(FROZEN_PINS) --self-test
+
+# Every signal pin of the final layout against release 2.0's (FROZEN_PINS)
+frozen-pins:
+	$(PYTHON) scripts/frozen_pins.py check --def $(BUILD_DIR)/final/$(DESIGN_NAME).def --pins $(FROZEN_PINS) --self-test
 
 early: place
 	signoff run signoff/tsu.toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early

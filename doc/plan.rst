@@ -449,10 +449,11 @@ beside the driver of the tap: the ungated tree net nearest to the gates
 whose driver switches within ``SRAM_CLOCK_TAP`` ps at SS. The tap then
 carries one more input pin and nothing else. The buffer is no gate, so
 every SRAM clock pin still has exactly one gate level below the tap. Each
-gate then takes, in two passes, the cell of ``SRAM_CLOCK_GATES``
-(``ICGx3`` to ``ICGx5`` in each flavour) that brings its own pin's latency
-at SS nearest to its port's target in the flow's estimate
-(``SRAM_READ_CLOCK_TARGET`` and ``SRAM_WRITE_CLOCK_TARGET``).
+gate then takes, in two passes, a cell of ``SRAM_CLOCK_GATES`` (``ICGx3``
+to ``ICGx5`` in each flavour) by its own pin's latency at SS in the flow's
+estimate: a read gate the fastest cell at or above
+``SRAM_READ_CLOCK_TARGET``, and a write gate the cell nearest to
+``SRAM_WRITE_CLOCK_TARGET``.
 The clock tree script moves each tree's root buffer into the row beside its
 port first.
 
@@ -473,18 +474,22 @@ Their write data leave ``vertex_port.stage3_data``, whose gated branch
 switches at 150 ps at FF on the early side against 175 ps on the late side,
 so sign-off's derating takes about 25 ps from every write input's hold.
 
-Two changes close it. Each gate now takes its own cell, the one that brings
-its own pin nearest to its port's target, and the read and write clocks
-have targets of their own, as their windows allow: the read clock's lower
-edge is the read data's hold, and the write clock has no lower bound but
-the write setup, with over 400 ps to spare. With a cell per gate and one
-target of 198 or 195 ps (runs pg198 and pg195), hold repair still put 5
-and 3 buffers on the upper SRAMs' top write data bits. With the read target
-at 198 ps, the write target at 170 ps (below what the cells reach, so each
-write gate takes the fastest cell that the branch allows) and the branch
-buffer in SLVT (``SRAM_BRANCH_BUFFER``, ``BUFx12``), no hold buffer stands in
-an SRAM input cone (run pgate; a ``BUFx16f`` branch buffer gave the same,
-run v16). Sign-off put the read clocks at 186.7 to 197.6 ps at SS and 116.6
+Two changes close it. Each gate now takes its own cell by its own pin's
+latency, and the read and write clocks have targets of their own, as their
+windows allow: the read clock's lower edge is the read data's hold, and the
+write clock has no lower bound but the write setup, with over 400 ps to
+spare. With a cell per gate and one target of 198 or 195 ps (runs pg198 and
+pg195), hold repair still put 5 and 3 buffers on the upper SRAMs' top write
+data bits. With the read gates at the cell nearest to 198 ps, the write
+target at 170 ps (below what the cells reach, so each write gate takes the
+fastest cell that the branch allows) and the branch buffer in SLVT
+(``SRAM_BRANCH_BUFFER``, ``BUFx12``), no hold buffer stands in an SRAM input
+cone (run v12, the layout of run pgate; a ``BUFx16f`` branch buffer gave the
+same, run v16). Once the pins were frozen (section Floorplan), the nearest
+cell put one read clock at 190.1 ps in the estimate, across the 17 ps step
+between RVT ``ICGx5`` and LVT ``ICGx3``, about 182 ps in sign-off and under
+the window. A read gate therefore takes the fastest cell at or above its
+target of 195 ps, which gave run v12's cells again (run frozen). Sign-off put the read clocks at 186.7 to 197.6 ps at SS and 116.6
 to 120.8 ps at FF, the write clocks at 160.4 to 164.7 ps at SS and 104.3 to
 110.7 ps at FF, the write inputs' hold at 47.7 ps at FF and the read data's
 hold at 33.2 ps at SS (runs/2026-12-24-sram-branch-2.1.rst). Each macro's
@@ -536,6 +541,17 @@ rows, 108.972 x 130.95 um (aspect 1.202), and the die 111.132 x 133.11 um,
 14,793 um2, 793 um2 over the grade's budget of 14,000 um2 (section Size).
 ``scripts/outline.py`` derives it from a routed DEF and fails when the die
 passes a budget. The frozen RTL routed at 56.01% in it (run pass5).
+
+Release 2.1 keeps release 2.0's outline, macro places, supply grid and
+signal pins. The vertex, primitive and rasterizer pins are placed by rule
+from the outline, but the pin placer puts the ring pins (north) and the
+clock, reset and scan pins (south) where the netlist draws them, and 2.1's
+netlist moved 108 of them (runs full and pgate: ``clk`` by 0.48 um,
+``ring_clk`` by 9 um). Those pins now take release 2.0's places from
+``flow/frozen_pins.txt``, which ``scripts/frozen_pins.py`` wrote from the
+floorplan of commit b4ba70a, and the floorplan stage fails unless every
+signal pin stands as there. ``make frozen-pins`` checks the final layout
+against the file, and ``make check-floorplan`` the placed one.
 
 Data flows west to east. The four SRAMs stand in two columns at the west edge,
 vertically centred. Copy A is flush with the west core edge with its pins

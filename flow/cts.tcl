@@ -211,12 +211,13 @@ global_connect
 detailed_placement
 
 # The gate's size and flavour set its pin's latency within about 50 ps. Each
-# gate in turn takes the cell of SRAM_CLOCK_GATES that brings its own pin's
-# latency at SS nearest to its port's target in the flow's estimate
-# (SRAM_READ_CLOCK_TARGET for a read clock, SRAM_WRITE_CLOCK_TARGET for a
-# write clock), the other gates standing. One cell for all eight left the
-# upper SRAMs' pins 6 to 7 ps later than the lower ones' (run full), since
-# their gates stand further along the branch, and hold repair put 31
+# gate in turn takes a cell of SRAM_CLOCK_GATES by its own pin's latency at
+# SS in the flow's estimate, the other gates standing: a read gate the
+# fastest cell at or above SRAM_READ_CLOCK_TARGET (the slowest if none
+# reaches it), since the read window has a hard lower edge, and a write gate
+# the cell nearest to SRAM_WRITE_CLOCK_TARGET. One cell for all eight left
+# the upper SRAMs' pins 6 to 7 ps later than the lower ones' (run full),
+# since their gates stand further along the branch, and hold repair put 31
 # buffers on their write data. A second pass settles the branch's load
 # after the first.
 proc sram_pin_latency {iterm} {
@@ -229,7 +230,8 @@ foreach gate $port_gates {
 estimate_parasitics -placement
 foreach pass {1 2} {
   foreach gate $port_gates iterm $sram_clock_pins {
-    if {[[$iterm getMTerm] getName] eq "wclk"} {
+    set write [expr {[[$iterm getMTerm] getName] eq "wclk"}]
+    if {$write} {
       set target $::env(SRAM_WRITE_CLOCK_TARGET)
     } else {
       set target $::env(SRAM_READ_CLOCK_TARGET)
@@ -241,7 +243,16 @@ foreach pass {1 2} {
       $gate swapMaster $master
       set latency [sram_pin_latency $iterm]
       lappend candidates [format "%s %.1f" $name $latency]
-      if {$best eq "" || abs($latency - $target) < abs($best_latency - $target)} {
+      if {$best eq ""} {
+        set better 1
+      } elseif {$write} {
+        set better [expr {abs($latency - $target) < abs($best_latency - $target)}]
+      } elseif {$best_latency < $target} {
+        set better [expr {$latency > $best_latency}]
+      } else {
+        set better [expr {$latency >= $target && $latency < $best_latency}]
+      }
+      if {$better} {
         set best $master
         set best_latency $latency
       }

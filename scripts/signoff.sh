@@ -32,6 +32,7 @@ signoff_full() {
 mkdir -p build/signoff
 step layout make finish
 step equivalence make equivalence-final
+step frozen-pins make frozen-pins
 step signoff signoff_full
 step port-clocks make port-clocks
 step rast-link-tree python3 scripts/rast_link.py --stage 4_cts --out build/tsu/reports/rast_link_4_cts.rst
