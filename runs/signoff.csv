@@ -1,19 +1,19 @@
 name,figure,value
 tsu,bench_latency_cycles,17
 tsu,bench_view_records_per_cycle,1
-tsu,cell_area_um2,6809.38
+tsu,cell_area_um2,6790.1
 tsu,core_area_um2,14269.9
 tsu,die_area_um2,14792.8
 tsu,excepted_endpoints,808
 tsu,exceptions,14
-tsu,hold_slack_ns,0.009614
+tsu,hold_slack_ns,0.007477
 tsu,max_delays_ns,0.8
 tsu,period_ns,0.8
-tsu,power_mw,58.7359
-tsu,setup_slack_ns,0.014173
+tsu,power_mw,58.4857
+tsu,setup_slack_ns,0.014354
 tsu,synth_cells,35433
 tsu,timed_endpoints,39570
-tsu,wire_length_um,268054
+tsu,wire_length_um,272663
 tsu-eco,bench_latency_cycles,17
 tsu-eco,bench_view_records_per_cycle,1
 tsu-eco,cell_area_um2,6800.88

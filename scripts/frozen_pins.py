@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-"""Frozen signal pins of the block: write them from a DEF, or check a DEF.
-
-  frozen_pins.py write --def DEF --out FILE --source TEXT
-  frozen_pins.py check --def DEF --pins FILE [--self-test]
-
-The file lists every signal pin with its layer, the centre of its shape and
-the shape's width and height, in um. The check fails on a pin that is
-missing, extra, on another layer, moved or resized, on a pin with more than
-one shape, and on any line of the file or of the DEF's PINS section that it
-cannot read. Supply pins (SPECIAL) are the grid's and are not listed.
-With --self-test the check also compares a clean copy of the file's own
-pins and four bad ones (one pin moved by 1 nm, one on another layer, one
-missing, one extra), and fails unless the first passes and it catches each
-of the others.
-"""
+"""Frozen signal pins of the block: writes them from a DEF, or checks a DEF's pins against them."""
 
 import argparse
 import re
@@ -144,7 +130,7 @@ def self_test(dbu, file_pins):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
     write = sub.add_parser("write", help="write the frozen pins of a DEF")
     write.add_argument("--def", dest="def_path", required=True)
