@@ -489,11 +489,12 @@ same, run v16). Once the pins were frozen (section Floorplan), the nearest
 cell put one read clock at 190.1 ps in the estimate, across the 17 ps step
 between RVT ``ICGx5`` and LVT ``ICGx3``, about 182 ps in sign-off and under
 the window. A read gate therefore takes the fastest cell at or above its
-target of 195 ps, which gave run v12's cells again (run frozen). Sign-off put the read clocks at 186.7 to 197.6 ps at SS and 116.6
-to 120.8 ps at FF, the write clocks at 160.4 to 164.7 ps at SS and 104.3 to
-110.7 ps at FF, the write inputs' hold at 47.7 ps at FF and the read data's
-hold at 33.2 ps at SS (runs/2026-12-24-sram-branch-2.1.rst). Each macro's
-write clock then leads its read clock by 23 to 36 ps at SS. The view has no
+target of 195 ps, which gave run v12's cells again (run frozen). Sign-off
+put run frozen's read clocks at 189.3 to 199.2 ps at SS and 118.5 to 121.5
+ps at FF, the write clocks at 161.8 to 166.2 ps at SS and 105.1 to 111.6 ps
+at FF, the write inputs' hold at 44.6 ps at FF and the read data's hold at
+43.1 ps at SS (runs/2026-12-24-sram-gates-2.1.rst). Each macro's write
+clock leads its read clock by 24 to 37 ps at SS and 8 to 16 ps at FF. The view has no
 timing between its two ports, and the RTL drops a read of the address
 written on the same edge, so only different addresses meet on one edge.
 

@@ -1,5 +1,5 @@
-Runs pg198, pg195, v16, v12 and pgate: a cell per SRAM port gate, and read and write clock targets
-==================================================================================================
+Runs pg198, pg195, v16, v12, pgate and frozen: a cell per SRAM port gate, read and write clock targets, and release 2.0's pins
+==========================================================================================================================
 
 Run full (runs/2026-12-24-sram-branch-2.1.rst) left 31 hold buffers on the
 write data of the two upper SRAMs, so ``make sram-clocks`` failed. These
@@ -117,5 +117,64 @@ the SRAMs at 3.75 mW (estimate). Workload power at TT 58.74 mW (estimate;
 goal at most 62.0). Cell area 6,809.4 um2, wire 268,054 um. Router, routing
 and DRC violations 0.
 
-The project's other checks of this layout were run in the release run of
-2.1 (runs/2026-12-24-release-2.1.rst).
+Pins moved, and frozen again
+----------------------------
+
+Before run pgate was released, ``scripts/pin_map.py`` on its final DEF was
+compared with the pin table of the integration notes, which is release
+2.0's. The vertex, primitive and rasterizer pins, which the floorplan
+places by rule, were equal. The ring pins (north) and ``clk``, ``rst_n``
+and the scan pins (south), which the pin placer places where the netlist
+draws them, were not: 108 of 692 signal pins had moved with 2.1's netlist,
+``clk`` by 0.48 um and ``ring_clk`` by 9 um, so runs full and pgate broke
+the outline's promise that the pins stay as in 2.0. Their sign-off could
+not see it, since it has no frozen table against 2.0.
+
+``scripts/frozen_pins.py write`` took every signal pin from the floorplan of
+commit b4ba70a, made in a clean worktree (``flow/frozen_pins.txt``, 692
+pins), and the floorplan now places the ring, clock, reset and scan pins
+from it and fails unless every signal pin stands as there. The new
+floorplan's PINS section equals b4ba70a's floorplan's except that its pins
+are FIXED rather than PLACED, and its rows, SRAM places and supply wiring
+are equal too. ``make frozen-pins`` failed on run pgate's final DEF (108
+pins) and passes on run frozen's, and its self-test catches a pin moved by
+1 nm, one on another layer, one missing and one extra.
+
+With the pins back, the nearest-cell rule put ``copy_a_low``'s read gate at
+LVT ``ICGx3``, 190.1 ps in the estimate, which run v12's offset (7.7 to 8.5
+ps) puts at about 182 ps in sign-off, under the read window's 183 ps. A read
+gate now takes the fastest cell at or above 195 ps, and run frozen got v12's
+cells again (read 195.4 to 206.2 ps and write 168.8 to 173.6 ps in the
+estimate).
+
+Run frozen
+----------
+
+Run frozen is the layout of commit d22250a (``build/tsu``).
+
+=================================== ======================= =======================
+figure                              pgate                   frozen
+=================================== ======================= =======================
+signal pins as in release 2.0       584 of 692              692 of 692
+hold buffers at the tree step       695                     636
+hold buffers in SRAM input cones    0                       0
+read clocks, SS / FF                186.7-197.6 /           189.3-199.2 /
+                                    116.6-120.8 ps          118.5-121.5 ps
+write clocks, SS / FF               160.4-164.7 /           161.8-166.2 /
+                                    104.3-110.7 ps          105.1-111.6 ps
+read data hold, SS                  +33.2 ps                +43.1 ps
+write inputs' hold, FF              +47.7 ps                +44.6 ps
+sign-off                            SIGNOFF PASS, 28        SIGNOFF PASS, 28
+                                    checks                  checks (``--record``)
+setup at SS (func)                  +14.2 ps                +14.4 ps
+hold at FF                          +9.6 ps                 +7.5 ps
+workload power at TT (estimate)     58.74 mW                58.49 mW
+cell area (sign-off)                6,809.4 um2             6,790.1 um2
+utilization (make utilization)      56.07%                  55.93%
+=================================== ======================= =======================
+
+``make sram-clocks`` passed at both corners on run frozen with sign-off's
+parasitics. The layer digest of release 2.1 (runs/digests) is run
+frozen's GDS. The project's other checks of this layout ran in the release
+run of 2.1 (runs/2026-12-24-release-2.1.rst), which rebuilt it from a clean
+clone.

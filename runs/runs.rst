@@ -512,3 +512,13 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,809.4 (56.07%)
      - `sram-gates-2.1 <2026-12-24-sram-gates-2.1.rst>`_
+   * - frozen, release 2.0's pins, read gates at or above 195 ps
+     - d22250a
+     - SIGNOFF PASS (``--record``), make sram-clocks passed
+     - +14.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,790.1 (55.93%)
+     - `sram-gates-2.1 <2026-12-24-sram-gates-2.1.rst>`_
