@@ -522,3 +522,13 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,790.1 (55.93%)
      - `sram-gates-2.1 <2026-12-24-sram-gates-2.1.rst>`_
+   * - metal-eco drill on release 2.1's layout (run frozen)
+     - 6ac52e3
+     - SIGNOFF PASS with ``signoff/tsu_eco.toml`` (``--record``)
+     - +8.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,790.1 (55.93%)
+     - `metal-eco-drill-2.1 <2026-12-24-metal-eco-drill-2.1.rst>`_

@@ -16,16 +16,16 @@ tsu,timed_endpoints,39570
 tsu,wire_length_um,272663
 tsu-eco,bench_latency_cycles,17
 tsu-eco,bench_view_records_per_cycle,1
-tsu-eco,cell_area_um2,6800.88
+tsu-eco,cell_area_um2,6790.1
 tsu-eco,core_area_um2,14269.9
 tsu-eco,die_area_um2,14792.8
 tsu-eco,excepted_endpoints,808
 tsu-eco,exceptions,14
-tsu-eco,hold_slack_ns,0.008688
+tsu-eco,hold_slack_ns,0.007478
 tsu-eco,max_delays_ns,0.8
 tsu-eco,period_ns,0.8
-tsu-eco,power_mw,70.0462
-tsu-eco,setup_slack_ns,0.014065
-tsu-eco,synth_cells,35595
-tsu-eco,timed_endpoints,39484
-tsu-eco,wire_length_um,264110
+tsu-eco,power_mw,58.4863
+tsu-eco,setup_slack_ns,0.008537
+tsu-eco,synth_cells,35433
+tsu-eco,timed_endpoints,39570
+tsu-eco,wire_length_um,272680
