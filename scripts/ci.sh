@@ -49,6 +49,7 @@ step flow make ci-flow
 step equivalence make equivalence
 step early signoff_step build/ci/early --early build/tsu/3_1_gplace.def
 step floorplan-self-test python3 scripts/check_floorplan.py --def build/tsu/3_1_gplace.def --stage gplace --self-test
+step frozen-pins python3 scripts/frozen_pins.py check --def build/tsu/3_1_gplace.def --pins flow/frozen_pins.txt --self-test
 
 echo
 if [ $failed -gt 0 ]; then

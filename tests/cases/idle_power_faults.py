@@ -49,7 +49,11 @@ def main():
     duration = int(re.search(r"\(DURATION (\d+)\)", saif).group(1))
     (scratch / "short.saif").write_text(saif.replace(f"(DURATION {duration})", f"(DURATION {duration // 2})", 1))
     lines = saif.splitlines(keepends=True)
-    thinned = [line for index, line in enumerate(lines) if not (line.startswith("(") and " (TC " in line and index % 2)]
+    # The clock ports stay, or the script stops at the missing clock before it
+    # reaches the coverage rule that this case is for.
+    thinned = [line for index, line in enumerate(lines)
+               if not (line.startswith("(") and " (TC " in line and index % 2
+                       and not line.startswith(("(clk ", "(ring_clk ")))]
     (scratch / "thin.saif").write_text("".join(thinned))
     (scratch / "error.log").write_text((sim / "sim.log").read_text().replace("idle: PASS", "idle: FAIL"))
     (scratch / "garbled_activity.tcl").write_text(
