@@ -7,14 +7,18 @@ ring (north). It is one flat hard block, ``tsu``, with four SRAMs inside. These
 notes give what chip integration needs beyond the Bamako-TSU interface, which
 defines the ports, records, registers and resets.
 
-They describe release 2.0, the 1.25 GHz grade. Its function at the ports is
-release 1.3's, but the outline, the pins, the supply straps, the clock, the
-latency and every view are new (section Changes from release 1.3). Release
-2.0's hand-off is the views of run release-2.0, ``make signoff`` from a clean
-clone of design commit b4ba70a, whose later steps build and check the hand-off
-views. Figures marked (run release-2.0) come from that run. Figures marked
-(estimate) rest on the SRAMs' abstract, typical-only views, and figures of
-release 1.3 are marked as such.
+They describe release 2.1, the power recovery of release 2.0 at the same
+1.25 GHz grade. Its function, ports, pins, clocks, port budgets, outline and
+supply grid are release 2.0's. Inside, each SRAM port has a clock gate of its
+own and the x delay line has become a store, so the block takes about 17%
+less power on the workload and 60% less at idle (estimates). Every view is
+new and must be taken again (section Changes from release 2.0). Release
+2.1's hand-off is the views of run release-2.1, ``make signoff`` from a clean
+clone of design commit 6ac52e3, whose later steps build and check the
+hand-off views. Figures marked (run release-2.1) come from that run. A figure
+marked (run release-2.0) or with another run's name was not measured again
+for release 2.1. Figures marked (estimate) rest on the SRAMs' abstract,
+typical-only views, and figures of release 1.3 are marked as such.
 
 Outline and pins
 ----------------
@@ -29,7 +33,7 @@ at the die edge.
 Every signal pin is a minimum shape on the die edge: 0.024 x 0.084 um on M5,
 0.07 x 0.032 um on M6 and 0.084 x 0.024 um on M4. The map below was printed by
 ``scripts/pin_map.py`` from the routed DEF, and the script found every pin of
-the hand-off LEF on the same layer and at the same place (run release-2.0).
+the hand-off LEF on the same layer and at the same place (run release-2.1).
 Positions run along the edge from the die's lower left corner, as x on the
 north and south edges and as y on the west and east edges.
 
@@ -75,6 +79,11 @@ between bits 191 and 192 in the middle of the edge. From there the ready
 wire reaches every clock gate of the output register within half the edge
 (Bamako-TSU plan, section Rasterizer link).
 
+The map is release 2.0's, place for place. The floorplan places the ring,
+clock, reset and scan pins from release 2.0's list rather than where the
+netlist draws them, and ``make frozen-pins`` found all 692 signal pins of the
+final layout as in release 2.0 (run release-2.1).
+
 Supply
 ------
 
@@ -98,17 +107,18 @@ pitch is that of the pairs. The M5 straps over the SRAMs reach the SRAMs' M4
 supply stripes. On M9 there are ten VDD and ten VSS straps, running from
 y = 1.071 um to 132.039 um, with the first VSS strap centred at x = 3.08 um,
 the first VDD strap at x = 5.68 um and the last VDD strap at x = 102.88 um
-(run release-2.0). The chip grid must join all 20 straps.
+(run release-2.1, as in release 2.0). The chip grid must join all 20 straps.
 
-The specification allows a static drop of 3% of 0.70 V per rail. Release 2.0's
+The specification allows a static drop of 3% of 0.70 V per rail. Release 2.1's
 sign-off analysis takes each SRAM at 3.75 mW, the specification's 3 mW scaled
 with the access rate at 1.25 GHz. With the supply applied at the M9 straps,
-the block's own drop is 11.7 mV (1.67%) on VDD and 11.6 mV (1.65%) on VSS,
-both at SRAM copy B low (run release-2.0, estimate). The chip grid's drop adds
-to it, so the chip grid may lose at most 1.33% per rail, about 9.3 mV, from
-the bumps to the block's M9 straps. The block was planned for at most 2% (Bamako-TSU plan,
-section Supply straps). The workload draws about 100 mA per rail, 61% of it in
-the SRAMs (run release-2.0, estimate).
+the block's own drop is 9.9 mV (1.41%) on VDD and 8.9 mV (1.26%) on VSS,
+both at a clock buffer beside SRAM copy A low (run release-2.1, estimate). The
+chip grid's drop adds to it, so the chip grid may lose at most 1.59% per rail,
+about 11.1 mV, from the bumps to the block's M9 straps. A chip grid built to
+release 2.0's 1.33% therefore still fits. The block was planned for at most 2%
+(Bamako-TSU plan, section Supply straps). The workload draws about 84 mA per
+rail, 56% of it in the SRAMs (run release-2.1, estimate).
 
 Clocks
 ------
@@ -122,6 +132,11 @@ ring_clk   200 MHz             100 MHz        clock of the register ring
 
 The two clocks may have any phase relation. The constraints give both of them
 30 ps of setup and 8 ps of hold uncertainty.
+
+Inside the block ``clk`` reaches the registers at the ports 316.9 to 344.7 ps
+after its pin at SS (331.3 ps on average) and 171.2 to 190.6 ps at FF, and
+``ring_clk`` 163.6 to 185.1 ps at SS and 84.7 to 99.7 ps at FF (run
+release-2.1, ``make port-clocks`` with sign-off's parasitics).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -148,26 +163,29 @@ pin, its late arrival for a ``-max`` delay and its early arrival for a
 the edge at the clock port, measured on the routed tree with the hand-off
 parasitics and the derates. An input's figure is its budget plus that
 arrival, and an output's figure its budget less it. For example, at SS the
-reference for ``clk`` arrives 357.33 ps late and 304.60 ps early, so the
-vertex link's input budget of 450 ps becomes ``-max 807.33`` and
-``-min 304.60``, and the output budget on ``vtx_ready`` becomes
-``-max 92.67`` and ``-min -304.60`` (run release-2.0).
+reference for ``clk`` arrives 339.15 ps late and 286.58 ps early, so the
+vertex link's input budget of 450 ps becomes ``-max 789.15`` and
+``-min 286.58``, and the output budget on ``vtx_ready`` becomes
+``-max 110.85`` and ``-min -286.58`` (run release-2.1). Each hand-off SDC
+names its reference registers and their arrivals in its comments.
 
-The figures of the hand-off SDCs are these (ps, run release-2.0).
+The figures of the hand-off SDCs are these (ps, run release-2.1). Every one
+of them moved from release 2.0's, because the clock tree was built again, so
+the SDCs of release 2.0 must not be reused.
 
 ================================================== ======== ======== ======== ========
 ports                                              SS -max  SS -min  FF -max  FF -min
 ================================================== ======== ======== ======== ========
-reference arrival, ``clk``                         357.33   304.60   193.00   165.27
-reference arrival, ``ring_clk``                    173.21   142.55   90.66    75.87
-vertex and primitive inputs, core scan inputs      807.33   304.60   643.00   165.27
-``vtx_ready``, ``prim_ready``, core scan outputs   92.67    -304.60  257.00   -165.27
-``rast_ready``                                     857.33   304.60   693.00   165.27
-``rast_valid``, ``rast_data``                      142.67   -304.60  307.00   -165.27
-ring inputs, ``scan_in[8]``                        2173.21  142.55   2090.66  75.87
-ring outputs, ``scan_out[8]``                      1826.79  -142.55  1909.34  -75.87
-core scan inputs, shift mode                       2357.33  304.60   2193.00  165.27
-core scan outputs, shift mode                      1642.67  -304.60  1807.00  -165.27
+reference arrival, ``clk``                         339.15   286.58   180.37   152.88
+reference arrival, ``ring_clk``                    181.05   150.37   96.08    80.92
+vertex and primitive inputs, core scan inputs      789.15   286.58   630.37   152.88
+``vtx_ready``, ``prim_ready``, core scan outputs   110.85   -286.58  269.63   -152.88
+``rast_ready``                                     839.15   286.58   680.37   152.88
+``rast_valid``, ``rast_data``                      160.85   -286.58  319.63   -152.88
+ring inputs, ``scan_in[8]``                        2181.05  150.37   2096.08  80.92
+ring outputs, ``scan_out[8]``                      1818.95  -150.37  1903.92  -80.92
+core scan inputs, shift mode                       2339.15  286.58   2180.37  152.88
+core scan outputs, shift mode                      1660.85  -286.58  1819.63  -152.88
 ================================================== ======== ======== ======== ========
 
 In shift mode the functional ports keep their functional figures, so that
@@ -182,14 +200,15 @@ it, and the register stands at the pins, so neither path can take a pipeline
 stage. At 0.8 ns the 500 ps budgets and the uncertainty leave 270 ps inside
 the block for each of them, from the pin to the enables of the register's
 nine leaf clock gates and from the clock to the pins. In the sign-off timer on
-the hand-off parasitics, ``rast_ready`` keeps 52.0 ps of setup slack at SS and
-the outputs keep 104.0 ps (run release-2.0). ``scripts/rast_link.py`` on the
-final layout with sign-off's SS parasitics reads +48.8 ps from ``rast_ready``
-to the worst gate enable and +72.4 ps from the worst output flop to its port
-(run release-2.0), and ``make signoff`` fails if either path falls under
-20 ps. Leakage recovery leaves the link's 1,158 cells at the flavour that
-timing repair gave them (Bamako-TSU plan, section Leakage recovery). Even so,
-the rasterizer must hold its side of the 500 ps as a hard bound, because the
+the hand-off parasitics, ``rast_ready`` keeps 34.0 ps of setup slack at SS and
+the outputs keep 97.1 ps (run release-2.1). ``scripts/rast_link.py`` on the
+final layout with sign-off's SS parasitics reads +40.5 ps from ``rast_ready``
+to the worst gate enable and +58.9 ps from the worst output flop to its port
+(run release-2.1), and ``make signoff`` fails if either path falls under
+20 ps. Both paths have less slack than in release 2.0 (+48.8 and +72.4 ps).
+Leakage recovery leaves the link's 1,157 cells at the flavour that timing
+repair gave them (Bamako-TSU plan, section Leakage recovery). Even so, the
+rasterizer must hold its side of the 500 ps as a hard bound, because the
 block has little slack to give.
 
 Resets and reload
@@ -203,11 +222,12 @@ interface, section Resets) counts cycles of a running clock.
 The constraints bound each reset net from its pin to the first stage of its
 synchronizer at 800 ps, one core cycle, with clock latency ignored, so that an
 asserting edge reaches the logic at most one cycle late. Inside the block
-``rst_n`` takes 113.0 ps of it and ``ring_rst_n`` 38.0 ps at SS, setup
-included, which leaves 687 ps and 762 ps to the top (run release-2.0, hand-off
-parasitics). The timing models do not carry this bound (section Hand-off
-views), so the top must hold its own part of the reset nets to it. The configuration crossing has bounds
-of 800 ps too, and they lie inside the block and are met there.
+``rst_n`` takes 111.3 ps of it and ``ring_rst_n`` 41.8 ps at SS, setup
+included, which leaves 689 ps and 758 ps to the top (run release-2.1, hand-off
+check on the hand-off parasitics). The timing models do not carry this bound
+(section Hand-off views), so the top must hold its own part of the reset nets
+to it. The configuration crossing has bounds of 800 ps too, and they lie
+inside the block and are met there.
 
 After power-up:
 
@@ -256,35 +276,47 @@ Distributor credits
 The cluster's primitive distributor sizes its credits on the latency bound of
 at most 22 ``clk`` cycles from a primitive's accept to its left-view record at
 the port with the rasterizer ready, and the right-view record one cycle later.
-Release 2.0 takes 17 cycles, as the testbench measures on its workload (run
-release-2.0), so credits sized on 22 stay valid and 5 cycles remain in reserve.
+Release 2.1 takes 17 cycles, as the testbench measures on its workload (run
+release-2.1), so credits sized on 22 stay valid and 5 cycles remain in reserve.
 
 Scan
 ----
 
-============ ========== ============ ============= ============================ =========
-chains       clock      inputs       outputs       flops                        inverting
-============ ========== ============ ============= ============================ =========
-0 to 7       clk        scan_in[7:0] scan_out[7:0] 1,126 each, 4 spare flops no
-8            ring_clk   scan_in[8]   scan_out[8]   469                          yes
-============ ========== ============ ============= ============================ =========
+============ ========== ================ ================= ============ =========
+chain k      clock      input            output            flops        inverting
+============ ========== ================ ================= ============ =========
+0, 2, 4, 6   clk        ``scan_in[k]``   ``scan_out[k]``   1,127 each   yes
+1, 3, 5, 7   clk        ``scan_in[k]``   ``scan_out[k]``   1,128 each   no
+8            ring_clk   ``scan_in[8]``   ``scan_out[8]``   469          yes
+============ ========== ================ ================= ============ =========
 
-The chain lengths and order are those of the hand-off netlist (run release-2.0).
-The ring chain inverts, so ``scan_out[8]`` gives the complement of the bit
-shifted in 469 cycles before. While ``scan_en`` is 1 every scan flop shifts
-and every clock gate is open. Shift with both clocks at 100 MHz or slower,
-for at least 1,126 cycles to flush every chain.
+The chain lengths, order and polarity are those of the hand-off netlist (run
+release-2.1, ``make scan-shift``). The lengths count the 32 spare flops, two
+to six on each ``clk`` chain and none on the ring chain. An inverting chain
+gives at its output the complement of the bit shifted in as many cycles
+before as it has flops, so ``scan_out[0]`` returns the complement of
+``scan_in[0]`` 1,127 cycles later. In release 2.0 every ``clk`` chain held
+1,126 flops and none inverted, so test patterns of release 2.0 do not apply.
+While ``scan_en`` is 1 every scan flop shifts and every clock gate is open.
+Shift with both clocks at 100 MHz or slower, for at least 1,128 cycles to
+flush every chain. ``make scan-shift`` shifted 1,192 bits through each chain
+of the final netlist in the simulator and found every bit as expected (run
+release-2.1).
 
 ``scan_en`` is held constant in the timing of both modes, so its own changes
 are not timed. To enter or leave shift, stop both clocks and change
 ``scan_en`` at least 1 ns after the last rising edge at the clock pins and at
 least 1 ns before the next one. At SS, with the 5% late derate and a
-``BUFx2`` at the pin, ``scan_en`` reaches the last of its 9,546 loads (9,477
-scan flops and 69 clock gates) 673 ps after its pin. This is the static
-timer's figure on run release-2.0's final netlist with sign-off's SS
-parasitics, and it has not been simulated. Scan leaves every register in an
-arbitrary state, so apply both resets as after power-up before functional
-use.
+``BUFx2`` at the pin, ``scan_en`` reaches the last of its 9,577 loads (9,489
+scan flops and 88 clock gates) 829 ps after its pin. That load is the test
+enable of a ring register's clock gate (``ring.g_shadow[8].shadow_gate``),
+at the end of a chain of eleven buffers and inverters, and every scan flop
+is reached within 504 ps. This is the
+static timer's figure on run release-2.1's final netlist with sign-off's SS
+parasitics, in a query outside ``make signoff``, and it has not been
+simulated. Release 2.0's figure was 673 ps, so the 1 ns rule now keeps
+171 ps in hand. Scan leaves every register in an arbitrary state, so apply
+both resets as after power-up before functional use.
 
 Hand-off views
 --------------
@@ -336,11 +368,12 @@ port drivers          none                                         the SDC's ``B
                                                                    the top times each pin with its own driver
 ===================== ============================================ ==============================================
 
-For ``clk`` the models give a minimum period of 790.5 ps at SS and 454.6 ps
-at FF, and the SS model a clock tree path of 345.7 ps (rise) and 367.0 ps
-(fall) at zero input slew, without derates (run release-2.0). The SRAMs' clock pins
-hang on their own branch of the tree (section Estimates). No data path from or to a port passes an SRAM, so no port arc rests
-on the SRAMs' views.
+For ``clk`` the models give a minimum period of 790.7 ps at SS and 468.9 ps
+at FF, and the SS model a clock tree path of 327.9 ps (rise) and 349.8 ps
+(fall) at zero input slew, without derates (run release-2.1). The SRAMs'
+eight clock gates hang on their own branch of the tree, one buffer below its
+root (section Estimates). No data path from or to a port passes an SRAM, so
+no port arc rests on the SRAMs' views.
 
 The hand-off SDCs carry the figures that sign-off's timer (OpenROAD's) gives
 the committed constraints. The router's timer applies a reference pin on an
@@ -348,10 +381,10 @@ output differently, so the plain figures also settle that difference between
 timers. The hand-off check reads every file in a session of that timer with
 no sign-off helper loaded, and compares the worst setup and hold slack
 through every port, and of every port group, with those of the committed
-constraints. The largest difference was 0.01 ps (run release-2.0), within the
+constraints. The largest difference was 0.01 ps (run release-2.1), within the
 check's limit of 1 ps. That timer passes no clock edge through a clock gate
 whose test enable is held at 1, so in scan shift it would leave every
-register behind a gate untimed. The check holds the test enables of the 69
+register behind a gate untimed. The check holds the test enables of the 88
 gates at 0 in both sessions, so that all registers are timed, as sign-off
 times them. Integration needs the same setting to time the shift SDCs in
 such a timer.
@@ -359,10 +392,10 @@ such a timer.
 The hand-off parasitics come from the router's extraction, not from
 sign-off's. In the sign-off timer with the committed functional constraints,
 the worst setup slack at SS is 9.5 ps on the hand-off parasitics, where
-sign-off's own report gives 14.1 ps. The worst hold slack at FF is 9.5 ps,
-where sign-off gives 8.7 ps (run release-2.0). Note that at FF hold the
-hand-off parasitics read 0.8 ps more than sign-off, so a top that times the
-block on them should keep that much margin at hold.
+sign-off's own report gives 14.4 ps. The worst hold slack at FF is 7.1 ps,
+where sign-off gives 7.5 ps (run release-2.1). The hand-off parasitics thus
+read less slack than sign-off at both checks in release 2.1. In release 2.0
+they read 0.8 ps more at FF hold, which a top then had to keep as margin.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
@@ -375,29 +408,29 @@ times each model as a top would, with the block as its model under the
 hand-off SDC of its corner and the ``BUFx2`` drivers. It compares every port's slack
 with the layout's own and fails where the model gives a port more than 5 ps
 over the layout. Per port, the models read as follows against the layout
-(run release-2.0).
+(run release-2.1).
 
 ====== ============================== ============================= ================================
 corner setup, model less layout       hold, model less layout       worst port hold, top / layout
 ====== ============================== ============================= ================================
-SS     -10.3 to +0.1 ps               -0.6 to +0.4 ps               30.6 ps / 30.6 ps
-FF     -4.6 to +0.1 ps                -0.2 to +0.5 ps               10.0 ps / 9.5 ps
+SS     -10.9 to +0.2 ps               -0.6 to +0.5 ps               22.3 ps / 21.8 ps
+FF     -4.7 to +0.1 ps                -0.2 to +0.5 ps               7.6 ps / 7.1 ps
 ====== ============================== ============================= ================================
 
 The model lumps each port's wire into its pin, so the top's driver is timed
 into a lumped load and comes out a little slower than into the real wire.
-That gives the ring inputs up to 10.3 ps less setup at SS than the layout and
-``vtx_slot[0]`` up to 0.5 ps more hold at FF. The tightest ports at FF hold
-are ``vtx_slot[0]``, with 9.5 ps in the layout and 10.0 ps in the model, and
-``ring_in_data[31]``, with 10.0 ps in both, after the 8 ps of hold
-uncertainty (run release-2.0).
+That gives the ring inputs up to 10.9 ps less setup at SS than the layout and
+``vtx_valid`` up to 0.5 ps more hold at FF. The tightest ports at FF hold
+are ``vtx_valid``, with 7.1 ps in the layout and 7.6 ps in the model, and
+``scan_in[0]``, with 9.5 ps in both, after the 8 ps of hold uncertainty
+(run release-2.1). In release 2.0 the tightest port kept 9.5 ps.
 
 Time every input of the block with the driver that the top really has there.
 An undriven input switches in no time, and the hold of a port whose pin
 reaches its first cell over a long wire then reads much worse than it is. The
 summary line of the hand-off session is printed with the constraints' drivers
-and reads 9.5 ps of setup and 16.3 ps of hold at SS, and 148.6 ps and 9.4 ps
-at FF (run release-2.0).
+and reads 9.3 ps of setup and 21.7 ps of hold at SS, and 145.5 ps and 8.4 ps
+at FF (run release-2.1).
 
 Spare cells
 -----------
@@ -427,13 +460,14 @@ c12     46.25, 82.89                    c32     97.34, 82.89
 c13     46.25, 115.56                   c33     97.34, 115.56
 ======= =============================== ======= ===============================
 
-The centres are in die coordinates (run release-2.0). The first column stands in the
-input channel between the SRAM copies. A spare is named
+The centres are in die coordinates (run release-2.1, as in release 2.0). The
+first column stands in the input channel between the SRAM copies. A spare is
+named
 ``spare_c<column><row>_<kind>_<n>`` (for example ``spare_c31_buf_0``), its low
 ties ``spare_c<column><row>_tie_low<row>`` and their nets
 ``spare_c<column><row>_low<row>``. No cell of the block is more than 31.3 um
 (Manhattan distance) from a spare of every kind, against the plan's 34 um, the
-largest being from the vertex port to an inverter (run release-2.0). A change of
+largest being from the vertex port to an inverter (run release-2.1). A change of
 the size of the plan's sizing case spreads over four clusters, which stand
 25 to 33 um apart, so it suits a path with about 100 ps of slack at SS or a
 new pipeline stage (Bamako-TSU plan, section Placement). ``make spare-report``
@@ -443,7 +477,7 @@ prints the reach by unit and kind and a map.
 The spares are in every hand-off view: the GDS, the LEF's obstructions, the
 netlist, the timing models (a spare adds no arc, since no spare output
 reaches a port) and the SPEFs. They take 73.25 um2 and 0.65 uW of TT leakage
-(run release-2.0). A top-level netlist check will see 608 gates and buffers and 16
+(run release-2.1). A top-level netlist check will see 608 gates and buffers and 16
 high ties with open outputs, 64 low ties that drive only spare inputs, and 32
 registers whose D is tied low.
 
@@ -484,41 +518,84 @@ three nets in 4.0 s, the stage took 36 s and its checks with sign-off about
 7 minutes, and it made release 1.3's change. It was drilled again on release
 2.0's layout, with a spare buffer on a near-critical setup path
 (runs/2026-12-24-metal-eco-drill-2.0.rst). That change touched the M2 to M4
-and V1 to V4 masks only, and it is not released. The tree holds the layer
-digests of release 1.2's and release 2.0's GDS under ``runs/digests``, and
-``GDS_DIGEST`` names release 2.0's by default. The release GDS equals that
-digest on all 44 layers (run release-2.0).
+and V1 to V4 masks only, and it is not released. The drill was repeated on
+release 2.1's layout, with a spare buffer that takes a load with ample setup
+slack off the first net of the worst setup path
+(runs/2026-12-24-metal-eco-drill-2.1.rst). It passed every check of the
+stage and sign-off with ``signoff/tsu_eco.toml``, touched the M2 to M4 and
+V1 to V3 masks only, and cost its own path 5.8 ps at SS, since the spare
+stood 9.2 um from the moved load. That change is not released either. The tree holds the layer digests of release 1.2's, 2.0's
+and 2.1's GDS under ``runs/digests``, and ``GDS_DIGEST`` names release 2.1's
+(``runs/digests/release-2.1.gds.sha256``) by default. The release GDS equals
+that digest on all 44 layers (run release-2.1). A change on release 2.0's
+layout must name release 2.0's digest instead.
 
 Power
 -----
 
 On the testbench's workload at TT (0.70 V, ``clk`` at 1.25 GHz, ``ring_clk``
-at 200 MHz, one record per cycle) the block takes 70.05 mW, or 59.7 pJ a
-view record (run release-2.0, estimate). The table gives the split that
-sign-off's power analysis reports. Release 1.3's split is from run r13-power,
-a rebuild of release 1.3 judged by the sign-off power check alone.
+at 200 MHz, one record per cycle) the block takes 58.49 mW, or 49.9 pJ a
+view record (run release-2.1, estimate). The table gives the split that
+sign-off's power analysis reports, by ``make power-groups``. Release 1.3's
+split is from run r13-power, a rebuild of release 1.3 judged by the sign-off
+power check alone.
 
-=============================== ===================== =====================
-group                           release 2.0           release 1.3
-                                (run release-2.0)     (run r13-power)
-=============================== ===================== =====================
-clock network (tree and gates)  4.69 mW               2.94 mW
-registers                       12.51 mW              7.27 mW
-combinational logic             10.30 mW              8.25 mW
-SRAMs (estimate)                42.56 mW              34.15 mW
-total (estimate)                70.05 mW              52.61 mW
-energy a view record (estimate) 59.7 pJ               55.4 pJ
-=============================== ===================== =====================
+================================= ================= ================= =================
+group                             release 2.1       release 2.0       release 1.3
+                                  (run release-2.1) (run release-2.0) (run r13-power)
+================================= ================= ================= =================
+clock network (tree and gates)    4.05 mW           4.69 mW           2.94 mW
+registers                         11.20 mW          12.51 mW          7.27 mW
+combinational logic               10.20 mW          10.30 mW          8.25 mW
+SRAMs, view (estimate)            18.04 mW          27.56 mW          22.15 mW
+SRAMs, fixed (estimate)           15.00 mW          15.00 mW          12.00 mW
+total (estimate)                  58.49 mW          70.05 mW          52.61 mW
+energy a view record (estimate)   49.9 pJ           59.7 pJ           55.4 pJ
+register bits held by clock gates 52.5%             45.7%             50.4%
+================================= ================= ================= =================
 
-On the workload a register bit on ``clk`` is held by its clock gate 45.7% of
-the time on average (run release-2.0), against 50.4% in release 1.3 (run
-r13-power).
+The view row is what the SRAMs' Liberty view gives on the workload's
+activity, and the fixed row is what sign-off adds to each SRAM, 3.75 mW
+(3 mW in run r13-power), whatever the activity. Most of the saving is in the
+view row. The eight SRAM clock pins see 5.17 rising edges a cycle on the
+workload, where release 2.0's shared gate passed 8 (run release-2.1, ``make
+power-budget``). The x store loads one entry of 60 bits per advance instead
+of twelve stages, and its registers take 0.32 mW (run release-2.1). The last
+row is the mean share of the time that a register bit on ``clk`` is held by
+its clock gate.
 
-Each SRAM is taken at its Liberty power plus 3.75 mW (3 mW in run
-r13-power). The activity comes from a simulation without cell delays, so
-glitch power is left out. TT leakage is 15.0 uW in the standard cells and
-516 uW in the SRAMs (estimate), with a Vt mix of 80.2% RVT, 18.5% LVT and
-1.3% SLVT after leakage recovery (run release-2.0).
+The activity comes from a simulation without cell delays, so glitch power is
+left out. TT leakage is 21.0 uW in the standard cells and 516 uW in the
+SRAMs (estimate), with a Vt mix of 76.9% RVT, 20.1% LVT and 3.0% SLVT after
+leakage recovery (run release-2.1). Release 2.0 leaked 15.0 uW with 80.2%
+RVT, 18.5% LVT and 1.3% SLVT, so leakage recovery left more fast cells in
+release 2.1.
+
+Idle power
+~~~~~~~~~~
+
+``make idle-power`` simulates the final netlist with both clocks running,
+both resets released, the reload over, ``rast_ready`` high and no traffic,
+and analyses 4,000 idle cycles as sign-off does, with the layout's TT
+parasitics.
+
+================================= ================= =================
+group                             release 2.1       release 2.0
+                                  (run release-2.1) (run h1)
+================================= ================= =================
+clock tree and gates              0.98 mW           1.32 mW
+registers and spare flops         1.07 mW           1.04 mW
+logic and buffers                 0.09 mW           0.02 mW
+SRAMs, view (estimate)            0.52 mW           27.41 mW
+SRAMs, fixed (estimate)           15.00 mW          15.00 mW
+total (estimate)                  17.66 mW          44.79 mW
+================================= ================= =================
+
+Release 2.0's figures are from run h1, which has release 2.0's layout. At
+idle no SRAM port is scheduled, so the port gates stay closed and the SRAMs
+only leak in their view. The fixed 15 mW stands in for activity that the
+view does not model and is kept at idle as on the workload, so it makes up
+85% of the idle figure.
 
 Estimates
 ---------
@@ -530,16 +607,75 @@ The slack of the paths into and out of the SRAMs is part of the block's setup
 and hold slack. The table gives the other estimates.
 
 ========================================= ==========================================
-figure                                    value (run release-2.0)
+figure                                    value (run release-2.1)
 ========================================= ==========================================
-utilization, SRAMs included               56.01%
-clock latency at the SRAM pins            200.0 ps at SS, 108.2 ps at FF
-read paths from the SRAMs                 532.3 ps setup and 16.2 ps hold at SS
-write paths into the SRAMs                59.5 ps hold at FF
+utilization, SRAMs included               55.93%
+read clock latency at the SRAM pins       189.3 to 199.2 ps at SS,
+                                          118.5 to 121.5 ps at FF
+write clock latency at the SRAM pins      161.8 to 166.2 ps at SS,
+                                          105.1 to 111.6 ps at FF
+read data from the SRAMs                  495.2 ps setup and 43.1 ps hold at SS
+SRAM read address and enable              187.8 ps hold at SS, 49.3 ps at FF
+SRAM write data, address and enable       195.4 ps hold at SS, 44.6 ps at FF
+hold buffers on the SRAM inputs           none
 ========================================= ==========================================
+
+The clock figures and slacks are those of ``make sram-clocks`` on sign-off's
+parasitics. Each SRAM's read clock and write clock has a clock gate of its
+own, opened by the port's scheduled access while the block is not frozen, or
+by the reset. The eight gates take their clock from one SLVT ``BUFx12`` on
+the clock root. The write clocks are the earlier ones, which keeps the write
+data's hold without buffers. The read clocks stay inside the window that the
+read data's hold and the read address's hold leave (183 to 332 ps at SS and
+54 to 132 ps at FF, Bamako-TSU plan, section SRAM clock branch). In release
+2.0 both clocks of every SRAM took 200.0 ps at SS and 108.2 ps at FF from one
+shared gate, and the read data kept 532.3 ps of setup and 16.2 ps of hold at
+SS and the write inputs 59.5 ps of hold at FF.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 keeps release 2.0's function, ports, pin places, clocks, resets,
+port budgets in absolute time, latency bound, outline and supply grid. The
+changes are inside the block, but every view is new, so the GDS, the LEF, the
+netlist, both timing models, both SPEFs, the four SDCs and the Vt and leakage
+report must all be taken again, and the hand-off SDCs' figures moved with the
+clock tree. The scan patterns must be generated again, since the chains
+changed. Layer digests and ECO bases of release 2.0 do not apply to release
+2.1's layout.
+
+=============================== =================================== ===========================================
+item                            release 2.0 (run release-2.0)       release 2.1 (run release-2.1)
+=============================== =================================== ===========================================
+die, core                       111.132 x 133.11 um,                unchanged
+                                108.972 x 130.95 um
+signal pins                     692 on M4 to M6                     unchanged, every pin at release 2.0's
+                                                                    place (``make frozen-pins``)
+M9 supply straps                ten VDD, ten VSS                    unchanged
+SRAM clocking                   one gate for all eight clock pins   a gate per read and per write clock
+                                (``vertex_buffer.gate_memory``) and (eight), below one SLVT ``BUFx12`` on the
+                                four ``BUFx16f``, 200.0 ps at SS    clock root, read 189.3 to 199.2 ps and
+                                (estimate)                          write 161.8 to 166.2 ps at SS (estimate)
+x delay line                    twelve stages of 60 bits            a store of twelve entries with a one-hot
+                                                                    pointer and a clock gate per entry
+clock gates                     69                                  88
+``clk`` scan chains             1,126 flops each, none inverting    1,127 flops (chains 0, 2, 4 and 6,
+                                                                    inverting) or 1,128 flops
+hand-off SDC figures            ``clk`` reference at SS 357.33 ps   every figure moved, the ``clk`` reference
+                                late and 304.60 ps early            at SS 339.15 ps late and 286.58 ps early
+power on the workload           70.05 mW (estimate)                 58.49 mW (estimate)
+idle power                      44.79 mW (run h1, estimate)         17.66 mW (estimate)
+TT leakage, standard cells      15.0 uW                             21.0 uW
+Vt mix after leakage recovery   80.2% RVT, 18.5% LVT, 1.3% SLVT     76.9% RVT, 20.1% LVT, 3.0% SLVT
+block's static drop (estimate)  1.67% / 1.65%, 1.33% left to the    1.41% / 1.26%, 1.59% left to the
+                                chip grid                           chip grid
+=============================== =================================== ===========================================
 
 Changes from release 1.3
 ------------------------
+
+This section is kept from the notes of release 2.0 and compares release 2.0
+with release 1.3.
 
 The function at the ports is release 1.3's, the empty-box cull included, which
 release 2.0 has in its RTL rather than as a metal change. The port names and

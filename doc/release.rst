@@ -1,6 +1,108 @@
 Bamako-TSU releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 is the power recovery of the 1.25 GHz part: release 2.0's
+function, ports, clocks, modes, margins, outline, pins and supply grid, with
+less power on the workload and at idle. It is an all-layer revision. Its
+design, constraints and flow are those of commit 6ac52e3 (RTL frozen at
+commit 5adf350, runs/rtl-freeze.rst). From a clean clone of that commit
+with an empty build folder, ``make signoff`` built the level and gave
+SIGNOFF PASS, and 28 of its 30 steps passed (run release-2.1,
+runs/2026-12-24-release-2.1.rst). ``make worst-paths`` and ``make
+idle-power-faults`` failed, each on its own consistency rule (Known
+limitations). ``signoff run signoff/tsu.toml --release`` on the same
+layout passed with 29 checks.
+
+What changed
+~~~~~~~~~~~~
+
+- Each SRAM's read clock and write clock has its own clock gate, enabled
+  by the port's scheduled access while the block is not frozen, or the
+  reset. The eight gates replace the shared gate and its four buffers, and
+  the SRAMs take 5.17 clock edges a cycle on the workload instead of 8.
+- The gates hang on the clock root through one SLVT ``BUFx12``. Each read
+  gate takes the fastest cell whose latency reaches 195 ps at SS in the
+  flow's estimate, and each write gate the fastest cell, so that no hold
+  buffer stands on an SRAM input.
+- The x delay line of the view pipe (12 stages of 60 bits) is a store of
+  twelve entries written once per view, with a one-hot pointer and a clock
+  gate for each entry.
+- Release 2.0's signal pins are frozen in ``flow/frozen_pins.txt``, and
+  ``make frozen-pins`` checks every layout against them.
+- The sign-off configuration has a goal of at most 62.0 mW on the
+  workload. ``make power-budget``, ``make idle-power`` and ``make
+  eco-candidates`` are new targets.
+- Every view is new: GDS, LEF (with 2.0's outline and pins), netlist,
+  timing models, parasitics and SDCs.
+
+Evidence
+~~~~~~~~
+
+======================================= ================================ ================================
+figure                                  release 2.1 (run release-2.1)    release 2.0 (run release-2.0)
+======================================= ================================ ================================
+sign-off                                SIGNOFF PASS, 28 checks (29      SIGNOFF PASS, 29 checks, also
+                                        with ``--release``)              with ``--release``
+setup at SS, func / shift               +14.4 / +579.7 ps                +14.1 / +554.8 ps
+hold at FF / SS, both modes             +7.5 / +18.9 ps                  +8.7 / +16.2 ps
+rasterizer link at SS, final layout     +40.5 ps (enable), +58.9 ps      +48.8 ps (enable), +72.4 ps
+                                        (ports)                          (ports)
+static drop, worst rail (estimate)      1.41%                            1.67%
+die, utilization                        14,793 um2, 55.93%               14,793 um2, 56.01%
+signal pins as in release 2.0           692 of 692                       -
+SLVT / RVT after recovery               3.0% / 76.9% (10.2% / 63.4%      1.3% / 80.2%
+                                        before recovery)
+TT leakage of the standard cells        21.0 uW (45.0 uW before),        15.0 uW (spares 0.65 uW, link
+                                        spares 0.65 uW, link 0.59 uW     0.53 uW)
+power on the workload (estimate)        58.5 mW, 49.9 pJ a view record   70.1 mW, 59.7 pJ a view record
+power at idle (estimate)                17.7 mW                          44.8 mW (run h1)
+SRAM clocks at SS (read / write)        189.3-199.2 / 161.8-166.2 ps     200.0 ps, both
+hold buffers on SRAM inputs             0                                -
+spares                                  720 free, every kind within      720 free, every kind within
+                                        31.3 um                          31.3 um
+layer digest                            44 layers, runs/digests          44 layers, runs/digests
+metal-only ECO drill (not released)     SIGNOFF PASS on this layout,     SIGNOFF PASS on this layout, masks
+                                        masks M2 to M4 and V1 to V3      M2 to M4 and V1 to V4
+======================================= ================================ ================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The die is 793 um2 over the grade's planning budget of 14,000 um2, as in
+  release 2.0. The sign-off goal is the frozen outline.
+- The SRAM figures are estimates from abstract, typical-only views, and
+  one RC set serves every corner. Sign-off's power leaves out the internal
+  power of the SRAMs' address, data and mask pins, about 1.2 mW for the
+  four macros.
+- The lowest read clock at SS stands 6.3 ps above the read window's lower
+  edge of 183 ps, which the plan derived from release 2.0's read
+  registers. The read data themselves keep 43.1 ps of hold there.
+- Each write clock leads its macro's read clock by 24 to 37 ps at SS. The
+  SRAM view has no timing between its ports, and the design never reads
+  and writes one address on one edge.
+- Hold at FF is +7.5 ps on ``vtx_valid``, the block's tightest input port,
+  1.2 ps less than in release 2.0.
+- The clock gating testbench takes the x store's pointer phase from the
+  first write after a reset, since it cannot see the pointer.
+- The determinant keeps an unreachable 41-bit wrap flag that no test can
+  cover.
+- The hand-off parasitics are the router's extraction, not sign-off's.
+- ``make worst-paths`` failed in the release run: its one-corner timer
+  read the port hold at SS 1.02 ps above sign-off's (19.94 against 18.92 ps
+  on ``vtx_valid``), over its 1 ps limit, because it takes another
+  reference register for the port budgets. Its tables were written, and
+  every other figure agreed within 0.27 ps.
+- ``make idle-power-faults`` missed its "activity of half the nets" case
+  in the release run, since the thinned activity dropped ``clk`` and the
+  script stopped at the missing clock instead of its coverage rule. The
+  case keeps the clock ports since the release commit.
+- The metal-only ECO drill's change, the first draft of ``make
+  eco-candidates``, cost its own path 5.8 ps at SS, because that target
+  estimates no gain.
+
 Release 2.0
 -----------
 

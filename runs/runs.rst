@@ -532,3 +532,14 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,790.1 (55.93%)
      - `metal-eco-drill-2.1 <2026-12-24-metal-eco-drill-2.1.rst>`_
+   * - release-2.1
+     - 6ac52e3
+     - make signoff from a clean clone, 28 of 30 steps (worst-paths and
+       idle-power-faults failed)
+     - +14.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,790.1 (55.93%)
+     - `release-2.1 <2026-12-24-release-2.1.rst>`_
