@@ -1052,16 +1052,17 @@ analyses 4,000 idle cycles as sign-off does, with the layout's TT
 parasitics. The same analysis on the workload's activity gives sign-off's
 total within 0.01 mW, or the script fails.
 
-================================== ================ ================
-group                              2.0 (run h1)     2.1 (run port1)
-================================== ================ ================
-clock tree and gates               1.32 mW          1.02 mW
-registers and spare flops          1.04 mW          1.06 mW
-logic and buffers                  0.02 mW          0.02 mW
-SRAMs, view                        27.41 mW         0.52 mW
-SRAMs, fixed estimate              15.00 mW         15.00 mW
-total (estimate)                   44.79 mW         17.61 mW
-================================== ================ ================
+================================== ================ ================ ==================
+group                              2.0 (run h1)     2.1 (run port1)  2.1 (run
+                                                                     release-2.1)
+================================== ================ ================ ==================
+clock tree and gates               1.32 mW          1.02 mW          0.98 mW
+registers and spare flops          1.04 mW          1.06 mW          1.07 mW
+logic and buffers                  0.02 mW          0.02 mW          0.09 mW
+SRAMs, view                        27.41 mW         0.52 mW          0.52 mW
+SRAMs, fixed estimate              15.00 mW         15.00 mW         15.00 mW
+total (estimate)                   44.79 mW         17.61 mW         17.66 mW
+================================== ================ ================ ==================
 
 At idle no port is scheduled, so the port gates stay closed and the SRAMs
 leak only. The fixed 15 mW of the drop analysis's estimate stands for
