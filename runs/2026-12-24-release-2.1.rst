@@ -280,6 +280,14 @@ and its bad inputs passed.
 Outside the run, ``tests/run_depths.sh`` ran the locked testbench's 12 runs
 at output queue depths 2 and 5 on this RTL and passed 24 of 24 (138 s).
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of commit 0982247 (this run's records and
+documents, the idle-power case fix and the CI frozen-pin step on 6ac52e3),
+with an empty HOME, passed all 12 steps of ``make ci`` in about 12 minutes,
+the project's own mutants 19 of 19 and their 9 gate rule faults among them.
+
 Not run
 -------
 
