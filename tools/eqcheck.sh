@@ -5,7 +5,6 @@ set -euo pipefail
 netlist=build/tsu/synth/tsu.v
 synth_netlist=
 stages=build/tsu/synth/stages
-depth=
 work=build/eqcheck
 scan=0
 wall=3600
@@ -20,7 +19,6 @@ while [ $# -gt 0 ]; do
     --netlist) netlist=$2; shift 2 ;;
     --stages) stages=$2; shift 2 ;;
     --synth) synth_netlist=$2; shift 2 ;;
-    --depth) depth=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
@@ -88,9 +86,11 @@ case $reference in
     source_dir=$(cd "$snapshot" && pwd -P) ;;
   *) echo "eqcheck.sh: --reference is current or synthesized" >&2; exit 2 ;;
 esac
-if [ -z "$depth" ]; then
-  [ -f "$snapshot/depth.txt" ] || { echo "eqcheck.sh: give --depth, synthesis left none" >&2; exit 5; }
-  depth=$(cat "$snapshot/depth.txt")
+# Queue depth from the design description; the netlist must have been built at it
+depth=$(python3 "$root/scripts/design_depth.py" "$design") || { echo "eqcheck.sh: no queue depth in $design" >&2; exit 5; }
+if [ -f "$snapshot/depth.txt" ] && [ "$(cat "$snapshot/depth.txt")" != "$depth" ]; then
+  echo "eqcheck.sh: the netlist was synthesized at depth $(cat "$snapshot/depth.txt"), $design gives $depth" >&2
+  exit 5
 fi
 
 # Libraries, as in synthesis
@@ -114,7 +114,7 @@ ref_flags=()
 if [ "$scan" = 1 ]; then
   ref_flags+=(--remove-port scan_out)
 fi
-(cd "$source_dir" && gatesyn ref --top "$top" -G "OUT_QUEUE_DEPTH=$depth" "${lib_flags[@]}" "${ref_flags[@]}" \
+(cd "$source_dir" && gatesyn ref --top "$top" -D "TSU_OUT_QUEUE_DEPTH=$depth" "${lib_flags[@]}" "${ref_flags[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}") > "$work/result/ref.log" 2>&1 \
   || { echo "eqcheck.sh: the reference was not written, see $work/result/ref.log" >&2; exit 4; }
 

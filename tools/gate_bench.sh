@@ -42,9 +42,13 @@ for source in "${sources[@]}"; do
   [ -f "$source" ] || fail "missing source $source"
 done
 
+# The queue depth reaches the RTL as the description's define.
+depth_define=$(python3 scripts/design_depth.py "$design" --define) || fail "$design gives no queue depth"
+
 rm -rf "$work"
 mkdir -p "$work"
 {
+  echo "$depth_define"
   printf '%s\n' "${sources[@]}"
   echo sim/ICGx1_ASAP7_75t_R.v
   echo sim/fakeregfile_128x64.v

@@ -1,7 +1,6 @@
 # Bamako-TSU synthesis, run from the project root (see tools/README.rst)
 
 array set option {
-  -depth 4
   -design design.json
   -sdc constraints/tsu_func.sdc
   -out build/tsu/synth/tsu.v
@@ -27,6 +26,16 @@ file mkdir $out_dir
 set handle [open $option(-design)]
 set text [read $handle]
 close $handle
+# The part's defines, the output queue depth among them, set the RTL's defaults.
+set defines {}
+if {[regexp {"defines"\s*:\s*\{([^\{\}]*)\}} $text -> define_text]} {
+  foreach {-> name value} [regexp -all -inline {"([A-Za-z_][A-Za-z0-9_]*)"\s*:\s*"([^"]*)"} $define_text] {
+    dict set defines $name $value
+  }
+}
+if {![dict exists $defines TSU_OUT_QUEUE_DEPTH]} {
+  error "synth.tcl: $option(-design) defines no TSU_OUT_QUEUE_DEPTH"
+}
 # Inner objects (the bench among them) go first, so that only the top level's files remain.
 regsub -all {"[^"]+"\s*:\s*\{[^\{\}]*\}} $text {} text
 if {![regexp {"top"\s*:\s*"([^"]+)"} $text -> top]} {
@@ -64,7 +73,11 @@ set_dont_use {
 set_thread_count $option(-threads)
 
 # Design
-read_rtl -top $top -parameter OUT_QUEUE_DEPTH=$option(-depth) $sources
+set define_flags {}
+dict for {name value} $defines {
+  lappend define_flags -define $name=$value
+}
+read_rtl -top $top {*}$define_flags $sources
 
 # Registers keep their names and polarity
 # Registers that are constant or equal from reset on are kept too, so that every register of the
@@ -104,5 +117,5 @@ foreach source $sources {
   file copy $source $out_dir/sources/$source
 }
 set handle [open $out_dir/sources/depth.txt w]
-puts $handle $option(-depth)
+puts $handle [dict get $defines TSU_OUT_QUEUE_DEPTH]
 close $handle

@@ -8,7 +8,7 @@ PIN = $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
 
 # Synthesis of the whole design, netlist to $(NETLIST)
 SYNTH_TOOL ?= gatesyn
-SYNTH_RUN = $(PIN) $(SYNTH_TOOL) tools/synth.tcl -out $(NETLIST) -depth $(OUT_QUEUE_DEPTH) \
+SYNTH_RUN = $(PIN) $(SYNTH_TOOL) tools/synth.tcl -out $(NETLIST) -design $(DESIGN_JSON) \
   -sdc $(SDC_FILE) -threads $(SYNTH_THREADS)
 
 # Place and route; each stage is one script run to completion
@@ -23,4 +23,5 @@ export HOLD_REPAIR_OPTIONS = -hold_missed_only
 SDC_NOMATCH_PATTERN = STA-0366|STA-0363|STA-0364|STA-0365|STA-0138|does nothing
 
 # Equivalence of a netlist to the RTL; EQ_NETLIST with scan stitched needs --scan
-EQUIVALENCE_RUN = $(PIN) tools/eqcheck.sh --threads $(THREADS)
+EQUIVALENCE_RUN = $(PIN) tools/eqcheck.sh --threads $(THREADS) --design $(DESIGN_JSON) --stages $(dir $(NETLIST))stages \
+  --work $(SCRATCH_DIR)/eqcheck

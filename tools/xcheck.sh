@@ -3,7 +3,7 @@
 set -uo pipefail
 
 work=build/scan-sim/xcheck
-depth=
+design=design.json
 patch_file=
 netlist=
 seed=1
@@ -12,7 +12,7 @@ timeout=300
 
 while [ $# -gt 0 ]; do
   case "$1" in
-    --depth) depth=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --patch) patch_file=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
@@ -30,11 +30,11 @@ fail() {
 
 command -v poppy >/dev/null || fail "poppy is not installed"
 command -v python3 >/dev/null || fail "python3 is not installed"
-for needed in design.json tb/xcheck_tb.sv sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v; do
+for needed in "$design" tb/xcheck_tb.sv sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v; do
   [ -f "$needed" ] || fail "missing $needed"
 done
-if [ -n "$netlist" ] && { [ -n "$patch_file" ] || [ -n "$depth" ]; }; then
-  fail "--netlist takes neither --patch nor --depth"
+if [ -n "$netlist" ] && [ -n "$patch_file" ]; then
+  fail "--netlist takes no --patch"
 fi
 
 rm -rf "$work"
@@ -49,13 +49,15 @@ if [ -n "$netlist" ]; then
   sources+=("$netlist")
   options=(-nospecify)
 else
-  mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-  [ ${#sources[@]} -gt 0 ] || fail "design.json lists no sources"
+  mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+  [ ${#sources[@]} -gt 0 ] || fail "$design lists no sources"
+  # The queue depth reaches the RTL as the description's define.
+  depth_define=$(python3 scripts/design_depth.py "$design" --define) || fail "$design gives no queue depth"
+  options=("$depth_define")
   for source in "${sources[@]}"; do
     [ -f "$source" ] || fail "missing source $source"
   done
   sources+=(sim/ICGx1_ASAP7_75t_R.v)
-  options=()
 fi
 
 # A patch is a bad input: it goes onto a copy of the RTL, never onto rtl/ itself.
@@ -79,13 +81,8 @@ fi
   echo tb/xcheck_tb.sv
 } > "$work/files.f"
 
-parameters=()
-if [ -n "$depth" ]; then
-  parameters+=(-G "OUT_QUEUE_DEPTH=$depth")
-fi
-
 start=$SECONDS
-timeout "$timeout" poppy sim -f "$work/files.f" --top xcheck_tb "${parameters[@]}" --seed "$seed" \
+timeout "$timeout" poppy sim -f "$work/files.f" --top xcheck_tb --seed "$seed" \
   --timescale 1ns/1ps --threads "$threads" > "$work/sim.log" 2>&1
 status=$?
 grep -E '^xcheck:' "$work/sim.log"
