@@ -5,22 +5,32 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 # A flow variable given on make's command line is defined before the include,
-# so the names that flow/config.mk sets are added by name.
-CONFIG_NAMES := $(shell sed -nE 's/^(export +)?([A-Z][A-Z0-9_]*) *[:?]?=.*/\2/p' flow/config.mk)
+# so the names that flow/config.mk and the part files set are added by name.
+CONFIG_NAMES := $(shell sed -nE 's/^(export +)?([A-Z][A-Z0-9_]*) *[:?]?=.*/\2/p' flow/config.mk flow/part_*.mk)
 VARS_BEFORE := $(.VARIABLES)
 include flow/config.mk
 FLOW_VARS := $(sort $(filter-out $(VARS_BEFORE) VARS_BEFORE,$(.VARIABLES)) $(CONFIG_NAMES))
 
-BUILD_DIR ?= build/tsu
+# PART=compact builds the compact part in its own folder; the main part is
+# the default. The part's design description is the one source of its queue
+# depth.
+BUILD_DIR ?= $(PART_BUILD_DIR)
 NETLIST ?= $(BUILD_DIR)/synth/tsu.v
-OUT_QUEUE_DEPTH ?= 5
 PYTHON ?= python3
-export BUILD_DIR NETLIST OUT_QUEUE_DEPTH THREADS SYNTH_THREADS
+export PART BUILD_DIR NETLIST THREADS SYNTH_THREADS
+ifeq ($(PART),main)
+SCRATCH_DIR = build
+OTHER_PART = compact
+else
+SCRATCH_DIR = build/$(PART)
+OTHER_PART = main
+endif
+SIGNOFF_DIR ?= $(SCRATCH_DIR)/signoff
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 # The Makefile itself is left out: the settings enter through SETTINGS, so a
 # new target or check does not redo the layout.
-FLOW_COMMON := tools/tools.mk flow/config.mk flow/setup.tcl $(SDC_FILE)
+FLOW_COMMON := tools/tools.mk flow/config.mk flow/part_$(PART).mk flow/setup.tcl $(SDC_FILE)
 SETTINGS := $(foreach v,$(FLOW_VARS),$(v)=$($(v))) BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST)
 
 # A stage runs again only when the content of its inputs or the settings
@@ -42,9 +52,13 @@ define run_stage
 	[ -f $(BUILD_DIR)/$(1).stamp ] || { echo "$(1): failed, see $(BUILD_DIR)/logs/$(1).log"; tail -5 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: frozen-pins port-clocks sram-clocks signoff all synth floorplan spares gplace place cts route finish eco recover early check-floorplan picture congestion ir-map utilization ci-flow ci clean-layout equivalence equivalence-final
+.PHONY: part-settings frozen-pins port-clocks sram-clocks signoff all synth floorplan spares gplace place cts route finish eco recover early check-floorplan picture congestion ir-map utilization ci-flow ci clean-layout equivalence equivalence-final
 
 all: finish
+
+# The part's folders and configuration, for scripts/signoff.sh and scripts/ci.sh
+part-settings:
+	@echo "PART=$(PART) DESIGN_JSON=$(DESIGN_JSON) BUILD_DIR=$(BUILD_DIR) SCRATCH_DIR=$(SCRATCH_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) FROZEN_PINS=$(FROZEN_PINS)"
 
 # GIVEN_NETLIST=1 takes $(NETLIST) as it is, for a netlist made elsewhere.
 synth:
@@ -52,7 +66,7 @@ synth:
 	@if [ -n "$(GIVEN_NETLIST)" ]; then \
 	  echo "synth: taking $(NETLIST) as given"; \
 	else \
-	  sum=$$( (cat design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILE); echo '$(OUT_QUEUE_DEPTH)') | sha256sum | cut -d' ' -f1); \
+	  sum=$$( (cat $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILE)) | sha256sum | cut -d' ' -f1); \
 	  if [ -f $(BUILD_DIR)/synth.stamp ] && [ "$$(cat $(BUILD_DIR)/synth.stamp)" = "$$sum" ] && [ -f $(NETLIST) ]; then \
 	    echo "synth: inputs unchanged"; \
 	  else \
@@ -62,6 +76,7 @@ synth:
 	      || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }; \
 	  fi; \
 	fi
+	@$(PYTHON) scripts/design_depth.py $(DESIGN_JSON) --netlist $(NETLIST)
 	@sha256sum $(NETLIST) | cut -d' ' -f1 > $(BUILD_DIR)/netlist.sum
 
 floorplan: synth
@@ -121,12 +136,21 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --stage place --self-test
 	$(PYTHON) scripts/frozen_pins.py check --def $(BUILD_DIR)/3_place.def --pins $(FROZEN_PINS) --self-test
 
-# Every signal pin of the final layout against release 2.0's (FROZEN_PINS)
+# Every signal pin of the final layout against the part's frozen pins
+# (FROZEN_PINS), and against the other part's, which must fail
+OTHER_FROZEN_PINS = $(shell sed -nE 's/^export FROZEN_PINS *= *//p' flow/part_$(OTHER_PART).mk)
+FROZEN_PINS_DEF ?= $(BUILD_DIR)/final/$(DESIGN_NAME).def
 frozen-pins:
-	$(PYTHON) scripts/frozen_pins.py check --def $(BUILD_DIR)/final/$(DESIGN_NAME).def --pins $(FROZEN_PINS) --self-test
+	$(PYTHON) scripts/frozen_pins.py check --def $(FROZEN_PINS_DEF) --pins $(FROZEN_PINS) --self-test
+	@[ -n "$(OTHER_FROZEN_PINS)" ] || { echo "frozen-pins: no FROZEN_PINS in flow/part_$(OTHER_PART).mk"; exit 1; }
+	@if $(PYTHON) scripts/frozen_pins.py check --def $(FROZEN_PINS_DEF) --pins $(OTHER_FROZEN_PINS) > $(BUILD_DIR)/frozen_pins_other.log; then \
+	  echo "frozen-pins: FAIL, the $(PART) part's DEF passes the $(OTHER_PART) part's pins ($(OTHER_FROZEN_PINS))"; exit 1; \
+	else \
+	  echo "frozen-pins: the $(OTHER_PART) part's pins fail as they must: $$(tail -1 $(BUILD_DIR)/frozen_pins_other.log)"; \
+	fi
 
 early: place
-	signoff run signoff/tsu.toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SCRATCH_DIR)/signoff-early
 
 picture:
 	@mkdir -p $(BUILD_DIR)/logs
@@ -150,7 +174,7 @@ congestion: cts
 	$(PYTHON) scripts/congestion_map.py $(BUILD_DIR)/reports/congestion.csv | tee $(BUILD_DIR)/reports/congestion.txt
 
 # Static drop map of both rails from the last full sign-off run
-IR_RUN_DIR ?= build/signoff/full
+IR_RUN_DIR ?= $(SIGNOFF_DIR)/full
 ir-map:
 	@for rail in VDD VSS; do \
 	  $(PYTHON) scripts/ir_map.py $$rail --voltage $(IR_RUN_DIR)/ir/$$rail.voltage.csv \
@@ -169,7 +193,7 @@ utilization:
 
 # Workload power by group and unit, the clock gates' hold share and the
 # energy per view record, from a sign-off run and the layout it judged
-POWER_RUN_DIR ?= build/signoff/full
+POWER_RUN_DIR ?= $(SIGNOFF_DIR)/full
 POWER_LAYOUT_DIR ?= $(BUILD_DIR)/final
 POWER_LABEL ?=
 POWER_DETAIL ?=
@@ -182,11 +206,11 @@ power-groups:
 
 power-groups-faults:
 	$(PYTHON) tests/cases/power_groups_faults.py --run $(POWER_RUN_DIR) --layout $(POWER_LAYOUT_DIR) \
-	  --design $(DESIGN_NAME) --scratch build/power-groups-faults
+	  --design $(DESIGN_NAME) --scratch $(SCRATCH_DIR)/power-groups-faults
 
 # SRAM power by macro and pin, the SRAM access rates and the costliest
 # register groups, from the same run and layout
-POWER_BUDGET_REPORT ?= build/reports/power_budget.rst
+POWER_BUDGET_REPORT ?= $(SCRATCH_DIR)/reports/power_budget.rst
 .PHONY: power-budget power-budget-faults
 
 power-budget:
@@ -196,13 +220,13 @@ power-budget:
 
 power-budget-faults:
 	$(PYTHON) tests/cases/power_budget_faults.py --run $(POWER_RUN_DIR) --layout $(POWER_LAYOUT_DIR) \
-	  --design $(DESIGN_NAME) --scratch build/power-budget-faults
+	  --design $(DESIGN_NAME) --scratch $(SCRATCH_DIR)/power-budget-faults
 
 # Spare cells of the final layout against their insertion, with the reach
 # that the plan commits to (section Spare cells), and the report's own bad
 # inputs
 SPARE_MAX_DISTANCE = 34
-SPARE_SCRATCH ?= build/spare-faults
+SPARE_SCRATCH ?= $(SCRATCH_DIR)/spare-faults
 .PHONY: spare-report spare-faults spare-power
 
 spare-report:
@@ -227,16 +251,17 @@ SCAN_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN_NAME).v
 .PHONY: scan-shift xcheck
 
 scan-shift:
-	$(PIN) tools/scan_shift.sh --netlist $(SCAN_NETLIST) --flow-log $(BUILD_DIR)/logs/3_1_gplace.log \
+	$(PIN) tools/scan_shift.sh --netlist $(SCAN_NETLIST) --flow-log $(BUILD_DIR)/logs/3_1_gplace.log --work $(SCRATCH_DIR)/scan-sim/shift \
 	  $(if $(SCAN_CHAIN_TABLE),--chains $(SCAN_CHAIN_TABLE)) --threads $(THREADS)
 
 xcheck:
-	$(PIN) tools/xcheck.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST),--depth $(OUT_QUEUE_DEPTH)) \
-	  $(if $(XCHECK_PATCH),--patch $(XCHECK_PATCH)) --threads $(THREADS)
+	$(if $(XCHECK_NETLIST),$(PYTHON) scripts/design_depth.py $(DESIGN_JSON) --netlist $(XCHECK_NETLIST))
+	$(PIN) tools/xcheck.sh $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST),--design $(DESIGN_JSON)) \
+	  $(if $(XCHECK_PATCH),--patch $(XCHECK_PATCH)) --work $(SCRATCH_DIR)/scan-sim/xcheck --threads $(THREADS)
 
 # Clock insertion delay and skew at the port registers, from the last full
 # sign-off run's extracted parasitics
-PORT_CLOCKS_SPEF_DIR ?= build/signoff/full/parasitics
+PORT_CLOCKS_SPEF_DIR ?= $(SIGNOFF_DIR)/full/parasitics
 port-clocks:
 	@for corner in SS FF; do \
 	  CORNER=$$corner NETLIST=$(BUILD_DIR)/final/$(DESIGN_NAME).v SPEF=$(PORT_CLOCKS_SPEF_DIR)/$$corner.spef \
@@ -248,9 +273,9 @@ port-clocks:
 # The worst setup and hold paths of the final layout by class, with where
 # their time goes, from a sign-off run's parasitics, against that run's worst
 # slack. Each corner and mode is one run of the timer.
-WORST_PATHS_SPEF_DIR ?= build/signoff/full/parasitics
+WORST_PATHS_SPEF_DIR ?= $(SIGNOFF_DIR)/full/parasitics
 WORST_PATHS_REPORT ?= $(WORST_PATHS_SPEF_DIR)/../report.json
-WORST_PATHS_DIR ?= build/worst-paths
+WORST_PATHS_DIR ?= $(SCRATCH_DIR)/worst-paths
 WORST_PATHS_THREADS ?= 2
 .PHONY: worst-paths worst-paths-faults
 worst-paths:
@@ -276,11 +301,17 @@ worst-paths-faults:
 # typical-only view leaves out (the plan, section SRAM clock branch), from the
 # last full sign-off run's parasitics, at SS and at FF.
 SRAM_LEFT_OUT = LEFT_OUT_READ_SETUP=87 LEFT_OUT_READ_HOLD=41 LEFT_OUT_INPUT_HOLD=$(SRAM_HOLD_MARGIN)
-SRAM_READ_WINDOW_SS = 183 332
-SRAM_READ_WINDOW_FF = 54 132
-SRAM_WRITE_MAX_SS = 331
-SRAM_WRITE_MAX_FF = 129
+# The windows of each part (plan, section SRAM clock branch)
+SRAM_READ_WINDOW_SS_main = 183 332
+SRAM_READ_WINDOW_FF_main = 54 132
+SRAM_WRITE_MAX_SS_main = 331
+SRAM_WRITE_MAX_FF_main = 129
+SRAM_READ_WINDOW_SS = $(SRAM_READ_WINDOW_SS_$(PART))
+SRAM_READ_WINDOW_FF = $(SRAM_READ_WINDOW_FF_$(PART))
+SRAM_WRITE_MAX_SS = $(SRAM_WRITE_MAX_SS_$(PART))
+SRAM_WRITE_MAX_FF = $(SRAM_WRITE_MAX_FF_$(PART))
 sram-clocks:
+	@[ -n "$(SRAM_READ_WINDOW_SS)" ] && [ -n "$(SRAM_WRITE_MAX_FF)" ] || { echo "sram-clocks: no SRAM clock windows for the $(PART) part"; exit 1; }
 	@for corner in SS FF; do \
 	  window="$(SRAM_READ_WINDOW_SS)"; write_max=$(SRAM_WRITE_MAX_SS); \
 	  if [ $$corner = FF ]; then window="$(SRAM_READ_WINDOW_FF)"; write_max=$(SRAM_WRITE_MAX_FF); fi; \
@@ -293,14 +324,14 @@ sram-clocks:
 
 sram-clocks-faults:
 	$(PYTHON) tests/cases/sram_clocks_faults.py --build $(BUILD_DIR) --spef $(PORT_CLOCKS_SPEF_DIR) \
-	  --scratch build/sram-clocks-faults
+	  --scratch $(SCRATCH_DIR)/sram-clocks-faults
 
 # Views for chip integration, from the routed layout. The target reads the
 # layout as it stands and does not depend on finish, because the stage
 # checksums cover this Makefile and any edit here would redo the layout.
 # Run make finish first where the layout is missing or out of date.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
-HANDOFF_SCRATCH ?= build/handoff-scratch
+HANDOFF_SCRATCH ?= $(SCRATCH_DIR)/handoff-scratch
 HANDOFF_DB ?= 6_final.odb
 HANDOFF_INPUTS := $(HANDOFF_DB) final/$(DESIGN_NAME).def final/$(DESIGN_NAME).v final/$(DESIGN_NAME).gds
 # The hand-off SDCs are made and checked in the sign-off timer, which applies
@@ -353,14 +384,16 @@ handoff:
 include flow/metal_eco.mk
 
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-ECO_SIGNOFF_OUT ?= build/signoff/metal-eco
-ECO_SIGNOFF_CONFIG ?= signoff/tsu_eco.toml
+ECO_SIGNOFF_OUT ?= $(SIGNOFF_DIR)/metal-eco
+ECO_SIGNOFF_CONFIG_main = signoff/tsu_eco.toml
+ECO_SIGNOFF_CONFIG_compact = signoff/tsu_compact_eco.toml
+ECO_SIGNOFF_CONFIG ?= $(ECO_SIGNOFF_CONFIG_$(PART))
 ECO_SIGNOFF_VARS ?=
 # A change of function proves the ECO netlist against its patched copy's RTL.
 ECO_EQ_SYNTH ?= $(ECO_BASE)/synth/$(DESIGN_NAME).v
-ECO_EQ_DESIGN ?= design.json
-ECO_EQ_WORK ?= build/equivalence-eco
-ECO_FAULTS_SCRATCH ?= build/metal-eco-faults
+ECO_EQ_DESIGN ?= $(DESIGN_JSON)
+ECO_EQ_WORK ?= $(SCRATCH_DIR)/equivalence-eco
+ECO_FAULTS_SCRATCH ?= $(SCRATCH_DIR)/metal-eco-faults
 .PHONY: metal-eco-check metal-eco-faults
 
 metal-eco-check:
@@ -384,11 +417,13 @@ metal-eco-faults:
 	$(PIN) $(KLAYOUT_PYTHON) tests/cases/metal_eco_faults.py --def $(ECO_BASE)/final/$(DESIGN_NAME).def \
 	  --gds $(ECO_BASE)/final/$(DESIGN_NAME).gds --scratch $(ECO_FAULTS_SCRATCH)
 
-# The committed digest of every layer of release 2.1's GDS (runs/digests)
-# against the layout in BUILD_DIR, and its bad inputs. A rebuild of an
-# earlier release is checked against its own digest, as with
+# The committed digest of every layer of the part's released GDS
+# (runs/digests) against the layout in BUILD_DIR, and its bad inputs. A
+# rebuild of an earlier release is checked against its own digest, as with
 # GDS_DIGEST=runs/digests/release-2.0.gds.sha256.
-GDS_DIGEST ?= runs/digests/release-2.1.gds.sha256
+GDS_DIGEST_main = runs/digests/release-2.1.gds.sha256
+GDS_DIGEST_compact = runs/digests/release-2.2-compact.gds.sha256
+GDS_DIGEST ?= $(GDS_DIGEST_$(PART))
 .PHONY: gds-digest gds-digest-faults spare-report-eco
 
 gds-digest:
@@ -396,7 +431,7 @@ gds-digest:
 
 gds-digest-faults:
 	$(PIN) $(KLAYOUT_PYTHON) tests/cases/gds_digest_faults.py --gds $(BUILD_DIR)/final/$(DESIGN_NAME).gds --digest $(GDS_DIGEST) \
-	  --scratch build/gds-digest-faults --jobs 2
+	  --scratch $(SCRATCH_DIR)/gds-digest-faults --jobs 2
 
 # Spare report of an ECO layout, reading its change file
 spare-report-eco:
@@ -420,11 +455,11 @@ DERIVE_JOBS ?= 8
 eco-derive:
 	@[ -n "$(ECO_CONE)" ] || { echo "eco-derive: no cone description given (ECO_CONE)"; exit 1; }
 	@mkdir -p $(dir $(ECO_CHANGE))
-	$(PIN) $(PYTHON) scripts/eco_derive.py $(ECO_CONE) --out $(ECO_CHANGE) --work build/eco-derive --jobs $(DERIVE_JOBS)
+	$(PIN) $(PYTHON) scripts/eco_derive.py $(ECO_CONE) --out $(ECO_CHANGE) --work $(SCRATCH_DIR)/eco-derive --jobs $(DERIVE_JOBS)
 
 eco-derive-check:
 	@[ -n "$(ECO_CONE)" ] || { echo "eco-derive-check: no cone description given (ECO_CONE)"; exit 1; }
-	$(PIN) $(PYTHON) scripts/eco_derive.py $(ECO_CONE) --out $(ECO_CHANGE) --check --work build/eco-derive --jobs $(DERIVE_JOBS)
+	$(PIN) $(PYTHON) scripts/eco_derive.py $(ECO_CONE) --out $(ECO_CHANGE) --check --work $(SCRATCH_DIR)/eco-derive --jobs $(DERIVE_JOBS)
 
 eco-derive-faults:
 	@[ -z "$(DERIVE_TAMPERED)" ] || [ -n "$(ECO_CONE)" ] || { echo "eco-derive-faults: DERIVE_TAMPERED needs the cone of ECO_CHANGE (ECO_CONE)"; exit 1; }
@@ -446,7 +481,7 @@ path-classes:
 # gate rules (tests/cases), each on its own copy of the design: the top-level
 # testbench through the sign-off command and the clock gating testbench in the
 # simulator. Fails if a mutant survives or a gate rule passes its bad input.
-OWN_MUTANTS_WORK ?= build/own-mutants
+OWN_MUTANTS_WORK ?= $(SCRATCH_DIR)/own-mutants
 .PHONY: own-mutants
 own-mutants:
 	$(PIN) $(PYTHON) scripts/own_mutants.py --jobs $(THREADS) --work $(OWN_MUTANTS_WORK)
@@ -458,7 +493,7 @@ own-mutants:
 IDLE_LAYOUT_DIR ?= $(BUILD_DIR)
 IDLE_RUN_DIR ?= $(POWER_RUN_DIR)
 IDLE_LABEL ?= $(notdir $(abspath $(IDLE_LAYOUT_DIR)/..))
-IDLE_WORK ?= build/idle-power
+IDLE_WORK ?= $(SCRATCH_DIR)/idle-power
 IDLE_WINDOW_CYCLES ?= 4000
 IDLE_POWER = $(PIN) $(PYTHON) scripts/idle_power.py --layout $(IDLE_LAYOUT_DIR) --run $(IDLE_RUN_DIR) --threads $(THREADS)
 .PHONY: idle-power idle-power-faults
@@ -473,20 +508,20 @@ idle-power:
 
 idle-power-faults:
 	$(PIN) $(PYTHON) tests/cases/idle_power_faults.py --layout $(IDLE_LAYOUT_DIR) --run $(IDLE_RUN_DIR) \
-	  --sim $(IDLE_WORK)/sim --window-cycles $(IDLE_WINDOW_CYCLES) --scratch build/idle-power-faults --threads $(THREADS)
+	  --sim $(IDLE_WORK)/sim --window-cycles $(IDLE_WINDOW_CYCLES) --scratch $(SCRATCH_DIR)/idle-power-faults --threads $(THREADS)
 
 # Nets on the worst setup paths at SS whose slack-rich loads can move behind
 # a free spare buffer within the pool's reach, ranked, with a draft change
 # file for the first (the plan, section Metal-only changes). The timer reads
 # the final netlist with a sign-off run's SS parasitics.
 ECO_CAND_LAYOUT ?= $(BUILD_DIR)
-ECO_CAND_SIGNOFF ?= build/signoff/full
+ECO_CAND_SIGNOFF ?= $(SIGNOFF_DIR)/full
 ECO_CAND_COUNT ?= 20
 ECO_CAND_MARGIN ?= 150
 ECO_CAND_OUT ?= $(ECO_CAND_LAYOUT)/reports
 ECO_CAND_RUN ?= $(ECO_CAND_SIGNOFF)
 ECO_CAND_THREADS ?= 2
-ECO_CAND_SCRATCH ?= build/eco-candidates-faults
+ECO_CAND_SCRATCH ?= $(SCRATCH_DIR)/eco-candidates-faults
 ECO_CAND_INPUTS = --def $(ECO_CAND_LAYOUT)/final/$(DESIGN_NAME).def --netlist $(ECO_CAND_LAYOUT)/final/$(DESIGN_NAME).v \
   --spef $(ECO_CAND_SIGNOFF)/parasitics/SS.spef
 .PHONY: eco-candidates eco-candidates-faults

@@ -31,6 +31,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "defines": {"TSU_OUT_QUEUE_DEPTH": "5"},
   "bench": {
     "top": "tsu_tb",
     "files": ["tb/tsu_tb.sv"],

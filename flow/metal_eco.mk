@@ -11,7 +11,7 @@
 
 ECO_BASE ?= $(BUILD_DIR)
 ECO_CHANGE ?= eco/$(DESIGN_NAME).chg
-ECO_DIR ?= build/metal-eco
+ECO_DIR ?= $(SCRATCH_DIR)/metal-eco
 ECO_FROM_STAGE = 6_final
 ECO_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 ECO_WORK = $(ECO_DIR)/work

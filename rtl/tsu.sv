@@ -1,6 +1,7 @@
 // Bamako-TSU top: front end, setup datapath, emitter and configuration
 module tsu #(
-  parameter int OUT_QUEUE_DEPTH = 5
+  // set by each part's design description
+  parameter int OUT_QUEUE_DEPTH = `TSU_OUT_QUEUE_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

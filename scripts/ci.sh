@@ -42,14 +42,24 @@ step tool-names tools/check_names.sh
 step tool-names-faults tools/check_names_faults.sh build/ci/check-names-faults
 step model python3 -m unittest -q model.test_model
 step seed-table python3 model/gen_recip_table.py --check
+step design-descriptions python3 scripts/design_depth.py design_compact.json --same-as design.json
+step design-descriptions-faults python3 tests/cases/design_depth_faults.py --scratch build/ci/design-depth-faults
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step compact-function signoff_step --config signoff/tsu-compact.toml build/ci/compact-function --only lock,design,bench
 step reset-x-check make xcheck
+step reset-x-check-compact make xcheck PART=compact
 step own-mutants make own-mutants
-step flow make ci-flow
-step equivalence make equivalence
-step early signoff_step build/ci/early --early build/tsu/3_1_gplace.def
-step floorplan-self-test python3 scripts/check_floorplan.py --def build/tsu/3_1_gplace.def --stage gplace --self-test
-step frozen-pins python3 scripts/frozen_pins.py check --def build/tsu/3_1_gplace.def --pins flow/frozen_pins.txt --self-test
+
+# Both parts to global placement, each with its own outline and pins
+for part in main compact; do
+  eval "$(make -s --no-print-directory part-settings PART=$part)"
+  step "flow-$part" make ci-flow PART=$part
+  step "equivalence-$part" make equivalence PART=$part
+  step "early-$part" signoff_step --config "$SIGNOFF_CONFIG" "build/ci/early-$part" --early "$BUILD_DIR/3_1_gplace.def"
+  step "floorplan-self-test-$part" env PART=$part python3 scripts/check_floorplan.py --def "$BUILD_DIR/3_1_gplace.def" \
+    --stage gplace --self-test
+  step "frozen-pins-$part" make frozen-pins PART=$part FROZEN_PINS_DEF="$BUILD_DIR/3_1_gplace.def"
+done
 
 echo
 if [ $failed -gt 0 ]; then

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Frozen signal pins of the block: writes them from a DEF, or checks a DEF's pins against them."""
+"""Frozen signal pins of the block: writes them from a DEF, derives them for another outline, or checks a DEF's pins against them."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -129,6 +130,92 @@ def self_test(dbu, file_pins):
     return ok
 
 
+# Track grids of the pin layers (x offset, x pitch, y offset, y pitch), as
+# the platform's track script lays them from the die origin
+TRACKS = {
+    "M4": (0.009, 0.036, 0.012, 0.048),
+    "M5": (0.012, 0.048, 0.012, 0.048),
+    "M6": (0.012, 0.048, 0.016, 0.064),
+    "M7": (0.016, 0.064, 0.016, 0.064),
+}
+# The floorplan's rules for the west and east pins (flow/floorplan.tcl)
+ROW_HEIGHT = 0.270
+SRAM_HEIGHT = 33.6
+LINK_PITCH = 6 * 0.064
+RAST_PINS = 386
+
+
+def on_track(layer, value, axis):
+    if layer not in TRACKS:
+        fail(f"no track grid for {layer}")
+    x_offset, x_pitch, y_offset, y_pitch = TRACKS[layer]
+    offset, pitch = (x_offset, x_pitch) if axis == "x" else (y_offset, y_pitch)
+    # The pin placer takes the place in database units and moves it to the
+    # nearest track, upward from halfway.
+    offset, pitch, place = round(offset * 1000), round(pitch * 1000), round(value * 1000)
+    return (offset + math.floor((place - offset) / pitch + 0.5) * pitch) / 1000
+
+
+def derive(file_pins, old_die, new_die, margin, halo):
+    """The pins of release 2.0's outline moved to another outline by the floorplan's rules.
+
+    Ring (north) and clock, reset and scan (south) pins keep their offsets
+    from their edge's centre. West and east pins are placed again by the
+    floorplan's rule on the new edges, in the order they have now."""
+    old_width, old_height = old_die
+    new_width, new_height = new_die
+    core_height = new_height - 2 * margin
+    shift = (new_width - old_width) / 2
+    sides = {"north": [], "south": [], "west": [], "east": []}
+    for name, (layer, x, y, w, h) in file_pins.items():
+        if name.startswith(("vtx_", "prim_")):
+            sides["west"].append(name)
+        elif name.startswith("rast_"):
+            sides["east"].append(name)
+        elif y > old_height / 2:
+            sides["north"].append(name)
+        else:
+            sides["south"].append(name)
+    if len(sides["east"]) != RAST_PINS:
+        fail(f"{len(sides['east'])} rasterizer pins, the floorplan's rule is for {RAST_PINS}")
+    pins = {}
+    for name in sides["north"] + sides["south"]:
+        layer, x, y, w, h = file_pins[name]
+        new_y = y + new_height - old_height if name in sides["north"] else y
+        pins[name] = (layer, on_track(layer, x + shift, "x"), new_y, w, h)
+
+    # SRAM stack centred on the core, its bottom on an eighth row
+    stack_height = 2 * SRAM_HEIGHT + 2 * halo
+    step = 8 * ROW_HEIGHT
+    stack_bottom = round((margin + (core_height - stack_height) / 2) / step) * step
+    west = sorted(sides["west"], key=lambda name: file_pins[name][2])
+    link_y = stack_bottom + (stack_height - len(west) * LINK_PITCH) / 2
+    for name in west:
+        layer, x, y, w, h = file_pins[name]
+        pins[name] = (layer, x, on_track(layer, link_y, "y"), w, h)
+        link_y += LINK_PITCH
+
+    east = sorted(sides["east"], key=lambda name: file_pins[name][2])
+    rast_pitch = core_height / len(east)
+    rast_y = margin + rast_pitch / 2
+    for name in east:
+        layer, x, y, w, h = file_pins[name]
+        pins[name] = (layer, x + new_width - old_width, on_track(layer, rast_y, "y"), w, h)
+        rast_y += rast_pitch
+    return pins
+
+
+def write_pins(path, pins, dbu, lines):
+    with open(path, "w") as out:
+        for line in lines:
+            out.write(f"# {line}\n")
+        out.write(f"# dbu {dbu}\n")
+        out.write(HEADER + "\n")
+        for name in sorted(pins, key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)]):
+            layer, x, y, w, h = pins[name]
+            out.write(f"{name} {layer} {x:.4f} {y:.4f} {w:.4f} {h:.4f}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -136,11 +223,29 @@ def main():
     write.add_argument("--def", dest="def_path", required=True)
     write.add_argument("--out", required=True)
     write.add_argument("--source", required=True, help="what the DEF is, for the header")
+    moved = sub.add_parser("derive", help="move frozen pins to another outline by the floorplan's rules")
+    moved.add_argument("--pins", required=True)
+    moved.add_argument("--from-die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    moved.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    moved.add_argument("--margin", type=float, default=1.08, help="core margin (um)")
+    moved.add_argument("--halo", type=float, default=0.54, help="SRAM halo (um)")
+    moved.add_argument("--out", required=True)
+    moved.add_argument("--source", required=True, help="what the outline is, for the header")
     check = sub.add_parser("check", help="check a DEF's pins against the frozen pins")
     check.add_argument("--def", dest="def_path", required=True)
     check.add_argument("--pins", required=True)
     check.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
+
+    if args.command == "derive":
+        dbu, file_pins = read_file_pins(args.pins)
+        pins = derive(file_pins, args.from_die, args.die, args.margin, args.halo)
+        command = (f"scripts/frozen_pins.py derive --pins {args.pins} --from-die {args.from_die[0]} {args.from_die[1]} "
+                   f"--die {args.die[0]} {args.die[1]}")
+        write_pins(args.out, pins, dbu, [f"Generated by {command}; do not edit.", args.source])
+        print(f"frozen_pins: derived {len(pins)} signal pins of {args.pins} for a die of "
+              f"{args.die[0]} x {args.die[1]} um into {args.out}")
+        return
 
     dbu, def_pins = read_def_pins(args.def_path)
     if args.command == "write":

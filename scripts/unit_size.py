@@ -52,7 +52,7 @@ UNITS = [
         (r"", "valids, facing, culls, clock gates"),
     ]),
     ("output_stage", "emitter", "output queue, rasterizer register", [
-        (r"g_entry\b", "output queue, five 384-bit entries"),
+        (r"g_entry\b", "output queue, one 384-bit entry a place"),
         (r"(g_output|rast_valid|read_index|read_wrap|output_gate)\b", "rasterizer register, nine leaf gates, read select"),
         (r"", "write pointer and freeze"),
     ]),

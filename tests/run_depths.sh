@@ -1,13 +1,15 @@
 #!/bin/bash
-# Runs the top-level testbench with the output queue at other depths (default 2 and 5).
+# Runs the top-level testbench with the output queue at other depths (default: each part's, from its design description).
 # Usage: tests/run_depths.sh [DEPTH ...], from anywhere in the repository.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-depths=("${@:-2}")
+depths=("$@")
 if [ $# -eq 0 ]; then
-  depths=(2 5)
+  for design in design_compact.json design.json; do
+    depths+=("$(python3 scripts/design_depth.py "$design")") || { echo "no queue depth in $design" >&2; exit 1; }
+  done
 fi
 
 design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -20,25 +22,12 @@ for depth in "${depths[@]}"; do
   rm -rf "$work"
   mkdir -p "$work"
 
-  # The top is built from a copy whose parameter default is the depth asked for,
-  # because the bench instantiates the design without overrides.
-  sed -E "s/(parameter[[:space:]]+int[[:space:]]+OUT_QUEUE_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$depth/" \
-    rtl/tsu.sv > "$work/tsu.sv"
-  if ! grep -Eq "OUT_QUEUE_DEPTH[[:space:]]*=[[:space:]]*$depth\b" "$work/tsu.sv"; then
-    echo "depth $depth: could not set OUT_QUEUE_DEPTH in the top" >&2
-    exit 1
-  fi
-  files=()
-  for file in $design_files; do
-    if [ "$file" = rtl/tsu.sv ]; then
-      files+=("$work/tsu.sv")
-    else
-      files+=("$file")
-    fi
-  done
+  # The bench instantiates the design without overrides, so the depth enters
+  # as the define that a design description sets.
+  files=($design_files)
 
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+      -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 "-DTSU_OUT_QUEUE_DEPTH=$depth" \
       --Mdir "$work/obj" --top-module tsu_tb -o bench \
       sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v "${files[@]}" tb/tsu_tb.sv > "$work/build.log" 2>&1; then
     echo "depth $depth: build failed, see $work/build.log" >&2
