@@ -543,3 +543,17 @@ eco-candidates-faults:
 	$(PYTHON) tests/cases/eco_candidates_faults.py $(ECO_CAND_INPUTS) --count $(ECO_CAND_COUNT) --margin $(ECO_CAND_MARGIN) \
 	  --max-distance $(SPARE_MAX_DISTANCE) \
 	  --timer "$(PIN) sta -threads $(ECO_CAND_THREADS) -no_splash -exit" --scratch $(ECO_CAND_SCRATCH)
+
+# Workload records per cycle of both parts under rasterizer back-pressure, on
+# the RTL, and the table's bad inputs
+BACKPRESSURE_DIR ?= build/backpressure
+BACKPRESSURE_SEED ?= 1
+.PHONY: backpressure backpressure-faults
+
+backpressure:
+	$(PIN) $(PYTHON) scripts/backpressure_table.py --simulate --runs $(BACKPRESSURE_DIR) --seed $(BACKPRESSURE_SEED) \
+	  --threads $(THREADS) --out $(BACKPRESSURE_DIR)/backpressure.rst
+
+backpressure-faults:
+	$(PIN) $(PYTHON) tests/cases/backpressure_table_faults.py --scratch $(BACKPRESSURE_DIR)-faults \
+	  --seed $(BACKPRESSURE_SEED) --threads $(THREADS)
