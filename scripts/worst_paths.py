@@ -12,11 +12,10 @@ from path_classes import classify
 
 # The terms must add up to the timer's slack to this (ps)
 TOLERANCE = 0.1
-# Our worst slack against the sign-off run's (ps). A one-corner session of
-# the timer can take another register as the port budgets' reference than
-# sign-off's run does, among registers whose clocks arrive within a few
-# tenths of a ps of the mean (0.22 ps of port hold at FF in run pass5). The
-# hand-off check allows 1 ps for the same effect.
+# Our worst slack against the sign-off run's (ps). The timer script takes
+# the port budget reference registers from sign-off's constraints, and on
+# release 2.1's layout the two agreed within 0.001 ps. The limit stays at the
+# hand-off check's 1 ps.
 AGREEMENT = 1.0
 # The timer keeps single-precision times, which at the 10 ns shift period
 # resolve about 1 fs, and prints four decimals, so a printed time may differ
@@ -178,7 +177,8 @@ def read_run(file_name):
     path = Path(file_name)
     if not path.is_file():
         sys.exit(f"worst_paths: no file {file_name}")
-    run = {"worst": {}, "endpoints": {"max": [], "min": []}, "total": {}, "paths": {"max": [], "min": []}}
+    run = {"worst": {}, "endpoints": {"max": [], "min": []}, "total": {}, "paths": {"max": [], "min": []},
+           "references": {}}
     current = None
     done = False
     with open(path) as handle:
@@ -192,6 +192,8 @@ def read_run(file_name):
             fields = line.split()
             if fields[:1] == ["run"] and len(fields) == 3:
                 run["corner"], run["mode"] = fields[1], fields[2]
+            elif fields[:1] == ["reference"] and len(fields) == 3 and fields[1] not in run["references"]:
+                run["references"][fields[1]] = fields[2]
             elif fields[:1] == ["worst"] and len(fields) == 3 and fields[1] in run["endpoints"]:
                 run["worst"][fields[1]] = float(fields[2])
             elif fields[:1] == ["endpoint"] and len(fields) == 5 and fields[1] in run["endpoints"]:
@@ -208,6 +210,10 @@ def read_run(file_name):
                 sys.exit(f"worst_paths: {file_name}:{number}: unread line: {line.rstrip()}")
     if current is not None or not done or "corner" not in run:
         sys.exit(f"worst_paths: {file_name} is cut short (no run line, an open path or no done line)")
+    # A file without reference lines comes from a session that picked its own
+    # port budget registers.
+    if not run["references"]:
+        sys.exit(f"worst_paths: {file_name} has no reference line")
 
     for delay in ("max", "min"):
         endpoints = run["endpoints"][delay]
@@ -349,6 +355,11 @@ def main():
     print(class_counts("Setup endpoints at SS by class, shift mode", runs["SS", "shift"], "max"))
     print(class_counts("Hold endpoints at FF by class, functional mode", runs["FF", "func"], "min"))
     print(class_counts("Hold endpoints at FF by class, shift mode", runs["FF", "shift"], "min"))
+    title = "Port budget reference registers"
+    print("\n".join([title, "~" * len(title), "",
+                     table(["corner", "mode", "clock", "register clock pin"],
+                           [[corner, mode, clock, pin] for (corner, mode), run in runs.items()
+                            for clock, pin in sorted(run["references"].items())]), ""]))
     title = "Worst slack against the sign-off run"
     print("\n".join([title, "~" * len(title), "",
                      table(["figure", "sign-off (ps)", "here (ps)", "difference (ps)"], rows), ""]))

@@ -3,6 +3,43 @@
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
+
+# sign-off's reference registers
+# The helper takes the register nearest the mean clock arrival as each clock's
+# port budget reference, and among registers a fraction of a ps apart a
+# session of its own can pick another one than sign-off did. The budgets
+# therefore count from the registers in the sign-off run's own constraints
+# for this mode and corner, in the run folder above the parasitics.
+set signoff_sdc [file join [file dirname [file dirname $::env(SPEF)]] timing $mode $corner effective.sdc]
+if {![file isfile $signoff_sdc]} {
+  puts "worst_paths FAIL: no sign-off constraints $signoff_sdc"
+  exit 1
+}
+set signoff_pins [dict create]
+set handle [open $signoff_sdc]
+set line_number 0
+while {[gets $handle line] >= 0} {
+  incr line_number
+  if {[string first reference_pin $line] < 0} continue
+  if {![regexp {^set_(?:input|output)_delay \S+ -clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{[^{}]+\}\]$} \
+         $line -> clock pin]} {
+    puts "worst_paths FAIL: $signoff_sdc:$line_number: unread reference line: $line"
+    exit 1
+  }
+  dict set signoff_pins $clock $pin 1
+}
+close $handle
+if {[dict size $signoff_pins] == 0} {
+  puts "worst_paths FAIL: $signoff_sdc has no reference pin"
+  exit 1
+}
+dict for {clock pins} $signoff_pins {
+  if {[dict size $pins] != 1} {
+    puts "worst_paths FAIL: $signoff_sdc gives $clock [dict size $pins] reference registers: [dict keys $pins]"
+    exit 1
+  }
+}
+
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -13,7 +50,34 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 read_verilog $::env(NETLIST)
 link_design tsu
 read_spef $::env(SPEF)
-source /opt/signoff/sdc.tcl
+
+# port budgets from sign-off's registers
+set references [dict create]
+proc signoff_arrival {clock} {
+  if {![dict exists $::signoff_pins $clock]} {
+    puts "worst_paths FAIL: $::signoff_sdc has no reference register for $clock"
+    exit 1
+  }
+  set name [lindex [dict keys [dict get $::signoff_pins $clock]] 0]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "worst_paths FAIL: reference register $name of $clock is not in the netlist"
+    exit 1
+  }
+  dict set ::references $clock $name
+  return [list -clock $clock -reference_pin $pin]
+}
+
+# The SDC sources the helper again, which would bring back its own pick, so
+# sign-off's pick replaces it after every source of the helper.
+set helper /opt/signoff/sdc.tcl
+proc take_signoff_arrival {command code result operation} {
+  if {[file normalize [lindex $command end]] eq $::helper} {
+    proc ::at_mean_arrival {clock} { signoff_arrival $clock }
+  }
+}
+trace add execution source leave take_signoff_arrival
+source $helper
 set ::clock_tree_built 1
 
 # The timer passes no clock through a gate whose test enable is 1, so the
@@ -32,16 +96,19 @@ switch $mode {
 set_propagated_clock [all_clocks]
 
 # port budget reference registers
-if {[array exists ::clock_arrival::chosen]} {
-  foreach name [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $name ,] clock pin
-    puts "worst_paths reference: $clock $pin"
+dict for {clock pins} $signoff_pins {
+  if {![dict exists $references $clock]} {
+    puts "worst_paths FAIL: the $mode constraints ask for no reference of $clock, which sign-off had"
+    exit 1
   }
 }
-
 set out_file $::env(PATHS_OUT)
 set out [open $out_file w]
 puts $out "run $corner $mode"
+dict for {clock pin} $references {
+  puts "worst_paths reference: $clock $pin"
+  puts $out "reference $clock $pin"
+}
 close $out
 
 proc write_line {text} {
