@@ -301,11 +301,16 @@ worst-paths-faults:
 # typical-only view leaves out (the plan, section SRAM clock branch), from the
 # last full sign-off run's parasitics, at SS and at FF.
 SRAM_LEFT_OUT = LEFT_OUT_READ_SETUP=87 LEFT_OUT_READ_HOLD=41 LEFT_OUT_INPUT_HOLD=$(SRAM_HOLD_MARGIN)
-# The windows of each part (plan, section SRAM clock branch)
+# The windows of each part (plan, sections SRAM clock branch and Compact
+# part), the compact part's from its first full pass by scripts/sram_windows.py
 SRAM_READ_WINDOW_SS_main = 183 332
 SRAM_READ_WINDOW_FF_main = 54 132
 SRAM_WRITE_MAX_SS_main = 331
 SRAM_WRITE_MAX_FF_main = 129
+SRAM_READ_WINDOW_SS_compact = 146 339
+SRAM_READ_WINDOW_FF_compact = 37 126
+SRAM_WRITE_MAX_SS_compact = 308
+SRAM_WRITE_MAX_FF_compact = 114
 SRAM_READ_WINDOW_SS = $(SRAM_READ_WINDOW_SS_$(PART))
 SRAM_READ_WINDOW_FF = $(SRAM_READ_WINDOW_FF_$(PART))
 SRAM_WRITE_MAX_SS = $(SRAM_WRITE_MAX_SS_$(PART))

@@ -24,5 +24,11 @@ export SPARE_EAST_COLUMNS = 3
 export SPARE_GRID_ROWS = 4
 
 # SRAM clock branch
-export SRAM_READ_CLOCK_TARGET = 195
-export SRAM_WRITE_CLOCK_TARGET = 170
+# Derived from the first full pass (run compact1) by scripts/sram_windows.py
+# (plan, section Compact part). The read window's lower edge at SS is 146 ps,
+# and a read gate takes the fastest cell at or above 12 ps more, as in the
+# main part. The main part's write target of 170 ps lay above the fastest
+# cells here (163 to 171 ps in the estimate), so two write gates took a
+# slower cell; 150 ps lies below every cell, so each takes the fastest.
+export SRAM_READ_CLOCK_TARGET = 158
+export SRAM_WRITE_CLOCK_TARGET = 150
