@@ -813,6 +813,205 @@ through one set of arithmetic one edge apart, with no datapath wider than the
 and the two queues alone hold 2,955 of them (the emitter's five 384-bit
 entries and the shared stage's five 207-bit entries).
 
+Compact part
+------------
+
+Release 2.1 is signed off at 1.25 GHz in release 2.0's outline of 14,793
+um2, 793 um2 over the grade's planning budget of 14,000 um2, and an area
+recovery at an output queue depth of 5 cannot reach the budget (design
+review, A1 to A5). The requirements accept depths 2 to 5. Release 2.2
+therefore builds a second part of the same grade, the compact part: the
+same RTL at ``OUT_QUEUE_DEPTH`` = 2 in an outline of its own, for the
+products whose rasterizer keeps up. The main part stays release 2.1's design
+at depth 5, and its layout does not change. Both parts build from one
+commit.
+
+Parts and the depth
+~~~~~~~~~~~~~~~~~~~
+
+Each part has a design description that is the one source of its queue
+depth: ``design.json`` (main, depth 5) and ``design_compact.json``
+(compact, depth 2) set the define ``TSU_OUT_QUEUE_DEPTH``, which is the
+default of the top's ``OUT_QUEUE_DEPTH`` and has no fallback in the RTL.
+Synthesis, the equivalence reference, the reset X check, the clock gating
+and reload window testbenches, the depth runs and the sign-off's bench,
+coverage, mutants, gate simulation and equivalence all take the depth from
+the description, and the locked testbench runs unchanged at both depths.
+``scripts/design_depth.py`` reads the depth, compares the two descriptions
+(they may differ in the define alone) and counts the output queue entries
+of a netlist. The synthesis step and the netlist X check fail on a netlist
+whose depth is not the description's.
+
+``PART=compact`` selects the compact part for every target of the
+Makefile, with its settings in ``flow/part_compact.mk`` and its build in
+``build/tsu_compact/``; ``flow/part_main.mk`` holds the main part's, and
+the main part is the default. A part's file names its description, build
+folder, sign-off configuration, outline, pin file, spare grid and SRAM gate
+targets, and the Makefile keeps each part's SRAM clock windows, ECO
+configuration and layer digest.
+
+======================== ==================================== ====================================
+item                     main part                            compact part
+======================== ==================================== ====================================
+description, depth       ``design.json``, 5                   ``design_compact.json``, 2
+output queue             5 records, 1,920 flops               2 records, 768 flops
+sign-off                 ``signoff/tsu.toml``, ``tsu``        ``signoff/tsu-compact.toml``,
+                                                              ``tsu-compact``
+limits                   ``tsu.limits.toml``                  ``tsu.limits.toml`` and
+                                                              ``tsu-compact.limits.toml``
+die goal                 at most 14,795 um2                   at most 14,000 um2
+metal-only ECO           ``signoff/tsu_eco.toml``             ``signoff/tsu_compact_eco.toml``
+pin file                 ``flow/frozen_pins.txt``             ``flow/frozen_pins_compact.txt``
+build                    ``build/tsu/``                       ``build/tsu_compact/``
+======================== ==================================== ====================================
+
+Size
+~~~~
+
+The first synthesis at depth 2 against release 2.1's, both from
+``scripts/unit_size.py`` (slow-corner Liberty areas):
+
+========================== ====== ===== ======= ====== ===== =======
+unit                       main (depth 5)       compact (depth 2)
+-------------------------- -------------------- --------------------
+\                          cells  flops um2     cells  flops um2
+========================== ====== ===== ======= ====== ===== =======
+vertex port                   950   533   174.9    950   533   174.9
+primitive port                129    69    23.6    129    69    23.6
+vertex buffer                  42     0     5.9     42     0     5.9
+vertex select               1,506   665   273.0  1,505   665   273.0
+shared stage                7,651 2,206 1,216.0  7,676 2,206 1,218.0
+view pipe                  19,147 2,984 2,765.1 19,422 2,984 2,783.3
+emitter                     4,328 2,314   877.2  2,734 1,158   455.4
+freeze copies                  11     7     2.5     12     7     2.6
+ring node                   1,205   469   210.7  1,201   469   210.7
+configuration crossing        445   209    81.7    445   209    81.7
+reset synchronizers, top       19     6     2.7     19     6     2.7
+standard cells             35,433 9,462 5,633.3 34,135 8,306 5,231.8
+========================== ====== ===== ======= ====== ===== =======
+
+Only the emitter shrinks: 1,156 flops (three 384-bit entries, the wider
+pointers and three entry gates) and three fifths of the read select, 421.8
+um2 in all. The view pipe and the shared stage differ by a few tenths of a
+percent, which is synthesis placing the same logic differently. Release 2.1
+grew from 5,633.3 um2 at synthesis to 6,858.2 um2 routed (x 1.217), so the
+compact part was expected to route about 6,369 um2. At 56% with an aspect
+of 1.2 and the 1.08 um margin, ``scripts/outline.py --cells 6369`` gives a
+core of 1,955 sites by 469 rows, 105.57 x 126.63 um, and a die of 107.73 x
+128.79 um, 13,874.5 um2, within the budget. The first full pass (run
+compact1) routed 6,363.9 um2, 56.01% of that core.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The floorplan script places everything from the core size, so the main
+part's plan holds on the smaller outline: the SRAM columns at the west
+edge, centred, with the 15.12 um channel, the output strip and its eight
+gate boxes along the east edge, the ring node under the north pins, 16 spare
+clusters on a 4 x 4 grid, and the same supply straps. The east edge is 4.3
+um shorter, so the 386 rasterizer pins stand 0.328 um apart instead of
+0.339 um and each gate box is about 0.5 um shorter.
+
+The pin file ``flow/frozen_pins_compact.txt`` was derived from release
+2.0's before the first compact floorplan by ``scripts/frozen_pins.py
+derive``. The ring pins (north) and the clock, reset and scan pins (south)
+keep their offsets from their edge's centre, moved to the nearest track of
+their layer. The vertex and primitive pins (west) and the rasterizer pins
+(east) are placed by the floorplan's own rule on the new edges, and the
+script follows the pin placer's rounding to tracks. Derived for the main
+part's outline, the rule gives ``flow/frozen_pins.txt`` back line for line.
+The first compact floorplan placed all 692 pins exactly as derived, and the
+floorplan stage fails unless every pin does. ``make frozen-pins`` checks a
+part's final layout against its own file and fails it against the other
+part's file.
+
+SRAM clock windows of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The windows of section SRAM clock branch come from release 2.0's register
+clock arrivals, and the compact tree has 1,156 fewer sinks in a smaller
+core, so they were derived again from the compact part's first full pass
+(run compact1, ``make sram-clocks`` on sign-off's parasitics) with the
+same table. ``scripts/sram_windows.py`` applies it: each slack, less what
+the SRAM's typical-only view leaves out, bounds the latency at 1.05 times
+the change when it grows and 0.95 when it shrinks, lower bounds from the
+latest pin and upper bounds from the earliest.
+
+===== =============================== ====== ===== ========== ======== ========== ==================
+clock path                            corner check slack (ps) left out L now (ps) bound on L (ps)
+===== =============================== ====== ===== ========== ======== ========== ==================
+read  read data into select registers SS     hold        54.7        0      203.2 L at SS >= 146
+read  read data into select registers FF     hold       125.6       41      125.4 L at FF >= 37
+read  read data into select registers SS     setup      498.7       87      195.3 L at SS <= 587
+read  read address and enable         SS     hold       189.3       38      195.3 L at SS <= 339
+read  read address and enable         FF     hold        47.2       38      118.2 L at FF <= 126
+write write data, address and enable  SS     hold       194.1       38      160.1 L at SS <= 308
+write write data, address and enable  FF     hold        49.8       38      103.6 L at FF <= 114
+===== =============================== ====== ===== ========== ======== ========== ==================
+
+So the compact read window is 146 to 339 ps at SS and 37 to 126 ps at FF,
+and the write clock must stay under 308 ps at SS and 114 ps at FF. In the
+first pass the read clocks stood at 195 to 203 ps at SS and 118 to 125 ps
+at FF, less than a picosecond under the FF bound that the read address hold
+sets. The read gate target is the SS lower edge plus the 12 ps that the
+flow's estimate needs, as in the main part, 158 ps, which moves the read
+clocks about 40 ps earlier and away from that bound. The write data kept
+11.8 ps of hold beyond what the view leaves out at FF, against 6.6 ps in the
+main part, with no hold buffer on an SRAM input, so no change on the
+launching side was needed. The main part's write target of 170 ps lay above
+the fastest write gate here (163 to 171 ps in the flow's estimate), and two
+write gates took a slower cell, so the compact part's write target is 150
+ps, below every cell.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The compact part trades buffering for area. Its pipe freezes after fewer
+edges of a rasterizer stall than the main part's, and since the freeze is
+registered and pops are not counted, after a full stall the pipe moves
+again two edges after the first pop. The queue and the output register
+cover those two edges, so no output edge is lost while records wait.
+
+``make backpressure`` measures this on the RTL, outside sign-off, with the
+ready rate testbench (``tb/ready_rate_tb.sv``), which drives the workload
+as fast as the block takes it, checks every record against the workload's
+expected records and the valid/ready hold rule, and counts records over the
+cycles from the first record to the last. The two testbench rows apply the
+top-level testbench's back-pressure rules to the workload: its steady modes
+(ready at random with 50%, 80% and 20%, then on every second, third and
+fifth edge, changing every 120 primitives) and its drops (ready low for 1
+to 20 edges, from 0 to 16 edges after every fifth primitive's accept).
+
+======= ===== ======================================= ================= ========== =======================
+part    depth ready pattern                           records per cycle ready duty records per ready cycle
+======= ===== ======================================= ================= ========== =======================
+main    5     always ready                            1.0000            1.0000     1.0000
+main    5     top-level testbench, steady modes       0.3492            0.3492     1.0000
+main    5     top-level testbench, drops after accept 0.6042            0.6042     1.0000
+main    5     random, p = 0.9                         0.9040            0.9040     1.0000
+main    5     random, p = 0.75                        0.7592            0.7592     1.0000
+main    5     random, p = 0.5                         0.5056            0.5056     1.0000
+main    5     low 8 edges in every 32                 0.7498            0.7498     1.0000
+compact 2     always ready                            1.0000            1.0000     1.0000
+compact 2     top-level testbench, steady modes       0.3481            0.3481     1.0000
+compact 2     top-level testbench, drops after accept 0.6042            0.6042     1.0000
+compact 2     random, p = 0.9                         0.9040            0.9040     1.0000
+compact 2     random, p = 0.75                        0.7592            0.7592     1.0000
+compact 2     random, p = 0.5                         0.5056            0.5056     1.0000
+compact 2     low 8 edges in every 32                 0.7498            0.7498     1.0000
+======= ===== ======================================= ================= ========== =======================
+
+On this workload both parts send a record on every cycle that the
+rasterizer is ready, so all of the loss comes from the ready pattern and
+none from the depth. The workload has no culled view and its input never
+runs dry, so once a stall has filled the queue a record always waits. A
+stream with culls or input gaps could separate the depths, and none was
+run. Seeds 2 and 3 gave 1.0000 records per ready cycle on every row too.
+A copy of the RTL whose emitter freezes one record late fails the bench
+under back-pressure and passes it with the rasterizer always ready
+(``tests/cases/ready_rate_freeze_late.patch``, ``make
+backpressure-faults``).
+
 Scan, clock gating and Vt
 -------------------------
 
