@@ -476,9 +476,10 @@ idle-power-faults:
 	  --sim $(IDLE_WORK)/sim --window-cycles $(IDLE_WINDOW_CYCLES) --scratch build/idle-power-faults --threads $(THREADS)
 
 # Nets on the worst setup paths at SS whose slack-rich loads can move behind
-# a free spare buffer within the pool's reach, ranked, with a draft change
-# file for the first (the plan, section Metal-only changes). The timer reads
-# the final netlist with a sign-off run's SS parasitics.
+# a free spare buffer within the pool's reach, ranked, each change timed with
+# estimated wires at SS and FF, and a draft change file for the best one that
+# is predicted to gain (the plan, section Metal-only changes). The timer reads
+# the final netlist with a sign-off run's SS and FF parasitics.
 ECO_CAND_LAYOUT ?= $(BUILD_DIR)
 ECO_CAND_SIGNOFF ?= build/signoff/full
 ECO_CAND_COUNT ?= 20
@@ -488,7 +489,7 @@ ECO_CAND_RUN ?= $(ECO_CAND_SIGNOFF)
 ECO_CAND_THREADS ?= 2
 ECO_CAND_SCRATCH ?= build/eco-candidates-faults
 ECO_CAND_INPUTS = --def $(ECO_CAND_LAYOUT)/final/$(DESIGN_NAME).def --netlist $(ECO_CAND_LAYOUT)/final/$(DESIGN_NAME).v \
-  --spef $(ECO_CAND_SIGNOFF)/parasitics/SS.spef
+  --spef $(ECO_CAND_SIGNOFF)/parasitics/SS.spef --ff-spef $(ECO_CAND_SIGNOFF)/parasitics/FF.spef
 .PHONY: eco-candidates eco-candidates-faults
 
 eco-candidates:
@@ -501,6 +502,7 @@ eco-candidates:
 	@grep '^eco_candidates' $(ECO_CAND_OUT)/eco_candidates.log
 	@$(PYTHON) scripts/eco_candidates.py $(ECO_CAND_INPUTS) --paths $(ECO_CAND_OUT)/eco_candidates.paths \
 	  --margin $(ECO_CAND_MARGIN) --max-distance $(SPARE_MAX_DISTANCE) --run "$(ECO_CAND_RUN)" \
+	  --timer "$(PIN) sta -threads $(ECO_CAND_THREADS) -no_splash -exit" \
 	  --command "make eco-candidates ECO_CAND_LAYOUT=$(ECO_CAND_LAYOUT) ECO_CAND_SIGNOFF=$(ECO_CAND_SIGNOFF) ECO_CAND_COUNT=$(ECO_CAND_COUNT) ECO_CAND_MARGIN=$(ECO_CAND_MARGIN)" \
 	  --out $(ECO_CAND_OUT)/eco_candidates.rst --change $(ECO_CAND_OUT)/eco_candidates.chg
 
