@@ -27,14 +27,24 @@ def timer(args, netlist, spef, paths, log):
     return run(shlex.split(args.timer) + [str(ROOT / "scripts" / "eco_candidates.tcl")], env=env, log=log)
 
 
-def listing(args, paths, def_path=None, margin=None, spef=None, bar=None, out=None):
+def listing(args, paths, def_path=None, margin=None, spef=None, bar=None, out=None, estimates=None, work=None,
+            change=None):
     command = [sys.executable, args.candidates, "--paths", str(paths), "--def", str(def_path or args.def_path),
-               "--netlist", args.netlist, "--spef", str(spef or args.spef), "--margin", str(margin or args.margin),
-               "--max-distance", str(bar or args.max_distance), "--run", "eco-candidates-faults"]
-    status, text = run(command + (["--out", str(out)] if out else []))
-    if out and Path(out).is_file():
-        text += Path(out).read_text()
+               "--netlist", args.netlist, "--spef", str(spef or args.spef), "--ff-spef", args.ff_spef,
+               "--margin", str(margin or args.margin), "--max-distance", str(bar or args.max_distance),
+               "--run", "eco-candidates-faults", "--work", str(work or Path(args.scratch).resolve() / "reused")]
+    command += ["--estimates", str(estimates[0]), str(estimates[1])] if estimates else ["--timer", args.timer]
+    status, text = run(command + (["--out", str(out)] if out else []) + (["--change", str(change)] if change else []))
+    for path in (out, change):
+        if path and Path(path).is_file():
+            text += Path(path).read_text()
     return status, text
+
+
+def estimator(args, job, out, log):
+    env = dict(os.environ, NETLIST=args.netlist, SPEF=args.spef, CORNER="SS", ESTIMATE_JOB=str(job),
+               ESTIMATE_OUT=str(out))
+    return run(shlex.split(args.timer) + [str(ROOT / "scripts" / "eco_estimate.tcl")], env=env, log=log)
 
 
 # Bad copies of the DEF and of the timer's path file
@@ -68,11 +78,35 @@ def paths_empty(source, target):
     Path(target).write_text(text)
 
 
+# Bad copies of the timer's job and estimates
+
+def job_with_stranger(source, target):
+    text = Path(source).read_text()
+    first = text[:text.index("end candidate\n") + len("end candidate\n")]
+    spare = re.search(r"^edit disconnect (spare_\S+) ", first, re.M)
+    if spare is None:
+        raise SystemExit("eco_candidates_faults: the job's first candidate names no spare")
+    Path(target).write_text(first.replace(spare.group(1), "spare_c99_buf_1") + "done\n")
+
+
+def edit_estimate(source, target, pattern, replace, count=0):
+    text, found = re.subn(pattern, replace, Path(source).read_text(), count=count, flags=re.M)
+    if found == 0:
+        raise SystemExit(f"eco_candidates_faults: nothing in {source} matches {pattern}")
+    Path(target).write_text(text)
+
+
+def path_after_lost(match):
+    before = float(match.group(2))
+    return f"{match.group(1)} {before:.2f} {before - 1.0:.2f}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True, help="SS parasitics of the layout")
+    parser.add_argument("--ff-spef", required=True, help="FF parasitics of the same run")
     parser.add_argument("--timer", required=True, help="timer command, without the script")
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--count", type=int, default=20)
@@ -116,8 +150,18 @@ def main():
     if status != 0:
         print("eco_candidates_faults: the timer failed on the good input, so the listing faults cannot run")
         return 1
-    status, text = listing(args, good_paths)
-    expect("good input (listing)", status, text, r"^eco_candidates PASS: \d+ candidates? of", passes=True)
+    good_work = scratch / "good"
+    status, text = listing(args, good_paths, work=good_work, out=scratch / "good.rst")
+    expect("good input (listing)", status, text, r"^eco_candidates PASS: \d+ of \d+ candidates predicted to gain",
+           passes=True)
+    if status != 0:
+        print("eco_candidates_faults: the listing failed on the good input, so the estimate faults cannot run")
+        return 1
+    estimates = [good_work / "eco_estimate_SS.txt", good_work / "eco_estimate_FF.txt"]
+    proposed = re.search(r"^eco_candidates PASS: .*proposed candidate \d+, (\S+) ", text, re.M).group(1)
+    status, text = listing(args, good_paths, estimates=estimates)
+    expect("estimates read back", status, text, rf"^eco_candidates PASS: .*proposed candidate \d+, {re.escape(proposed)} ",
+           passes=True)
 
     # listing faults
     bad_def = scratch / "no_spares.def"
@@ -146,6 +190,68 @@ def main():
     paths_empty(good_paths, bad_paths)
     status, text = listing(args, bad_paths)
     expect("no path", status, text, r"^eco_candidates FAIL: .*: no path$")
+
+    # estimate faults
+    bad_job = scratch / "stranger.job"
+    job_with_stranger(good_work / "eco_candidates.job", bad_job)
+    status, text = estimator(args, bad_job, scratch / "stranger_estimate.txt", scratch / "stranger_estimate.log")
+    expect("change the timer cannot make", status, text,
+           r"^eco_estimate FAIL: candidate 1 \(\S+\): the timer cannot make the change: .*spare_c99_buf_1")
+
+    bad_job = scratch / "garbled.job"
+    edit_estimate(good_work / "eco_candidates.job", bad_job, r"^(node \d+ \S+) (\S+)", r"\1 ohm", count=1)
+    status, text = estimator(args, bad_job, scratch / "garbled_estimate.txt", scratch / "garbled_estimate.log")
+    expect("garbled job", status, text, r"^eco_estimate FAIL: .*garbled\.job:\d+: unparsed line")
+
+    no_resistance = scratch / "no_resistance.spef"
+    with open(args.spef) as source, open(no_resistance, "w") as target:
+        section = None
+        for line in source:
+            if line.startswith("*"):
+                section = "res" if line.startswith("*RES") else None
+            elif section == "res":
+                continue
+            target.write(line)
+    bad_paths = scratch / "no_resistance.paths"
+    edit_estimate(good_paths, bad_paths, r"^(run SS \S+) \S+$", rf"\1 {no_resistance}", count=1)
+    status, text = listing(args, bad_paths, spef=no_resistance, estimates=estimates)
+    expect("SPEF without resistance", status, text, r"^eco_candidates FAIL: wire fit over \d+ nets .* is not physical")
+
+    bad = scratch / "garbled_SS.txt"
+    edit_estimate(estimates[0], bad, r"^(pin path \S+ \S+) (\S+)", r"\1 slack \2", count=1)
+    status, text = listing(args, good_paths, estimates=[bad, estimates[1]])
+    expect("unparsed estimate", status, text, r"^eco_candidates FAIL: .*garbled_SS\.txt:\d+: unparsed line")
+
+    bad = scratch / "short_FF.txt"
+    edit_estimate(estimates[1], bad, r"^done\n", "")
+    status, text = listing(args, good_paths, estimates=[estimates[0], bad])
+    expect("estimate cut short", status, text, r"^eco_candidates FAIL: .*short_FF\.txt: cut short")
+
+    other_job = scratch / "other.job"
+    edit_estimate(good_work / "eco_candidates.job", other_job, r"^(node \d+ \S+ \S+) (\S+)", r"\1 9.99999", count=1)
+    bad = scratch / "other_job_SS.txt"
+    edit_estimate(estimates[0], bad, r"^(run SS setup \S+ \S+) \S+$", rf"\1 {other_job}")
+    status, text = listing(args, good_paths, estimates=[bad, estimates[1]])
+    expect("estimate of another job", status, text, r"^eco_candidates FAIL: .*not at SS of this job")
+
+    bad = scratch / "all_lose_SS.txt"
+    edit_estimate(estimates[0], bad, r"^(pin path \S+ \S+) (-?[\d.]+) \S+$", path_after_lost)
+    change = scratch / "all_lose.chg"
+    status, text = listing(args, good_paths, estimates=[bad, estimates[1]], change=change)
+    expect("no candidate gains", status, text,
+           r"^eco_candidates FAIL: none of \d+ candidates is predicted to gain[\s\S]*^# No change is proposed")
+
+    bad = scratch / "hold_FF.txt"
+    block = re.search(rf"^candidate \d+ {re.escape(proposed)}\n(.*?)^end candidate", estimates[1].read_text(),
+                      re.M | re.S)
+    moved = re.search(r"^pin moved (\S+) ", block.group(1), re.M) if block else None
+    if moved is None:
+        raise SystemExit(f"eco_candidates_faults: no moved load of {proposed} in {estimates[1]}")
+    edit_estimate(estimates[1], bad, rf"^(pin moved {re.escape(moved.group(1))} \S+ \S+) \S+$", r"\1 -1.00")
+    status, text = listing(args, good_paths, estimates=[estimates[0], bad])
+    held = re.search(rf"proposed candidate \d+, {re.escape(proposed)} ", text) is None
+    expect("new hold failure of the proposed change", status if held else 1, text,
+           rf"new failure: hold {re.escape(moved.group(1))}[\s\S]*^eco_candidates PASS", passes=True)
 
     missed = [name for name, held in outcomes if not held]
     print(f"eco_candidates_faults: {len(outcomes) - len(missed)} of {len(outcomes)} expectations held"
