@@ -139,6 +139,10 @@ export ROUTE_SLACK_LIMIT = 50
 # 10.8 ps more hold slack at an FF endpoint.
 export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 11
+# 1 gives every swap that leakage recovery took back a second try once both
+# flavour steps are done. Release 2.1 was built with 0, and its layout
+# rebuilds byte for byte only so.
+export RECOVER_RETRY ?= 0
 
 # finish
 FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

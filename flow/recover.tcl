@@ -510,55 +510,84 @@ foreach item $candidates {
 set rejected [dict create]
 set start [clock seconds]
 
-foreach {from target} {SL L L R} {
-  set pass_done 0
-  set pass_back 0
-  foreach step $steps {
-    set floor [expr {$setup_margin + $step * $period}]
-    set batch [dict create]
-    foreach item $candidates {
-      lassign $item inst cell
-      set name [get_full_name $cell]
-      set master [$inst getMaster]
-      if {[flavour_of [$master getName]] ne $from || [dict exists $rejected $target $name]} continue
-      set slower [twin $master $target]
-      if {$slower eq ""} {
-        dict set rejected $target $name 1
-        continue
-      }
-      if {[cell_slack $cell] < $floor} continue
-      dict set batch $name $master
-      $inst swapMaster $slower
-    }
-    if {[dict size $batch] == 0} continue
-    set swapped [dict size $batch]
+# retry
+# With RECOVER_RETRY at 1 both flavour steps run once more after the first
+# attempt, with the taken-back swaps cleared. A swap goes back when its path
+# misses together with others of its batch, and is otherwise never tried
+# again, though the path may have room for it alone.
+set retry [expr {[info exists ::env(RECOVER_RETRY)] ? $::env(RECOVER_RETRY) : 0}]
+set attempts [expr {$retry ? {main retry} : {main}}]
+set taken_back [dict create]
+set retried [dict create]
 
-    # Late rounds take every swapped cell of a missing path, so that the
-    # loop ends.
-    set missed 0
-    for {set round 0} {$round < 60} {incr round} {
-      lassign [missing_cells $batch [expr {$round >= 40}]] missed found
-      if {$missed == 0} break
-      if {[dict size $found] == 0} {
+foreach attempt $attempts {
+  set tag [expr {$attempt eq "retry" ? "retry " : ""}]
+  if {$attempt eq "retry"} {
+    set rejected [dict create]
+  }
+  foreach {from target} {SL L L R} {
+    set pass_done 0
+    set pass_back 0
+    foreach step $steps {
+      set floor [expr {$setup_margin + $step * $period}]
+      set batch [dict create]
+      foreach item $candidates {
+        lassign $item inst cell
+        set name [get_full_name $cell]
+        set master [$inst getMaster]
+        if {[flavour_of [$master getName]] ne $from || [dict exists $rejected $target $name]} continue
+        if {$attempt eq "retry" && ![dict exists $retried $target $name]} {
+          dict set retried $target $name untried
+        }
+        set slower [twin $master $target]
+        if {$slower eq ""} {
+          dict set rejected $target $name 1
+          continue
+        }
+        if {[cell_slack $cell] < $floor} continue
+        dict set batch $name $master
+        $inst swapMaster $slower
+      }
+      if {[dict size $batch] == 0} continue
+      set swapped [dict size $batch]
+
+      # Late rounds take every swapped cell of a missing path, so that the
+      # loop ends.
+      set missed 0
+      for {set round 0} {$round < 60} {incr round} {
+        lassign [missing_cells $batch [expr {$round >= 40}]] missed found
+        if {$missed == 0} break
+        if {[dict size $found] == 0} {
+          foreach name [dict keys $batch] {
+            dict set found $name "no swap on the path"
+          }
+        }
+        dict for {name group} $found {
+          dict set rejected $target $name 1
+          dict incr limits $group
+          if {$attempt eq "retry"} {
+            dict set retried $target $name [lindex $group 0]
+          } else {
+            dict set taken_back $target $name [lindex $group 0]
+          }
+        }
+        set batch [swap_back $batch [dict keys $found]]
+        incr pass_back [dict size $found]
+      }
+      if {$missed} {
+        error "5_3_recover: paths still miss after 60 rounds of taking swaps back"
+      }
+      if {$attempt eq "retry"} {
         foreach name [dict keys $batch] {
-          dict set found $name "no swap on the path"
+          dict set retried $target $name kept
         }
       }
-      dict for {name group} $found {
-        dict set rejected $target $name 1
-        dict incr limits $group
-      }
-      set batch [swap_back $batch [dict keys $found]]
-      incr pass_back [dict size $found]
+      incr pass_done [dict size $batch]
+      puts [format "5_3_recover %s%s to %s, cells over %.0f ps: %d swapped, %d kept after %d rounds, worst setup %.1f hold %.1f" \
+        $tag $from $target $floor $swapped [dict size $batch] $round [worst_of max $setup_scenes] [worst_of min $hold_scenes]]
     }
-    if {$missed} {
-      error "5_3_recover: paths still miss after 60 rounds of taking swaps back"
-    }
-    incr pass_done [dict size $batch]
-    puts [format "5_3_recover %s to %s, cells over %.0f ps: %d swapped, %d kept after %d rounds, worst setup %.1f hold %.1f" \
-      $from $target $floor $swapped [dict size $batch] $round [worst_of max $setup_scenes] [worst_of min $hold_scenes]]
+    puts "5_3_recover $tag$from to $target: $pass_done cells kept, $pass_back taken back"
   }
-  puts "5_3_recover $from to $target: $pass_done cells kept, $pass_back taken back"
 }
 set seconds [expr {[clock seconds] - $start}]
 
@@ -624,6 +653,15 @@ dict for {group count} $limits {
 }
 dict for {name inst} $link {
   puts $report "link cell $name\t[[$inst getMaster] getName]"
+}
+# Outcome of each retried cell (kept, max or min for the side of the path
+# that took it back again, no for a whole batch, untried when its slack
+# stayed under the floor), and what took it back in the first attempt.
+dict for {target cells} $retried {
+  dict for {name outcome} $cells {
+    set first [expr {[dict exists $taken_back $target $name] ? [dict get $taken_back $target $name] : "untried"}]
+    puts $report "retry cell $name\t$target $outcome $first"
+  }
 }
 close $report
 
