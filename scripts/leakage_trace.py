@@ -37,17 +37,16 @@ HELD = [
     "rule: clock-net driver",
     "no slower footprint",
     "setup at SS",
-    "setup at SS, under the floor",
+    "setup at SS, never over the floor",
     "hold at FF",
     "whole batch taken back",
-    "setup at SS, freed by the exchange",
     "swap order and stopping rule",
     "taken back, no retry to tell",
 ]
 OUTCOMES = {
     "kept": "swap order and stopping rule",
     "max": "setup at SS",
-    "untried": "setup at SS, under the floor",
+    "untried": "setup at SS, never over the floor",
     "min": "hold at FF",
     "no": "whole batch taken back",
 }
@@ -332,8 +331,6 @@ def held_by(inst, master, twins, link, design, retry):
     if key not in retry:
         raise Fault(f"the retry report has no outcome of {inst} towards {key[1]}")
     outcome, first = retry[key]
-    if outcome == "kept" and key[1] == "L":
-        return "setup at SS, freed by the exchange", OUTCOMES[first]
     return OUTCOMES[outcome], OUTCOMES[first]
 
 
