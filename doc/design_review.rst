@@ -19,7 +19,11 @@ grade's 14,000 um2 budget, was read against the requirements, that plan and
 the specification (A1 to A5), and it was not started. The plan of the power
 recovery that replaced it was read against the requirements, the plan, the
 specification, the vertex buffer and select RTL, the power split of release
-2.0 and the SRAM's Liberty view (P1 to P3). The last column names the
+2.0 and the SRAM's Liberty view (P1 to P3). Release 2.1 was read as
+released, with one ``make signoff`` from a clean clone (K1 to K3), and the
+plan of the compact part of release 2.2 against the requirements, the plan,
+the specification, the emitter's RTL, the design description, the sign-off
+configurations, the Makefile and the floorplan script (C1 to C5). The last column names the
 testbench run (``+test=NAME`` of the top-level testbench) or the
 flow run that covers it.
 
@@ -480,4 +484,117 @@ flow run that covers it.
      - The plan's power section, ``scripts/store_parts.py`` and
        ``make utilization`` on runs xline2 and full, and the clock gating
        testbench's entry gate rules in sign-off
+   * - K1
+     - ``make worst-paths`` fails on every build of release 2.1: its
+       one-corner timer session takes another port budget reference
+       register than sign-off (``shared_stage.queue[3].stored[162]`` against
+       ``vertex_select.set_v0[108]`` for ``clk`` at SS), so ``vtx_valid``'s
+       hold at SS reads 19.940 ps against 18.916 ps, over the script's 1 ps
+       limit, and ``make signoff`` exits with an error.
+     - serious
+     - The path report takes each clock's reference register for its mode
+       and corner from the constraints that the sign-off run read
+       (``timing/MODE/CORNER/effective.sdc``) and fails where that file or
+       line is missing or unread. The 1 ps limit stays. On release 2.1 every
+       worst slack then agrees within 0.001 ps.
+     - ``make worst-paths`` and its 14 bad inputs (``make
+       worst-paths-faults``) in the release runs of both parts
+   * - K2
+     - Release 2.1's standard cells leak 21.0 uW at TT after recovery
+       against release 2.0's 15.0 uW, with 20.1% LVT and 3.0% SLVT left
+       against 18.5% and 1.3%, and nothing says which cells stay fast.
+     - minor
+     - Traced (run record leakage-trace-2.1): setup at SS holds 15.6 of the
+       17.5 uW that the LVT and SLVT cells leak, mostly in the arithmetic.
+       Release 2.0's repair after routing started from -0.4 ps and resized
+       6,612 cells to reach +21.5 ps, while 2.1's started from +4.0 ps and
+       stopped at +11.3 ps, so 2.1 entered recovery with 546 endpoints under
+       60 ps against 49. The compact part's repair after the tree and after
+       routing aims 15 ps above the margin, and recovery retries both
+       flavour steps once (``RECOVER_RETRY``). The main part's layout stays
+       release 2.1's, and the fix is listed for its next layout built anew.
+     - the trace's tables (``scripts/leakage_trace.py``), and runs compact3
+       and compact4 (19.1 against 18.2 uW at TT with the same recovery) and
+       the compact part's release run beside release 2.1's 21.0 uW
+   * - K3
+     - The drill's change on release 2.1, the first candidate of ``make
+       eco-candidates``, cost its own path 5.8 ps at SS, since the listing
+       ranks nets without timing the change.
+     - minor
+     - The listing makes each candidate's edits in the timer at SS and FF,
+       with the changed nets' wires estimated from the placed distances and
+       a per-um resistance and capacitance fitted to the layout's own
+       parasitics, and proposes only a change predicted to gain with no new
+       setup or hold failure. It fails, with a draft of comments only, where
+       none gains. On release 2.1 the drill's change comes out at -6.7 ps
+       (measured -5.8 ps).
+     - ``make eco-candidates`` and its bad inputs in the release runs, and
+       the compact part's drill, whose record gives the estimate beside the
+       measured slack
+   * - C1
+     - The read window (183 to 332 ps at SS, 54 to 132 ps at FF), the write
+       bounds and the gate targets come from release 2.0's register clock
+       arrivals, and the compact tree has about 1,150 fewer sinks. An
+       earlier stage-3 branch at FF would take the write data's 6.6 ps of
+       spare hold.
+     - serious
+     - The windows and targets were derived again from the compact part's
+       first full pass (run compact1) with the specification's table
+       (``scripts/sram_windows.py``) and are settings of each part: read
+       146 to 339 ps at SS and 37 to 126 ps at FF, write under 308 and
+       114 ps, gate targets 158 and 150 ps. The write data kept 11.8 ps of
+       spare hold at FF with no hold buffer, so the launching side needed
+       no change.
+     - ``make sram-clocks PART=compact`` with the compact windows on runs
+       compact1 and compact2 and in the compact part's release run
+   * - C2
+     - A die goal of 14,000 um2 in the project's own configuration can be
+       edited with the outline, and the only locked die bar is the main
+       part's 14,795 um2.
+     - serious
+     - The compact part's die goal stands in the locked
+       ``tsu-compact.limits.toml``, which every configuration of the compact
+       part includes beside the level's limits.
+     - the lock and goals checks of ``signoff run
+       signoff/tsu-compact.toml`` in the workspace
+   * - C3
+     - The metal-only ECO configuration names the main part's description
+       and base, and the digest check release 2.1's digest, so a correct
+       change on the compact part would fail equivalence and every layer.
+     - serious
+     - ``signoff/tsu_compact_eco.toml`` with the compact description, its
+       base in ``build/tsu_compact`` and both limits files; the Makefile's
+       ECO configuration and layer digest are settings of each part, and the
+       release commits a digest of every layer of the compact GDS.
+     - the compact part's drill to SIGNOFF PASS with the stage's bad
+       inputs, and ``make gds-digest-faults PART=compact``
+   * - C4
+     - The floorplan places the ring, clock, reset and scan pins only from
+       release 2.0's pin file, whose ring pins stand at y = 133.07 um, above
+       a die of about 129 um, so the first compact floorplan stops, and CI
+       names the main part's pin file and folder.
+     - minor
+     - ``scripts/frozen_pins.py derive`` moves release 2.0's pins to another
+       outline by the floorplan's rules (it gives the main part's file back
+       line for line), and wrote the compact pin file before the first
+       compact floorplan, which placed all 692 pins as derived. The pin
+       file, the floorplan check's settings and the CI steps are settings of
+       each part, and ``make frozen-pins`` fails a part's layout against the
+       other part's file.
+     - ``make frozen-pins`` in both parts' release runs, and CI's
+       floorplan and frozen-pin steps for both parts
+   * - C5
+     - Sign-off takes the depth from the description, synthesis and the X
+       check from make's ``OUT_QUEUE_DEPTH`` (default 5) and the depth runs
+       from a rewritten literal, so a compact build that names its folder
+       but not its depth synthesizes depth 5 and the X check passes on the
+       wrong design.
+     - minor
+     - The depth is the define ``TSU_OUT_QUEUE_DEPTH`` of each part's
+       description, the RTL's default has no fallback, and every script
+       reads it from there (``scripts/design_depth.py``). The synthesis step
+       and the netlist X check fail on a netlist of another depth.
+     - ``tests/cases/design_depth_faults.py`` in CI (a depth-5 netlist in
+       the compact build refused, 11 of 11 as expected), and a compact build
+       started without naming the depth giving a depth-2 netlist
 

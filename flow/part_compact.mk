@@ -32,3 +32,14 @@ export SPARE_GRID_ROWS = 4
 # slower cell; 150 ps lies below every cell, so each takes the fastest.
 export SRAM_READ_CLOCK_TARGET = 158
 export SRAM_WRITE_CLOCK_TARGET = 150
+
+# timing repair and leakage recovery
+# Release 2.1's trace (runs/2026-12-25-leakage-trace-2.1.rst) found the
+# cells that recovery leaves fast held by setup at SS, because the repair
+# after routing stopped at the 0 ps margin and left the arithmetic no
+# headroom. Here the repair after the tree and after routing aims 15 ps
+# above it, and recovery takes back the faster Vt that this costs, with a
+# second pass of both flavour steps. On the compact part that left 18.2 uW
+# against 19.1 uW with the 0 ps margin (runs compact4 and compact3).
+export SETUP_SLACK_MARGIN = 15
+export RECOVER_RETRY = 1
