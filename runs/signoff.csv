@@ -14,6 +14,21 @@ tsu,setup_slack_ns,0.014354
 tsu,synth_cells,35433
 tsu,timed_endpoints,39570
 tsu,wire_length_um,272663
+tsu-compact,bench_latency_cycles,17
+tsu-compact,bench_view_records_per_cycle,1
+tsu-compact,cell_area_um2,6292.13
+tsu-compact,core_area_um2,13368.3
+tsu-compact,die_area_um2,13874.5
+tsu-compact,excepted_endpoints,808
+tsu-compact,exceptions,14
+tsu-compact,hold_slack_ns,0.009716
+tsu-compact,max_delays_ns,0.8
+tsu-compact,period_ns,0.8
+tsu-compact,power_mw,58.4725
+tsu-compact,setup_slack_ns,0.014143
+tsu-compact,synth_cells,34135
+tsu-compact,timed_endpoints,34940
+tsu-compact,wire_length_um,239894
 tsu-eco,bench_latency_cycles,17
 tsu-eco,bench_view_records_per_cycle,1
 tsu-eco,cell_area_um2,6790.1
