@@ -1012,6 +1012,27 @@ under back-pressure and passes it with the rasterizer always ready
 (``tests/cases/ready_rate_freeze_late.patch``, ``make
 backpressure-faults``).
 
+Leakage recovery of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 leaks 21.0 uW at TT after recovery against release 2.0's
+15.0 uW. The trace of that rise (run record leakage-trace-2.1) found that
+setup at SS holds almost all of the cells left at LVT and SLVT, in the
+arithmetic of the view pipe and the shared stage and their registers.
+Release 2.0's repair after routing started from a failing design and
+upsized and swapped 6,612 cells to reach +21.5 ps, where 2.1's started from
++4.0 ps and stopped at +11.3 ps, so 2.1 entered recovery with 546 endpoints
+under 60 ps against 49. Recovery takes back the faster flavours but keeps
+the sizes, so it had less headroom to trade in 2.1.
+
+The compact part therefore aims the repair after the clock tree and after
+routing 15 ps above the setup margin (``SETUP_SLACK_MARGIN``), and recovery
+runs both flavour steps a second time for the swaps that the first pass took
+back (``RECOVER_RETRY``). Both are settings of the compact part alone, so
+the main part's layout stays release 2.1's. With the same recovery, the
+15 ps margin left 18.2 uW against 19.1 uW at the 0 ps margin, at the same
+routed area and the same slack after recovery (runs compact3 and compact4).
+
 Scan, clock gating and Vt
 -------------------------
 

@@ -55,7 +55,7 @@ metal-eco:
 # Slack through chosen pins (ECO_SLACK_PINS, names as the netlist gives them)
 # on the base and on the ECO, at SS and FF, each with the parasitics of its
 # own sign-off run. A pin that a layout lacks fails the target.
-ECO_BASE_SIGNOFF ?= build/signoff/full
+ECO_BASE_SIGNOFF ?= $(SIGNOFF_DIR)/full
 ECO_SLACK_PINS ?=
 ECO_SLACK_TIMER = $(PIN) openroad -no_splash -exit -threads $(THREADS)
 

@@ -543,3 +543,54 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,790.1 (55.93%)
      - `release-2.1 <2026-12-24-release-2.1.rst>`_
+   * - k2-default, k2-retry, r20: recovery stage on copies of release
+       2.1's and a rebuild of release 2.0's database
+     - d6d4423
+     - leakage recovery (flow's own timing)
+     - +10.0
+     - \-
+     - +11.0
+     - \-
+     - \-
+     - unchanged
+     - `leakage-trace-2.1 <2026-12-25-leakage-trace-2.1.rst>`_
+   * - compact1, first full pass of the compact part
+     - 1be45a4
+     - sign-off: all but record (no rows yet)
+     - +12.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,301.5 (56.01%)
+     - `compact-part <2026-12-25-compact-part.rst>`_
+   * - compact2, SRAM gate targets 158 and 150 ps
+     - e2d6198
+     - sign-off parasitics and slack only
+     - +13.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - (55.92%)
+     - `compact-part <2026-12-25-compact-part.rst>`_
+   * - compact3, compact2 with the recovery retry
+     - e2d6198 and ``RECOVER_RETRY``
+     - leakage recovery (flow's own timing)
+     - +10.0 (flow)
+     - \-
+     - +11.1 (flow)
+     - 0
+     - 0
+     - (55.92%)
+     - `compact-part <2026-12-25-compact-part.rst>`_
+   * - compact4, repair 15 ps above the margin, recovery retry
+     - eaaedc5
+     - SIGNOFF PASS (``--record``)
+     - +14.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,292.1 (55.94%)
+     - `compact-part <2026-12-25-compact-part.rst>`_
