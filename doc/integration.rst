@@ -7,7 +7,17 @@ ring (north). It is one flat hard block, ``tsu``, with four SRAMs inside. These
 notes give what chip integration needs beyond the Bamako-TSU interface, which
 defines the ports, records, registers and resets.
 
-They describe release 2.1, the power recovery of release 2.0 at the same
+Release 2.2 holds two parts of the 1.25 GHz grade, built from one commit.
+The main part is release 2.1's layout, unchanged, and the sections below
+describe it. The compact part is the same RTL with an output queue of 2
+records instead of 5, in an outline of 13,875 um2 instead of 14,793 um2,
+for products whose rasterizer keeps up. Section Compact part gives what
+differs, so that an integrator can choose. Release 2.2's hand-off is the
+views of run release-2.2, ``make signoff`` and ``make signoff
+PART=compact`` from one clean clone, whose main part gave release 2.1's
+figures again.
+
+The main part is release 2.1, the power recovery of release 2.0 at the same
 1.25 GHz grade. Its function, ports, pins, clocks, port budgets, outline and
 supply grid are release 2.0's. Inside, each SRAM port has a clock gate of its
 own and the x delay line has become a store, so the block takes about 17%
@@ -631,6 +641,126 @@ read data's hold and the read address's hold leave (183 to 332 ps at SS and
 2.0 both clocks of every SRAM took 200.0 ps at SS and 108.2 ps at FF from one
 shared gate, and the read data kept 532.3 ps of setup and 16.2 ps of hold at
 SS and the write inputs 59.5 ps of hold at FF.
+
+Compact part
+------------
+
+The compact part has the main part's function, ports, pin layers and
+sides, clocks, port budgets in absolute time, latency of 17 cycles, supply
+grid pitches and Vt mix limits. Its output queue holds 2 view records
+instead of 5, so its pipe freezes after fewer edges of a rasterizer stall,
+and its views are its own: take the GDS, LEF, Liberty, netlist, SPEF and
+SDCs from ``build/tsu_compact/handoff/`` (``make handoff PART=compact``),
+never the main part's.
+
+=================================== ================================ ================================
+item                                compact part (run release-2.2)   main part (run release-2.2)
+=================================== ================================ ================================
+die                                 107.73 x 128.79 um, 13,875 um2   111.132 x 133.11 um, 14,793 um2
+core                                105.57 x 126.63 um, 1,955 sites  108.972 x 130.95 um, 2,018 sites
+                                    by 469 rows                      by 485 rows
+output queue                        2 records                        5 records
+setup at SS, hold at FF             +14.1 ps, +9.7 ps                +14.4 ps, +7.5 ps
+rasterizer link at SS               +51.0 ps (enable), +67.7 ps      +40.5 ps (enable), +58.9 ps
+                                    (outputs)                        (outputs)
+``clk`` at the port registers, SS   309.2 to 340.4 ps                316.9 to 344.7 ps
+``clk`` at the port registers, FF   165.6 to 188.5 ps                171.2 to 190.6 ps
+workload power at TT (estimate)     58.47 mW, 49.9 pJ a view record  58.49 mW, 49.9 pJ a view record
+idle power at TT (estimate)         17.72 mW                         17.66 mW
+TT leakage, standard cells          18.0 uW                          21.0 uW
+static drop, worst rail (estimate)  1.51% (10.6 mV)                  1.41% (9.9 mV)
+=================================== ================================ ================================
+
+Pins
+~~~~
+
+The compact part's pins follow release 2.0's by rule
+(``flow/frozen_pins_compact.txt``, Bamako-TSU plan, section Compact part).
+Ring pins (north) and clock, reset and scan pins (south) keep their
+offsets from their edge's centre, so they stand 1.68 um west of the
+main part's places. The vertex and primitive pins keep their 0.384 um
+step, centred on the SRAM stack, and the rasterizer pins spread over the
+shorter east edge, 0.328 um apart on average, with ``rast_ready`` and
+``rast_valid`` in its middle. The map below was printed by
+``scripts/pin_map.py`` from the compact part's routed DEF, and every pin of
+its hand-off LEF stands on the same layer and at the same place.
+
+===== ===== =========================== ==== ======= =======
+edge  layer ports                       pins from um to um
+===== ===== =========================== ==== ======= =======
+north M5    ring_in_data[31:0]          32   46.860  69.804
+north M5    ring_rst_n                  1    47.820  47.820
+north M5    ring_out_data[31:0]         32   48.684  73.164
+north M5    ring_out_node[5:0]          6    49.644  54.348
+north M5    ring_in_node[5:0]           6    50.028  52.908
+north M5    ring_node_id[5:0]           6    50.412  52.812
+north M5    ring_in_addr[7:0]           8    52.716  55.692
+north M5    ring_in_valid               1    53.004  53.004
+north M5    ring_out_valid              1    54.156  54.156
+north M5    ring_out_addr[7:0]          8    54.444  57.324
+north M5    ring_in_write               1    55.884  55.884
+north M5    ring_clk                    1    57.228  57.228
+north M5    ring_out_write              1    57.708  57.708
+north M5    ring_in_ack                 1    58.284  58.284
+north M5    ring_out_ack                1    59.052  59.052
+west  M6    vtx_valid                   1    30.032  30.032
+west  M6    vtx_ready                   1    30.416  30.416
+west  M6    vtx_slot[6:0]               7    30.800  33.104
+west  M6    vtx_data[127:0]             128  33.488  82.256
+west  M6    prim_valid                  1    82.640  82.640
+west  M6    prim_ready                  1    83.024  83.024
+west  M6    prim_data[39:0]             40   83.408  98.384
+south M5    rst_n                       1    41.964  41.964
+south M5    scan_in[8:0]                9    42.060  64.332
+south M5    clk                         1    47.820  47.820
+south M5    scan_en                     1    51.564  51.564
+south M5    scan_out[8:0]               9    65.100  65.868
+east  M4    rast_data[382:0], even bits 192  1.260   127.212
+east  M4    rast_ready                  1    64.236  64.236
+east  M6    rast_data[383:1], odd bits  192  1.552   127.568
+east  M6    rast_valid                  1    64.528  64.528
+===== ===== =========================== ==== ======= =======
+
+The supply grid has the main part's layers, widths and pitches. On M9
+there are ten VDD and ten VSS straps from y = 1.071 um to 127.719 um, the
+first VSS strap at x = 3.08 um and the first VDD strap at x = 5.68 um, as
+in the main part, so a chip grid built on the main part's 10.8 um pitch
+meets both.
+
+Timing of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDCs of the compact part carry its own reference arrivals,
+which differ from the main part's because its clock tree is its own.
+
+@@HANDOFF_C@@
+
+Back-pressure
+~~~~~~~~~~~~~
+
+Records per cycle on the workload, measured on the RTL outside sign-off
+(``make backpressure``, seed 1, Bamako-TSU plan, section Compact part).
+Records per cycle counts from the first record to the last. Ready duty is
+the share of those cycles with ``rast_ready`` high.
+
+================================================= =========== =========== ==========
+rasterizer ready pattern                          compact     main        ready duty
+================================================= =========== =========== ==========
+always ready                                      1.0000      1.0000      1.0000
+top-level testbench, steady modes                 0.3481      0.3492      0.3481 / 0.3492
+top-level testbench, drops after an accept        0.6042      0.6042      0.6042
+random, p = 0.9                                   0.9040      0.9040      0.9040
+random, p = 0.75                                  0.7592      0.7592      0.7592
+random, p = 0.5                                   0.5056      0.5056      0.5056
+low for 8 edges in every 32                       0.7498      0.7498      0.7498
+================================================= =========== =========== ==========
+
+Both parts sent a record on every cycle that ``rast_ready`` was high, so on
+this workload the choice costs nothing in throughput. The workload has no
+culled view and its input never runs dry. A stream with gaps at the input
+while the rasterizer stalls was not measured, and there a deeper queue can
+hide a stall that the compact part passes back to the vertex and primitive
+links sooner.
 
 Changes from release 2.0
 ------------------------

@@ -1,6 +1,96 @@
 Bamako-TSU releases
 ===================
 
+Release 2.2
+-----------
+
+Release 2.2 holds two parts of the 1.25 GHz grade, built from one commit.
+The main part is release 2.1's design and layout at an output queue depth
+of 5, and the compact part is the same RTL at a depth of 2 in an outline of
+13,875 um2, within the grade's budget of 14,000 um2. Their design,
+constraints and flow are those of commit 2bf26c9. From one clean clone of
+that commit with an empty build folder, ``make signoff`` and ``make signoff
+PART=compact`` each built its part and gave SIGNOFF PASS (run release-2.2,
+runs/2026-12-25-release-2.2.rst). @@STEPS@@ ``signoff run --release`` of
+each part's configuration on the same layouts passed too. The main part's
+final DEF equals release 2.1's byte for byte, and its GDS equals release
+2.1's digest on all 44 layers.
+
+What changed
+~~~~~~~~~~~~
+
+- The output queue depth is the define ``TSU_OUT_QUEUE_DEPTH`` of each
+  part's design description (``design.json``, ``design_compact.json``),
+  the one source that synthesis, the checks and sign-off read. A netlist of
+  another depth is refused.
+- ``PART=compact`` builds the compact part with its own settings
+  (``flow/part_compact.mk``), folder, sign-off and ECO configurations, pin
+  file derived by rule from release 2.0's, SRAM clock windows and gate
+  targets derived from its first full pass, and layer digest.
+- The compact part's repair aims 15 ps above the setup margin and its
+  leakage recovery runs a second pass, the fix of release 2.1's traced
+  leakage rise.
+- ``make worst-paths`` times the ports from sign-off's reference registers
+  and passes; ``make eco-candidates`` estimates each candidate's gain with
+  the timer and proposes only a predicted gain; ``make backpressure``
+  measures both parts under rasterizer back-pressure.
+- The main part's views are unchanged from release 2.1; the compact part's
+  are all new.
+
+Evidence
+~~~~~~~~
+
+======================================= ================================ ================================
+figure (run release-2.2)                compact part                     main part
+======================================= ================================ ================================
+sign-off                                SIGNOFF PASS, 29 checks, also    SIGNOFF PASS, 29 checks, also
+                                        with ``--release``               with ``--release``
+setup at SS, func / shift               +14.1 / +599.3 ps                +14.4 / +579.7 ps
+hold at FF / SS, both modes             +9.7 / +25.7 ps                  +7.5 / +18.9 ps
+rasterizer link at SS, final layout     +51.0 ps (enable), +67.7 ps      +40.5 ps (enable), +58.9 ps
+                                        (ports)                          (ports)
+static drop, worst rail (estimate)      1.51%                            1.41%
+die, utilization                        13,875 um2, 55.94%               14,793 um2, 55.93%
+signal pins as in the part's pin file   692 of 692                       692 of 692
+SLVT / RVT after recovery               2.4% / 76.4% (11.1% / 62.3%      3.0% / 76.9% (10.2% / 63.4%
+                                        before recovery)                 before recovery)
+TT leakage of the standard cells        18.0 uW (43.0 uW before)         21.0 uW (45.0 uW before)
+power on the workload (estimate)        58.5 mW, 49.9 pJ a view record   58.5 mW, 49.9 pJ a view record
+power at idle (estimate)                17.7 mW                          17.7 mW
+SRAM clocks at SS (read / write)        158.4-164.6 / 158.4-164.5 ps     189.3-199.2 / 161.8-166.2 ps
+hold buffers on SRAM inputs             0                                0
+spares                                  720 free, every kind within      720 free, every kind within
+                                        29.8 um                          31.3 um
+layer digest                            44 layers, release 2.2's         44 of 44 equal to release 2.1's
+metal-only ECO drill (not released)     SIGNOFF PASS with its own ECO     release 2.1's drill
+                                        configuration, masks M2 to M5
+                                        and V1 to V4
+======================================= ================================ ================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The main part's die is 793 um2 over the grade's planning budget, as in
+  releases 2.0 and 2.1, and its leakage stays release 2.1's 21.0 uW; the
+  leakage fix enters only the compact part.
+- On the workload both parts send a record on every ready cycle under
+  every back-pressure pattern measured, so the table does not separate the
+  depths. No stream with culls or input gaps was measured, and the table
+  rests on the RTL.
+- The SRAM figures are estimates from abstract, typical-only views, and one
+  RC set serves every corner. Sign-off's power leaves out the SRAMs' bus
+  pin power, about 1.2 mW.
+- The compact part's read clocks stand 12.4 ps above its window's lower
+  edge of 146 ps, with 25.7 ps of read data hold at SS.
+- ``make worst-paths`` takes sign-off's reference registers and no longer
+  checks the choice; the other timer scripts that read the constraints
+  choose their own, unchecked against sign-off.
+- The ECO candidates' wire estimate can be off by -8.9 to +2.2 ps on a
+  path, and its restore check has never been seen to fail.
+- The clock gating testbench's view of the x store pointer, the
+  determinant's unreachable wrap flag and the hand-off parasitics being the
+  router's extraction are as in release 2.1.
+
 Release 2.1
 -----------
 

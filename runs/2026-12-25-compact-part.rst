@@ -8,18 +8,18 @@ them went through the whole sign-off command. Run compact4 is the signed-off
 layout, in ``build/tsu_compact`` with its sign-off run in
 ``build/compact/signoff/full``.
 
-======== ================== ======= ========= ======== ======= ======== ======== =============================
-run      settings           threads placed SS setup SS hold FF  cells um2 util.    sign-off
-======== ================== ======= ========= ======== ======= ======== ======== =============================
-compact1 1be45a4 (targets   8       -14.2     +12.1    +9.9    6,363.9  56.01%   FAIL: record (no rows yet)
+======== ================== ======= ========= ======== ======= ========= ====== ===========================
+run      settings           threads placed SS setup SS hold FF cells um2 util.  sign-off
+======== ================== ======= ========= ======== ======= ========= ====== ===========================
+compact1 1be45a4 (targets   8       -14.2     +12.1    +9.9    6,363.9   56.01% FAIL: record (no rows yet)
          195 / 170 ps)
-compact2 e2d6198 (targets   4       -14.2     +13.3    +10.0   6,352.7  55.92%   parasitics and slack only
+compact2 e2d6198 (targets   4       -14.2     +13.3    +10.0   6,352.7   55.92% parasitics and slack only
          158 / 150 ps)
-compact3 compact2 and the   4       -14.2     \-       \-      6,352.7  55.92%   not run (recovery compared)
+compact3 compact2 and the   4       -14.2     \-       \-      6,352.7   55.92% not run (recovery compared)
          recovery retry
-compact4 eaaedc5 (compact3, 4       -14.2     +14.1    +9.7    6,354.6  55.94%   PASS, 28 checks, --record
+compact4 eaaedc5 (compact3, 4       -14.2     +14.1    +9.7    6,354.6   55.94% PASS, 28 checks, --record
          repair aims 15 ps)
-======== ================== ======= ========= ======== ======= ======== ======== =============================
+======== ================== ======= ========= ======== ======= ========= ====== ===========================
 
 Placed slack is the flow's own at SS with ideal clocks and estimated wires
 (``make path-classes``), setup and hold are sign-off's, cells are the
@@ -90,18 +90,17 @@ aimed the repair after the tree and after routing 15 ps above the margin
 same up to the tree's repair. TT leakage is ``scripts/leakage.py`` on the
 final netlist (instance sums from its report, standard cells only).
 
-============================= ========== ========== ========== ===============
-figure                        compact1   compact3   compact4   release 2.1
-============================= ========== ========== ========== ===============
-setup before recovery (flow)  +21.4 ps   +10.3 ps   +28.0 ps   \-
-Vt before recovery            \-         65.9 /     62.3 /     63.4 / 26.4 /
-(RVT / LVT / SLVT)                       26.2 / 7.9 26.7 / 11.1 10.2
-Vt after recovery             74.6 /     77.3 /     76.4 /     76.9 / 20.1 /
-                              23.4 / 2.0 20.2 / 2.5 21.3 / 2.4 3.0
-setup, hold after (flow)      +10.0,     +10.0,     +10.0,     +10.0, +11.0
-                              +11.0      +11.1      +11.0
-TT leakage, standard cells    18.5 uW    19.1 uW    18.2 uW    21.4 uW
-============================= ========== ========== ========== ===============
+============================ ================== ================== ================== ==================
+figure                       compact1           compact3           compact4           release 2.1
+============================ ================== ================== ================== ==================
+setup before recovery (flow) +21.4 ps           +10.3 ps           +28.0 ps           \-
+Vt before recovery           \-                 65.9 / 26.2 / 7.9  62.3 / 26.7 / 11.1 63.4 / 26.4 / 10.2
+Vt after recovery            74.6 / 23.4 / 2.0  77.3 / 20.2 / 2.5  76.4 / 21.3 / 2.4  76.9 / 20.1 / 3.0
+setup, hold after (flow)     +10.0, +11.0       +10.0, +11.1       +10.0, +11.0       +10.0, +11.0
+TT leakage, standard cells   18.5 uW            19.1 uW            18.2 uW            21.4 uW
+============================ ================== ================== ================== ==================
+
+Vt is RVT / LVT / SLVT in percent of cells.
 
 With the same recovery, the 15 ps repair margin left 0.9 uW less leakage
 than the 0 ps margin, at the same routed area. Compact1 differs from the

@@ -29,6 +29,21 @@ tsu-compact,setup_slack_ns,0.014143
 tsu-compact,synth_cells,34135
 tsu-compact,timed_endpoints,34940
 tsu-compact,wire_length_um,239894
+tsu-compact-eco,bench_latency_cycles,17
+tsu-compact-eco,bench_view_records_per_cycle,1
+tsu-compact-eco,cell_area_um2,6292.13
+tsu-compact-eco,core_area_um2,13368.3
+tsu-compact-eco,die_area_um2,13874.5
+tsu-compact-eco,excepted_endpoints,808
+tsu-compact-eco,exceptions,14
+tsu-compact-eco,hold_slack_ns,0.009716
+tsu-compact-eco,max_delays_ns,0.8
+tsu-compact-eco,period_ns,0.8
+tsu-compact-eco,power_mw,58.4726
+tsu-compact-eco,setup_slack_ns,0.014143
+tsu-compact-eco,synth_cells,34135
+tsu-compact-eco,timed_endpoints,34940
+tsu-compact-eco,wire_length_um,239917
 tsu-eco,bench_latency_cycles,17
 tsu-eco,bench_view_records_per_cycle,1
 tsu-eco,cell_area_um2,6790.1

@@ -37,6 +37,13 @@ signoff_step() {
   [ $status -eq 0 ] && tail -1 "$out.log" | grep -q "SIGNOFF PARTIAL"
 }
 
+# make exports the main part's folders and flow settings when it runs this
+# script, and each part below must take its own.
+unset PART BUILD_DIR NETLIST
+for name in $(sed -nE 's/^(export +)?([A-Z][A-Z0-9_]*) *[:?]?=.*/\2/p' flow/config.mk flow/part_*.mk); do
+  unset "$name"
+done
+
 mkdir -p build/ci
 step tool-names tools/check_names.sh
 step tool-names-faults tools/check_names_faults.sh build/ci/check-names-faults
