@@ -21,7 +21,9 @@ RECOVERY_REPORT = "5_3_recover.rpt"
 RECOVERY_KEYS = re.compile(
     r"(netlist|def) (before|after)|margin (setup|hold)|cells (before|after) (R|L|SL)|leakage SS (before|after)"
     r"|swapped (SL_L|SL_R|L_R)|worst (setup|hold) \S+ after|worst (setup|hold) before"
-    r"|histogram (before|after) -?\d+|near (before|after) .+|taken back .+|link cell \S+")
+    r"|histogram (before|after) -?\d+|near (before|after) .+|taken back .+|link cell \S+|retry cell \S+")
+# A retried cell's target flavour, its outcome and what took it back first
+RETRY_VALUE = re.compile(r"(R|L|SL) (kept|max|min|no|untried) (max|min|no|untried)")
 LINK_LEAKAGE_LINE = re.compile(r"TT leakage of the rasterizer link: (\d+) cells ([\d.]+) uW")
 
 
@@ -78,6 +80,8 @@ def read_recovery(path):
         key, tab, value = line.partition("\t")
         if not tab or not RECOVERY_KEYS.fullmatch(key):
             raise ReportError(f"{path}:{number}: unread line {line!r}")
+        if key.startswith("retry cell ") and not RETRY_VALUE.fullmatch(value):
+            raise ReportError(f"{path}:{number}: unread retry line {line!r}")
         values[key] = value
     needed = ["netlist before", "def before", "netlist after", "margin setup", "margin hold",
               "leakage SS before", "leakage SS after", "worst setup before", "worst hold before"]
