@@ -731,9 +731,27 @@ Timing of the compact part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hand-off SDCs of the compact part carry its own reference arrivals,
-which differ from the main part's because its clock tree is its own.
+which differ from the main part's because its clock tree is its own. Take
+them, never the main part's (ps, run release-2.2, compact part).
 
-@@HANDOFF_C@@
+================================================== ======== ======== ======== ========
+ports                                              SS -max  SS -min  FF -max  FF -min
+================================================== ======== ======== ======== ========
+reference arrival, ``clk``                         327.18   280.38   173.64   149.19
+reference arrival, ``ring_clk``                    182.25   149.98   98.16    81.91
+vertex and primitive inputs, core scan inputs      777.18   280.38   623.64   149.19
+``vtx_ready``, ``prim_ready``, core scan outputs   122.82   -280.38  276.36   -149.19
+``rast_ready``                                     827.18   280.38   673.64   149.19
+``rast_valid``, ``rast_data``                      172.82   -280.38  326.36   -149.19
+ring inputs, ``scan_in[8]``                        2182.25  149.98   2098.16  81.91
+ring outputs, ``scan_out[8]``                      1817.75  -149.98  1901.84  -81.91
+core scan inputs, shift mode                       2327.18  280.38   2173.64  149.19
+core scan outputs, shift mode                      1672.82  -280.38  1826.36  -149.19
+================================================== ======== ======== ======== ========
+
+With the hand-off parasitics the compact part's worst setup at SS is 9.3 ps
+and its worst hold at FF 10.9 ps, with the ports driven as in the
+constraints (sign-off: 14.1 and 9.7 ps).
 
 Back-pressure
 ~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ of 5, and the compact part is the same RTL at a depth of 2 in an outline of
 constraints and flow are those of commit 2bf26c9. From one clean clone of
 that commit with an empty build folder, ``make signoff`` and ``make signoff
 PART=compact`` each built its part and gave SIGNOFF PASS (run release-2.2,
-runs/2026-12-25-release-2.2.rst). @@STEPS@@ ``signoff run --release`` of
+runs/2026-12-25-release-2.2.rst). The main part passed all 30 steps; the compact part passed 29, and its hand-off step, which stopped at a recovery report line that the Vt report's reader did not know, passed when run again on the same build after the reader's fix (commit fca8578). ``signoff run --release`` of
 each part's configuration on the same layouts passed too. The main part's
 final DEF equals release 2.1's byte for byte, and its GDS equals release
 2.1's digest on all 44 layers.

@@ -594,3 +594,36 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,292.1 (55.94%)
      - `compact-part <2026-12-25-compact-part.rst>`_
+   * - metal-eco drill on the compact part (run compact4)
+     - 2bf26c9
+     - SIGNOFF PASS with ``signoff/tsu_compact_eco.toml`` (``--record``)
+     - +14.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,292.1 (55.94%)
+     - `metal-eco-drill-compact <2026-12-25-metal-eco-drill-compact.rst>`_
+   * - release-2.2, main part
+     - 2bf26c9
+     - make signoff from a clean clone, 30 of 30 steps; SIGNOFF PASS, also
+       with ``--release``
+     - +14.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,790.1 (55.93%)
+     - `release-2.2 <2026-12-25-release-2.2.rst>`_
+   * - release-2.2, compact part
+     - 2bf26c9
+     - make signoff PART=compact from the same clone, 29 of 30 steps
+       (hand-off failed, passed again at fca8578); SIGNOFF PASS, also with
+       ``--release``
+     - +14.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,292.1 (55.94%)
+     - `release-2.2 <2026-12-25-release-2.2.rst>`_
