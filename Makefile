@@ -28,9 +28,17 @@ endif
 SIGNOFF_DIR ?= $(SCRATCH_DIR)/signoff
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-# The Makefile itself is left out: the settings enter through SETTINGS, so a
-# new target or check does not redo the layout.
-FLOW_COMMON := tools/tools.mk flow/config.mk flow/part_$(PART).mk flow/setup.tcl $(SDC_FILE)
+# What every stage reads: the flow settings, setup.tcl, the functional
+# constraints with each file that a constraint file sources, and the kit
+# views that setup.tcl loads. A stage that reads more names it in its
+# further inputs. The Makefile itself is left out: the settings enter through
+# SETTINGS, so a new target or check does not redo the layout.
+SDC_SOURCES = $(sort $(shell sed -nE 's/^[[:space:]]*source[[:space:]]+([^[:space:];]+).*/\1/p' $(SDC_FILE) $(SDC_SHIFT_FILE)))
+kit_libs = $(foreach vt,$(VT_TAGS),$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
+KIT_VIEWS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(call kit_libs,SS) $(call kit_libs,FF) $(MACRO_LIBS) $(SET_RC_TCL)
+KIT_EXTRACTION = $(PLATFORM_DIR)/rcx_patterns.rules
+FLOW_COMMON = tools/tools.mk flow/config.mk flow/part_$(PART).mk flow/setup.tcl $(SDC_FILE) $(SDC_SOURCES) $(KIT_VIEWS)
 SETTINGS := $(foreach v,$(FLOW_VARS),$(v)=$($(v))) BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST)
 
 # A stage runs again only when the content of its inputs or the settings
@@ -38,7 +46,10 @@ SETTINGS := $(foreach v,$(FLOW_VARS),$(v)=$($(v))) BUILD_DIR=$(BUILD_DIR) NETLIS
 # $(1) stage, $(2) script, $(3) stage it starts from, $(4) further inputs
 define run_stage
 	@mkdir -p $(BUILD_DIR)/logs
-	@sum=$$( (cat $(FLOW_COMMON) flow/$(2).tcl $(4) $(if $(3),$(BUILD_DIR)/$(3).stamp); echo '$(SETTINGS)') | sha256sum | cut -d' ' -f1); \
+	@[ $(words $(call kit_libs,SS) $(call kit_libs,FF)) -eq $$(( 10 * $(words $(VT_TAGS)) )) ] \
+	  || { echo "$(1): the kit's Liberty files for $(VT_TAGS) are not all in $(LIB_DIR)"; exit 1; }
+	@sum=$$( (cat $(FLOW_COMMON) flow/$(2).tcl $(4) $(if $(3),$(BUILD_DIR)/$(3).stamp) && echo '$(SETTINGS)') | sha256sum | cut -d' ' -f1) \
+	  || { echo "$(1): an input of the stage cannot be read"; exit 1; }; \
 	if [ -f $(BUILD_DIR)/$(1).stamp ] && [ "$$(cat $(BUILD_DIR)/$(1).stamp)" = "$$sum" ] && [ -f $(BUILD_DIR)/$(1).odb ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -66,7 +77,8 @@ synth:
 	@if [ -n "$(GIVEN_NETLIST)" ]; then \
 	  echo "synth: taking $(NETLIST) as given"; \
 	else \
-	  sum=$$( (cat $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILE)) | sha256sum | cut -d' ' -f1); \
+	  sum=$$( (cat $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILE) $(SDC_SOURCES) $(call kit_libs,SS) $(MACRO_LIBS)) | sha256sum | cut -d' ' -f1) \
+	    || { echo "synth: an input cannot be read"; exit 1; }; \
 	  if [ -f $(BUILD_DIR)/synth.stamp ] && [ "$$(cat $(BUILD_DIR)/synth.stamp)" = "$$sum" ] && [ -f $(NETLIST) ]; then \
 	    echo "synth: inputs unchanged"; \
 	  else \
@@ -80,7 +92,7 @@ synth:
 	@sha256sum $(NETLIST) | cut -d' ' -f1 > $(BUILD_DIR)/netlist.sum
 
 floorplan: synth
-	$(call run_stage,2_floorplan,floorplan,,$(BUILD_DIR)/netlist.sum flow/pdn.tcl flow/scan.tcl $(FROZEN_PINS))
+	$(call run_stage,2_floorplan,floorplan,,$(BUILD_DIR)/netlist.sum flow/pdn.tcl flow/scan.tcl $(FROZEN_PINS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl)
 
 spares: floorplan
 	$(call run_stage,2_1_spares,spares,2_floorplan,)
@@ -98,13 +110,13 @@ route: cts
 	$(call run_stage,5_route,route,4_cts,)
 
 eco: route
-	$(call run_stage,5_2_eco,eco,5_route,)
+	$(call run_stage,5_2_eco,eco,5_route,$(KIT_EXTRACTION))
 
 recover: eco
-	$(call run_stage,5_3_recover,recover,5_2_eco,)
+	$(call run_stage,5_3_recover,recover,5_2_eco,$(SDC_SHIFT_FILE) $(KIT_EXTRACTION))
 
 finish: recover
-	$(call run_stage,6_final,finish,5_3_recover,scripts/def_to_gds.py)
+	$(call run_stage,6_final,finish,5_3_recover,scripts/def_to_gds.py $(SC_GDS) $(LAYER_MAP))
 
 # Checks of the flow itself: every endpoint timed in some mode, every
 # constraint matching an object, legal SRAMs and a connected supply grid.

@@ -1,8 +1,13 @@
 # ECO on the routed design: what detailed routing left of setup, hold and
 # electrical violations is repaired against the extracted wires
 
-# Both modes' constraints are read as written, since freeing scan_en, as the
-# repair stages do, reads some func endpoints up to 20 ps better at hold.
+# Only the functional mode is timed: its constraints are read as written,
+# with scan_en held at 0, since freeing scan_en, as the repair stages do,
+# reads some func endpoints up to 20 ps better at hold. The shift mode's
+# constraints are not read, so the repair rounds and their exit test see no
+# shift path, and a round's detailed routing can take hold slack from one
+# unrepaired. Leakage recovery, the next stage, times both modes but only
+# refuses swaps; the shift mode's slack after this stage is sign-off's.
 set ::constraints_as_written 1
 source [file join [file dirname [info script]] setup.tcl]
 

@@ -1,8 +1,9 @@
 # Metal-only ECO on the final layout: pins rewired as a change file says,
 # and only the nets that the change touches routed again
 
-# The constraints are read as written, as in the flow's ECO stage, so that
-# the slacks of the report compare with its figures.
+# The functional constraints are read as written, as in the flow's ECO
+# stage, so that the slacks of the report compare with its figures. The
+# shift mode is not timed here; sign-off times it.
 set ::constraints_as_written 1
 source [file join [file dirname [info script]] setup.tcl]
 
