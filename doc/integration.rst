@@ -249,7 +249,7 @@ After power-up:
 5. The block takes its first primitive once that reload is done, which
    ``prim_ready`` shows. The core waits 80 ``clk`` cycles (64 ns) after its
    reset before it takes the reload, so that a ring reset starting up to
-   40 ns after the core reset still delivers the defaults. Configuration
+   40 ns after ``rst_n`` rises still delivers the defaults. Configuration
    writes follow the software rule below.
 
 Either reset may later be applied alone, at any time and in any order with the

@@ -17,7 +17,7 @@ Clocks and resets
 ========== ===== ============================================================
 port       dir   description
 ========== ===== ============================================================
-clk        in    core clock, 1.25 GHz in functional mode, 100 MHz in shift
+clk        in    core clock, 1.0 to 1.25 GHz in functional mode, 100 MHz in shift
 rst_n      in    core reset, active low, asynchronous to every clock
 ring_clk   in    register ring clock, 200 MHz, asynchronous to ``clk``
 ring_rst_n in    ring reset, active low, asynchronous to every clock
@@ -41,9 +41,10 @@ vtx_data   in    [127:0] vertex record, fields below
 
 A transfer happens on every rising edge of ``clk`` where ``vtx_valid`` and
 ``vtx_ready`` are both 1. The sender must hold slot and data while
-``vtx_valid`` is 1 and ``vtx_ready`` is 0. ``vtx_ready`` does not depend on
-the slot or on the primitive link, so the vertex link can transfer on every
-edge while the block is not frozen by back-pressure.
+``vtx_valid`` is 1 and ``vtx_ready`` is 0. ``vtx_valid`` may fall before its
+transfer. ``vtx_ready`` does not depend on the slot or on the primitive link,
+so the vertex link can transfer on every edge while the block is not frozen by
+back-pressure.
 
 ======= ========== =============================================================
 bits    field      format
@@ -82,7 +83,10 @@ while the pipeline is frozen before that primitive's first read, so two
 primitives are always at least two pipeline advances apart and at most one
 primitive is taken every two cycles. It is also 0 while the pipeline is frozen,
 while a configuration commit or reload is waiting for the pipeline to drain,
-and from a core reset until the reload that follows it is done.
+and from a core reset until the reload that follows it is done. Otherwise
+``prim_ready`` is 1, whether ``prim_valid`` is 1 or not. ``prim_valid`` and
+``prim_data`` may change on any edge; the block takes the word of the
+transfer edge.
 
 Order of vertex and primitive transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,7 +98,7 @@ edge as the primitive is younger and is not seen by it. There is no other
 timing rule: a vertex may be sent one edge before a primitive that uses it.
 A slot that has not been written since the last core reset holds an
 undefined record, and a primitive that uses it gives undefined results (the
-block still emits the records, in order).
+block still emits the records that its culls leave, in order).
 
 Rasterizer link (east edge, ``clk``)
 ------------------------------------
@@ -118,7 +122,8 @@ bit. It is new in release 1.3: release 1.2 sent an empty box as it was, so
 a rasterizer that took 1.2 sees fewer records from 1.3, and the primitive
 IDs of the records it sees skip as they do for the other culls. A primitive
 whose two views are both culled sends nothing. With ``rast_ready``
-held at 1, the left record of a primitive accepted on edge 0 is offered
+held at 1 from the accept on, also behind records that an earlier stall
+left queued, the left record of a primitive accepted on edge 0 is offered
 (``rast_valid`` 1) from edge 22 at the latest and the right record one edge
 later. Release 2.0 offers it from edge 17 (release 1.3 from edge 13), and
 only the bound of 22 is a promise. A stream of primitives, one every two cycles, then gives one record on
@@ -174,13 +179,14 @@ ring_node_id    in    [5:0] this node's number, a strap that never changes
 =============== ===== =========================================================
 
 Every packet leaves on ``ring_out_*`` on the edge after it arrives, unchanged
-unless this node serves it. A packet is served when ``ring_in_valid`` is 1 and
+unless this node serves it. Every field is forwarded, also on a cycle with
+``ring_in_valid`` 0. A packet is served when ``ring_in_valid`` is 1 and
 ``ring_in_node`` equals ``ring_node_id``. A served read replaces the data with
 the register's value and sets ack. A served write updates the register and
 sets ack, and leaves the data as it was. A refused write leaves ack as it
-arrived. Reads and writes of addresses not listed below are served with read
-data 0, and writes to them have no effect. During a ring reset
-``ring_out_valid`` and every other ``ring_out_*`` bit are 0.
+arrived. Reads of addresses not listed below are served with read data 0, and
+writes to them are served with their data unchanged and have no effect. During
+a ring reset ``ring_out_valid`` and every other ``ring_out_*`` bit are 0.
 
 Registers
 ~~~~~~~~~
@@ -253,7 +259,9 @@ reload request while a commit runs             served after it, by a second
                                                handshake
 ring reset during a handshake                  request drops at once; the core
                                                keeps the old or the new set
-                                               whole, never a mix
+                                               whole, never a mix; a reload
+                                               that had not copied runs again
+                                               after the ring reset
 core reset during a handshake                  the core copies on the next
                                                request it sees; the ring node
                                                completes the handshake
@@ -283,18 +291,19 @@ both           each at its own      the core reloads the defaults once both
 After a core reset the core waits 80 ``clk`` cycles (64 ns at 0.8 ns) before
 it takes the reload, counted from the first edge on which the logic is out
 of reset, so a ring reset that overlaps the core reset, or starts up to
-40 ns after it ends, always delivers the defaults and never the old
+40 ns after ``rst_n`` rises, always delivers the defaults and never the old
 committed set. A ring reset drops the request at the core within at most
 22.4 ns of its start (four ring cycles and three core cycles), so the wait
 must cover 40 + 22.4 = 62.4 ns, or 79 cycles at 0.8 ns. A ring reset that
-starts later than 40 ns after the core reset ends may let the old committed
+starts later than 40 ns after ``rst_n`` rises may let the old committed
 set through.
 
-A reset pin is sampled on rising edges of its own clock. If it is first
-seen low on edge k and first seen high again on edge m, the logic behind it is
-in reset on edges k+3 to m+2. The ready outputs are 0 from edge k+2 and
-``ring_out_*`` from edge k+3, and ``vtx_ready`` can be 1 again from edge m+2. A level change that
-lands close to an edge may be seen one edge later.
+A reset pin is sampled on rising edges of its own clock. If it is first seen
+low on edge k and first seen high again on edge m, the logic behind it is in
+reset on edges k+3 to m+2. The ready outputs are 0 from edge k+2, and
+``rast_valid`` and ``ring_out_*`` from edge k+3, and ``vtx_ready`` can be 1
+again from edge m+2. A level change that lands close to an edge may be seen
+one edge later.
 
 The ready outputs are 0 on every edge on which the logic behind them is in
 reset, so no transfer is accepted then, and they can be 1 from the first edge

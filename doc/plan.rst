@@ -5,7 +5,7 @@ Bamako-TSU is the stereo triangle setup unit of one graphics cluster. It takes
 screen-space vertices and primitives from the viewport transform, forms the
 setup terms of each triangle once for the left eye and once for the right, and
 sends one 384-bit view record per cycle to the rasterizer. Eight copies sit on
-the GPU, so die area is the main cost. The block is closed on ASAP7 at 1.0 GHz
+the GPU, so die area is the main cost. The block is closed on ASAP7 at 1.25 GHz
 at the slow corner (SS, 0.63 V, 100 C) and then brought to the product's Vt mix.
 
 The ports, registers and ordering rules are in the Bamako-TSU interface
@@ -349,7 +349,7 @@ Clocks and resets
 =========== ========= ============ =============================================
 clock       func      shift        drives
 =========== ========= ============ =============================================
-clk         1.0 ns    10 ns        everything except the ring node
+clk         0.8 ns    10 ns        everything except the ring node
 ring_clk    5.0 ns    10 ns        ring node, committed set, handshake
 =========== ========= ============ =============================================
 
