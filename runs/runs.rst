@@ -627,3 +627,36 @@ abstract, typical-only views and are estimates.
      - 0
      - 6,292.1 (55.94%)
      - `release-2.2 <2026-12-25-release-2.2.rst>`_
+   * - rebuild-2.2, main part
+     - 4ff1e8a
+     - make signoff from one clean clone, 30 of 30 steps; SIGNOFF PASS;
+       layer digest 44 of 44 equal to release 2.2's
+     - +14.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,790.1 (55.93%)
+     - `rebuild-2.2 <2026-12-25-rebuild-2.2.rst>`_
+   * - rebuild-2.2, compact part
+     - 4ff1e8a
+     - make signoff PART=compact from the same clone, 30 of 30 steps;
+       SIGNOFF PASS; layer digest 44 of 44 equal to release 2.2's
+     - +14.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,292.1 (55.94%)
+     - `rebuild-2.2 <2026-12-25-rebuild-2.2.rst>`_
+   * - stamp-shift, compact part
+     - 4ff1e8a
+     - copy of rebuild-2.2's compact stages, one shift budget changed:
+       recovery and the final stage ran again, final DEF unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - `rebuild-2.2 <2026-12-25-rebuild-2.2.rst>`_
